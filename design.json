@@ -29,10 +29,23 @@
   "bench": {
     "top": "wompoo_dpd_tb",
     "files": ["tb/wompoo_dpd_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 15,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_alone +seed=1",
+      "+test=reset_alone +seed=2",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=swap +seed=1",
+      "+test=swap +seed=2",
+      "+test=capture +seed=1",
+      "+test=gram_edges +seed=1",
+      "+test=gram_full",
+      "+test=registers +seed=1",
+      "+test=vectors"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/wompoo_model.py",

@@ -95,31 +95,87 @@ module dpd_actuator #(
     end
   end
 
-  // A7 and A8: gain c + ((a * r + 1024) >>> 11) per part
-  logic [TAPS-1:0][1:0][13:0] gain_a8;
+  // Row counts of a carry-save tree that turns every three rows into two
+  function automatic int rows_after(input int rows, input int levels);
+    for (int l = 0; l < levels; l++) begin
+      rows = rows - rows / 3;
+    end
+    return rows;
+  endfunction
+
+  function automatic int level_count(input int rows);
+    int levels;
+    levels = 0;
+    while (rows > 2) begin
+      rows = rows - rows / 3;
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  // A7: gain c + ((a * r + 1024) >>> 11) per part, kept in carry-save form
+  logic [TAPS-1:0][1:0][24:0] gain_sum_a7;
+  logic [TAPS-1:0][1:0][24:0] gain_carry_a7;
 
   for (genvar m = 0; m < TAPS; m++) begin : g_gain
     for (genvar p = 0; p < 2; p++) begin : g_part
-      logic signed [11:0] slope;
-      logic signed [18:0] product_high;
-      logic signed [18:0] product_low;
-      logic signed [11:0] offset;
-      logic signed [24:0] gain_sum;
+      localparam int ROWS = 13;
+      localparam int LEVELS = level_count(ROWS);
 
-      assign slope = slope_a6[m][12*p +: 12];
+      logic signed [11:0]          slope;
+      logic signed [11:0]          offset;
+      logic [LEVELS:0][ROWS-1:0][24:0] tree;
 
-      // Multiply by the upper and lower halves of the magnitude
-      always_ff @(posedge clk) begin
-        product_high <= slope * $signed({1'b0, magnitude[11:6]});
-        product_low  <= slope * $signed({1'b0, magnitude[5:0]});
-        offset       <= offset_a6[m][12*p +: 12];
+      assign slope  = slope_a6[m][12*p +: 12];
+      assign offset = offset_a6[m][12*p +: 12];
+
+      // Form one row per magnitude bit, then the offset with the rounding bit
+      for (genvar j = 0; j < 12; j++) begin : g_row
+        assign tree[0][j] = magnitude[j] ? (25'(slope) << j) : 25'd0;
       end
 
-      // Add the halves, the rounding constant and the offset
-      assign gain_sum = (25'(product_high) <<< 6) + 25'(product_low) + 25'sd1024 + (25'(offset) <<< 11);
+      assign tree[0][12] = (25'(offset) << 11) | 25'd1024;
+
+      // Reduce the rows to two
+      for (genvar level = 0; level < LEVELS; level++) begin : g_level
+        localparam int IN = rows_after(ROWS, level);
+        localparam int GROUPS = IN / 3;
+
+        for (genvar g = 0; g < GROUPS; g++) begin : g_group
+          logic [25-1:0] a;
+          logic [25-1:0] b;
+          logic [25-1:0] c;
+
+          assign a = tree[level][3*g];
+          assign b = tree[level][3*g+1];
+          assign c = tree[level][3*g+2];
+          assign tree[level+1][2*g]   = a ^ b ^ c;
+          assign tree[level+1][2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+
+        for (genvar r = 3 * GROUPS; r < IN; r++) begin : g_pass
+          assign tree[level+1][r-GROUPS] = tree[level][r];
+        end
+      end
 
       always_ff @(posedge clk) begin
-        gain_a8[m][p] <= gain_sum[24:11];
+        gain_sum_a7[m][p]   <= tree[LEVELS][0];
+        gain_carry_a7[m][p] <= tree[LEVELS][1];
+      end
+    end
+  end
+
+  // A8: add the two rows of each gain
+  logic [TAPS-1:0][1:0][13:0] gain_a8;
+
+  for (genvar m = 0; m < TAPS; m++) begin : g_gain_add
+    for (genvar p = 0; p < 2; p++) begin : g_part
+      logic [24:0] gain_total;
+
+      assign gain_total = gain_sum_a7[m][p] + gain_carry_a7[m][p];
+
+      always_ff @(posedge clk) begin
+        gain_a8[m][p] <= gain_total[24:11];
       end
     end
   end
@@ -143,74 +199,137 @@ module dpd_actuator #(
     assign tap_sample[m] = history;
   end
 
-  // A9 and A10: complex product of each tap sample and its gain
-  logic [TAPS-1:0][25:0] real_a10;
-  logic [TAPS-1:0][25:0] imag_a10;
+  // A9: complex product of each tap sample and its gain, in carry-save form.
+  // The real part subtracts the second product. A row of negative weight is
+  // added as the complement of the gain, and the missing one of each such
+  // row is gathered in a correction row.
+  logic [TAPS-1:0][1:0][27:0] tap_sum_a9;
+  logic [TAPS-1:0][1:0][27:0] tap_carry_a9;
 
   for (genvar m = 0; m < TAPS; m++) begin : g_product
-    logic signed [11:0] sample_real;
-    logic signed [11:0] sample_imag;
-    logic signed [6:0]  gain_real_high;
-    logic signed [7:0]  gain_real_low;
-    logic signed [6:0]  gain_imag_high;
-    logic signed [7:0]  gain_imag_low;
-    logic signed [18:0] real_real_high;
-    logic signed [18:0] real_real_low;
-    logic signed [18:0] imag_imag_high;
-    logic signed [18:0] imag_imag_low;
-    logic signed [18:0] real_imag_high;
-    logic signed [18:0] real_imag_low;
-    logic signed [18:0] imag_real_high;
-    logic signed [18:0] imag_real_low;
-    logic signed [25:0] real_sum;
-    logic signed [25:0] imag_sum;
+    for (genvar p = 0; p < 2; p++) begin : g_part
+      localparam int ROWS = 26;
+      localparam int LEVELS = level_count(ROWS);
 
-    assign sample_real    = tap_sample[m][11:0];
-    assign sample_imag    = tap_sample[m][23:12];
-    assign gain_real_high = gain_a8[m][0][13:7];
-    assign gain_real_low  = {1'b0, gain_a8[m][0][6:0]};
-    assign gain_imag_high = gain_a8[m][1][13:7];
-    assign gain_imag_low  = {1'b0, gain_a8[m][1][6:0]};
+      logic [11:0]                     first_sample;
+      logic [11:0]                     second_sample;
+      logic [27:0]                     first_gain;
+      logic [27:0]                     second_gain;
+      logic [11:0]                     first_correction;
+      logic [11:0]                     second_correction;
+      logic [LEVELS:0][ROWS-1:0][27:0] tree;
 
-    // Multiply by the upper and lower halves of the gain
-    always_ff @(posedge clk) begin
-      real_real_high <= sample_real * gain_real_high;
-      real_real_low  <= sample_real * gain_real_low;
-      imag_imag_high <= sample_imag * gain_imag_high;
-      imag_imag_low  <= sample_imag * gain_imag_low;
-      real_imag_high <= sample_real * gain_imag_high;
-      real_imag_low  <= sample_real * gain_imag_low;
-      imag_real_high <= sample_imag * gain_real_high;
-      imag_real_low  <= sample_imag * gain_real_low;
-    end
+      assign first_sample  = tap_sample[m][11:0];
+      assign second_sample = tap_sample[m][23:12];
+      assign first_gain    = 28'($signed(gain_a8[m][p]));
+      assign second_gain   = 28'($signed(gain_a8[m][1-p]));
 
-    // Form the real and imaginary parts
-    assign real_sum = ((26'(real_real_high) - 26'(imag_imag_high)) <<< 7) + 26'(real_real_low) - 26'(imag_imag_low);
-    assign imag_sum = ((26'(real_imag_high) + 26'(imag_real_high)) <<< 7) + 26'(real_imag_low) + 26'(imag_real_low);
+      // Form one row per sample bit of each product
+      for (genvar j = 0; j < 12; j++) begin : g_row
+        localparam logic FIRST_NEGATIVE  = (j == 11);
+        localparam logic SECOND_NEGATIVE = (j == 11) ^ (p == 0);
 
-    always_ff @(posedge clk) begin
-      real_a10[m] <= real_sum;
-      imag_a10[m] <= imag_sum;
+        if (FIRST_NEGATIVE) begin : g_first_negative
+          assign tree[0][j]          = first_sample[j] ? (~first_gain << j) : 28'd0;
+          assign first_correction[j] = first_sample[j];
+        end else begin : g_first_positive
+          assign tree[0][j]          = first_sample[j] ? (first_gain << j) : 28'd0;
+          assign first_correction[j] = 1'b0;
+        end
+
+        if (SECOND_NEGATIVE) begin : g_second_negative
+          assign tree[0][12+j]        = second_sample[j] ? (~second_gain << j) : 28'd0;
+          assign second_correction[j] = second_sample[j];
+        end else begin : g_second_positive
+          assign tree[0][12+j]        = second_sample[j] ? (second_gain << j) : 28'd0;
+          assign second_correction[j] = 1'b0;
+        end
+      end
+
+      assign tree[0][24] = 28'(first_correction);
+      assign tree[0][25] = 28'(second_correction);
+
+      // Reduce the rows to two
+      for (genvar level = 0; level < LEVELS; level++) begin : g_level
+        localparam int IN = rows_after(ROWS, level);
+        localparam int GROUPS = IN / 3;
+
+        for (genvar g = 0; g < GROUPS; g++) begin : g_group
+          logic [28-1:0] a;
+          logic [28-1:0] b;
+          logic [28-1:0] c;
+
+          assign a = tree[level][3*g];
+          assign b = tree[level][3*g+1];
+          assign c = tree[level][3*g+2];
+          assign tree[level+1][2*g]   = a ^ b ^ c;
+          assign tree[level+1][2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+
+        for (genvar r = 3 * GROUPS; r < IN; r++) begin : g_pass
+          assign tree[level+1][r-GROUPS] = tree[level][r];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        tap_sum_a9[m][p]   <= tree[LEVELS][0];
+        tap_carry_a9[m][p] <= tree[LEVELS][1];
+      end
     end
   end
 
-  // A11: sum the taps, round and saturate
-  logic signed [27:0] real_total;
-  logic signed [27:0] imag_total;
-  logic [11:0]        real_result;
-  logic [11:0]        imag_result;
+  // A10: sum the taps with the rounding constant
+  logic [1:0][27:0] total_a10;
 
-  always_comb begin
-    real_total = 28'sd512;
-    imag_total = 28'sd512;
-    for (int m = 0; m < TAPS; m++) begin
-      real_total = real_total + 28'($signed(real_a10[m]));
-      imag_total = imag_total + 28'($signed(imag_a10[m]));
+  for (genvar p = 0; p < 2; p++) begin : g_total
+    localparam int ROWS = 2 * TAPS + 1;
+    localparam int LEVELS = level_count(ROWS);
+
+    logic [LEVELS:0][ROWS-1:0][27:0] tree;
+    logic [27:0]                     total;
+
+    for (genvar m = 0; m < TAPS; m++) begin : g_tap
+      assign tree[0][2*m]   = tap_sum_a9[m][p];
+      assign tree[0][2*m+1] = tap_carry_a9[m][p];
+    end
+
+    assign tree[0][2*TAPS] = 28'd512;
+
+    // Reduce the rows to two and add them
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      localparam int IN = rows_after(ROWS, level);
+      localparam int GROUPS = IN / 3;
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        logic [28-1:0] a;
+        logic [28-1:0] b;
+        logic [28-1:0] c;
+
+        assign a = tree[level][3*g];
+        assign b = tree[level][3*g+1];
+        assign c = tree[level][3*g+2];
+        assign tree[level+1][2*g]   = a ^ b ^ c;
+        assign tree[level+1][2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+
+      for (genvar r = 3 * GROUPS; r < IN; r++) begin : g_pass
+        assign tree[level+1][r-GROUPS] = tree[level][r];
+      end
+    end
+
+    assign total = tree[LEVELS][0] + tree[LEVELS][1];
+
+    always_ff @(posedge clk) begin
+      total_a10[p] <= total;
     end
   end
 
-  assign real_result = saturate(real_total);
-  assign imag_result = saturate(imag_total);
+  // A11: saturate
+  logic [11:0] real_result;
+  logic [11:0] imag_result;
+
+  assign real_result = saturate(total_a10[0]);
+  assign imag_result = saturate(total_a10[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -70,6 +70,13 @@ module dpd_capture (
   logic [23:0] obs_data_port;
   logic        finish;
 
+  logic        tx_command_write;
+  logic        tx_command_bank;
+  logic [8:0]  tx_command_address;
+  logic [31:0] tx_command_data;
+
+  logic        gram_command;
+  logic [9:0]  gram_command_index;
   logic        read_request;
   logic [9:0]  read_index;
   logic        read_pending;
@@ -77,7 +84,7 @@ module dpd_capture (
   logic        read_stream;
 
   // Gate the unit clock while idle
-  assign clock_enable = cap_start | cap_busy | cap_done | gram_rd_en | apb_cap_rd | read_pending;
+  assign clock_enable = cap_start | cap_busy | cap_done | gram_rd_en | gram_command | apb_cap_rd | read_pending;
 
   dpd_clock_gate u_clock_gate (
     .clk         (clk),
@@ -182,18 +189,53 @@ module dpd_capture (
     end
   end
 
-  // Share port 0 between capture writes and reads
-  assign read_request = gram_rd_en | apb_cap_rd;
-  assign read_index   = gram_rd_en ? gram_rd_index : apb_cap_rd_addr[9:0];
+  // Register each transmit write beside the macros
+  // The actuator output and the engine request arrive from other units, so both are registered
+  // here to drive the macro pins from flops. An engine read returns its words three cycles after
+  // gram_rd_en.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_command_write <= 1'b0;
+    end else begin
+      tx_command_write <= tx_write;
+    end
+  end
 
-  assign tx0_en    = tx_write ? ~tx_count[9] : read_request & ~read_index[9];
-  assign tx1_en    = tx_write ? tx_count[9] : read_request & read_index[9];
-  assign tx0_we    = tx_write;
-  assign tx1_we    = tx_write;
-  assign tx0_addr  = cap_busy ? tx_count[8:0] : read_index[8:0];
-  assign tx1_addr  = cap_busy ? tx_count[8:0] : read_index[8:0];
-  assign tx0_wdata = {tx_tag, dac_data};
-  assign tx1_wdata = {tx_tag, dac_data};
+  always_ff @(posedge gated_clk) begin
+    if (tx_write) begin
+      tx_command_bank    <= tx_count[9];
+      tx_command_address <= tx_count[8:0];
+      tx_command_data    <= {tx_tag, dac_data};
+    end
+  end
+
+  // Register each engine read request
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gram_command <= 1'b0;
+    end else begin
+      gram_command <= gram_rd_en;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (gram_rd_en) begin
+      gram_command_index <= gram_rd_index;
+    end
+  end
+
+  // Share port 0 between capture writes and reads
+  assign read_request = gram_command | apb_cap_rd;
+  assign read_index   = gram_command ? gram_command_index : apb_cap_rd_addr[9:0];
+
+  assign tx0_en    = tx_command_write ? ~tx_command_bank : read_request & ~read_index[9];
+  assign tx1_en    = tx_command_write ? tx_command_bank : read_request & read_index[9];
+  assign tx0_we    = tx_command_write;
+  assign tx1_we    = tx_command_write;
+  assign tx0_addr  = cap_busy ? tx_command_address : read_index[8:0];
+  assign tx1_addr  = cap_busy ? tx_command_address : read_index[8:0];
+  assign tx0_wdata = tx_command_data;
+  assign tx1_wdata = tx_command_data;
 
   assign obs0_en    = obs_write ? ~obs_count[9] : read_request & ~read_index[9];
   assign obs1_en    = obs_write ? obs_count[9] : read_request & read_index[9];

@@ -84,9 +84,9 @@ module dpd_gram #(
   logic [32:0] product_re;
   logic [32:0] product_im;
 
-  logic [4:1]  stage_valid;
-  logic [4:1]  stage_first;
-  logic [8:0]  stage_entry [1:4];
+  logic [3:1]  stage_valid;
+  logic [3:1]  stage_first;
+  logic [8:0]  stage_entry [1:3];
 
   logic        sum_read;
   logic        read_pending;
@@ -243,30 +243,29 @@ module dpd_gram #(
   // Carry each entry beside the multiplier
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= 4'd0;
+      stage_valid <= 3'd0;
     end else begin
-      stage_valid <= {stage_valid[3:1], issue_active};
+      stage_valid <= {stage_valid[2:1], issue_active};
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    stage_first    <= {stage_first[3:1], issue_first};
+    stage_first    <= {stage_first[2:1], issue_first};
     stage_entry[1] <= issue_entry;
     stage_entry[2] <= stage_entry[1];
     stage_entry[3] <= stage_entry[2];
-    stage_entry[4] <= stage_entry[3];
   end
 
   // Read the old sums two cycles before the write
   // The first row reads nothing, so the sums need no clearing pass.
-  assign sum_read = gram_busy ? stage_valid[2] & ~stage_first[2] : apb_sum_rd;
+  assign sum_read = gram_busy ? stage_valid[1] & ~stage_first[1] : apb_sum_rd;
 
   assign sum0_p1_en   = sum_read;
   assign sum1_p1_en   = sum_read;
   assign sum2_p1_en   = sum_read;
-  assign sum0_p1_addr = gram_busy ? stage_entry[2] : apb_sum_rd_entry;
-  assign sum1_p1_addr = gram_busy ? stage_entry[2] : apb_sum_rd_entry;
-  assign sum2_p1_addr = gram_busy ? stage_entry[2] : apb_sum_rd_entry;
+  assign sum0_p1_addr = gram_busy ? stage_entry[1] : apb_sum_rd_entry;
+  assign sum1_p1_addr = gram_busy ? stage_entry[1] : apb_sum_rd_entry;
+  assign sum2_p1_addr = gram_busy ? stage_entry[1] : apb_sum_rd_entry;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -300,20 +299,20 @@ module dpd_gram #(
   end
 
   // Add the product and write back
-  assign old_re = stage_first[4] ? 48'd0 : {read_data[1][15:0], read_data[0]};
-  assign old_im = stage_first[4] ? 48'd0 : {read_data[2], read_data[1][31:16]};
+  assign old_re = stage_first[3] ? 48'd0 : {read_data[1][15:0], read_data[0]};
+  assign old_im = stage_first[3] ? 48'd0 : {read_data[2], read_data[1][31:16]};
   assign new_re = old_re + {{15{product_re[32]}}, product_re};
   assign new_im = old_im + {{15{product_im[32]}}, product_im};
 
-  assign sum0_p0_en    = stage_valid[4];
-  assign sum1_p0_en    = stage_valid[4];
-  assign sum2_p0_en    = stage_valid[4];
-  assign sum0_p0_we    = stage_valid[4];
-  assign sum1_p0_we    = stage_valid[4];
-  assign sum2_p0_we    = stage_valid[4];
-  assign sum0_p0_addr  = stage_entry[4];
-  assign sum1_p0_addr  = stage_entry[4];
-  assign sum2_p0_addr  = stage_entry[4];
+  assign sum0_p0_en    = stage_valid[3];
+  assign sum1_p0_en    = stage_valid[3];
+  assign sum2_p0_en    = stage_valid[3];
+  assign sum0_p0_we    = stage_valid[3];
+  assign sum1_p0_we    = stage_valid[3];
+  assign sum2_p0_we    = stage_valid[3];
+  assign sum0_p0_addr  = stage_entry[3];
+  assign sum1_p0_addr  = stage_entry[3];
+  assign sum2_p0_addr  = stage_entry[3];
   assign sum0_p0_wdata = new_re[31:0];
   assign sum1_p0_wdata = {new_im[15:0], new_re[47:32]};
   assign sum2_p0_wdata = new_im[47:16];

@@ -28,8 +28,8 @@ module dpd_gram_term_former #(
   logic [10:0] fetch_index;
   logic        row_pending;
   logic        fetch_row;
-  logic [1:0]  fetch_valid;
-  logic [1:0]  fetch_is_row;
+  logic [2:0]  fetch_valid;
+  logic [2:0]  fetch_is_row;
 
   logic [6:0]  magnitude_pipe;
   logic [23:0] power;
@@ -50,6 +50,14 @@ module dpd_gram_term_former #(
   logic signed [12:0]    multiply_distance;
   logic signed [11:0]    multiply_re;
   logic signed [11:0]    multiply_im;
+  logic                  partial_valid;
+  logic                  partial_last;
+  logic [2:0]            partial_tap;
+  logic [2:0]            partial_segment;
+  logic signed [18:0]    partial_low_re;
+  logic signed [18:0]    partial_low_im;
+  logic signed [18:0]    partial_high_re;
+  logic signed [18:0]    partial_high_im;
   logic signed [24:0]    product_re;
   logic signed [24:0]    product_im;
 
@@ -76,14 +84,14 @@ module dpd_gram_term_former #(
     end
   end
 
-  // Follow each read through the capture macros
+  // Follow each read through the capture request register and macros
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_valid  <= 2'b00;
-      fetch_is_row <= 2'b00;
+      fetch_valid  <= 3'b000;
+      fetch_is_row <= 3'b000;
     end else begin
-      fetch_valid  <= {fetch_valid[0], gram_rd_en};
-      fetch_is_row <= {fetch_is_row[0], gram_rd_en & fetch_row};
+      fetch_valid  <= {fetch_valid[1:0], gram_rd_en};
+      fetch_is_row <= {fetch_is_row[1:0], gram_rd_en & fetch_row};
     end
   end
 
@@ -91,7 +99,7 @@ module dpd_gram_term_former #(
 
   // Shift the observation history and keep the target
   always_ff @(posedge clk) begin
-    if (fetch_valid[1]) begin
+    if (fetch_valid[2]) begin
       history <= {history[(TAPS-1)*24-1:0], gram_obs_word[23:0]};
       target  <= gram_tx_word[23:0];
     end
@@ -103,7 +111,7 @@ module dpd_gram_term_former #(
       align_error <= 1'b0;
     end else if (start) begin
       align_error <= 1'b0;
-    end else if (fetch_valid[1] & (gram_tx_word[31:24] != gram_obs_word[31:24])) begin
+    end else if (fetch_valid[2] & (gram_tx_word[31:24] != gram_obs_word[31:24])) begin
       align_error <= 1'b1;
     end
   end
@@ -121,7 +129,7 @@ module dpd_gram_term_former #(
     if (!rst_n) begin
       magnitude_pipe <= 7'd0;
     end else begin
-      magnitude_pipe <= {magnitude_pipe[5:0], fetch_valid[1] & fetch_is_row[1]};
+      magnitude_pipe <= {magnitude_pipe[5:0], fetch_valid[2] & fetch_is_row[2]};
     end
   end
 
@@ -185,14 +193,34 @@ module dpd_gram_term_former #(
     multiply_im       <= history[24*step_tap + 12 +: 12];
   end
 
+  // Multiply by the low and high halves of the distance
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+      partial_last  <= 1'b0;
+    end else begin
+      partial_valid <= multiply_valid;
+      partial_last  <= multiply_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    partial_tap     <= multiply_tap;
+    partial_segment <= multiply_segment;
+    partial_low_re  <= signed'({1'b0, multiply_distance[5:0]}) * multiply_re;
+    partial_low_im  <= signed'({1'b0, multiply_distance[5:0]}) * multiply_im;
+    partial_high_re <= signed'({1'b0, multiply_distance[11:6]}) * multiply_re;
+    partial_high_im <= signed'({1'b0, multiply_distance[11:6]}) * multiply_im;
+  end
+
   // Scale the delayed samples and round to 16 bits
-  assign product_re = multiply_distance * multiply_re + 25'sd128;
-  assign product_im = multiply_distance * multiply_im + 25'sd128;
+  assign product_re = (25'(partial_high_re) <<< 6) + 25'(partial_low_re) + 25'sd128;
+  assign product_im = (25'(partial_high_im) <<< 6) + 25'(partial_low_im) + 25'sd128;
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < TAPS; m++) begin
       for (int j = 0; j < 6; j++) begin
-        if (multiply_valid & (multiply_tap == 3'(m)) & (multiply_segment == 3'(j))) begin
+        if (partial_valid & (partial_tap == 3'(m)) & (partial_segment == 3'(j))) begin
           scaled[32*(6*m+j) +: 32] <= {product_im[23:8], product_re[23:8]};
         end
       end
@@ -205,7 +233,7 @@ module dpd_gram_term_former #(
       ready <= 1'b0;
     end else if (start | taken) begin
       ready <= 1'b0;
-    end else if (multiply_last) begin
+    end else if (partial_last) begin
       ready <= 1'b1;
     end
   end

@@ -8,36 +8,112 @@ module dpd_magnitude (
   output logic [11:0] magnitude
 );
 
-  logic signed [17:0] square_i_high;
-  logic signed [17:0] square_i_low;
-  logic signed [17:0] square_q_high;
-  logic signed [17:0] square_q_low;
-  logic signed [24:0] power_sum;
+  // Fold each part to its one's complement, so that the square of a
+  // negative part is fold * fold + 2 * fold + 1
+  logic [10:0] fold_i;
+  logic [10:0] fold_q;
 
-  // Square each part as two half-width products
-  always_ff @(posedge clk) begin
-    square_i_high <= $signed(in_i) * $signed(in_i[11:6]);
-    square_i_low  <= $signed(in_i) * $signed({1'b0, in_i[5:0]});
-    square_q_high <= $signed(in_q) * $signed(in_q[11:6]);
-    square_q_low  <= $signed(in_q) * $signed({1'b0, in_q[5:0]});
+  assign fold_i = in_i[10:0] ^ {11{in_i[11]}};
+  assign fold_q = in_q[10:0] ^ {11{in_q[11]}};
+
+  // List the partial products of both squares. Each fold square takes its
+  // cross products once, doubled, and rows i and i+6 share one row because
+  // their bits never overlap.
+  localparam int ROWS = 14;
+
+  function automatic int rows_after(input int rows, input int levels);
+    for (int l = 0; l < levels; l++) begin
+      rows = rows - rows / 3;
+    end
+    return rows;
+  endfunction
+
+  function automatic int level_count(input int rows);
+    int levels;
+    levels = 0;
+    while (rows > 2) begin
+      rows = rows - rows / 3;
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  function automatic logic [23:0] triangle(input logic [10:0] fold, input int i);
+    logic [23:0] products;
+    products = 24'(fold >> (i + 1)) << (2 * i + 2);
+    return fold[i] ? (products | (24'd1 << (2 * i))) : 24'd0;
+  endfunction
+
+  localparam int LEVELS = level_count(ROWS);
+
+  logic [LEVELS:0][ROWS-1:0][23:0] tree;
+
+  for (genvar i = 0; i < 6; i++) begin : g_square_row
+    if (i < 5) begin : g_pair
+      assign tree[0][i]     = triangle(fold_i, i) | triangle(fold_i, i + 6);
+      assign tree[0][6 + i] = triangle(fold_q, i) | triangle(fold_q, i + 6);
+    end else begin : g_single
+      assign tree[0][i]     = triangle(fold_i, i);
+      assign tree[0][6 + i] = triangle(fold_q, i);
+    end
   end
 
-  // Add the four products
-  assign power_sum = ((25'(square_i_high) + 25'(square_q_high)) <<< 6) + 25'(square_i_low) + 25'(square_q_low);
+  assign tree[0][12] = in_i[11] ? 24'({fold_i, 1'b1}) : 24'd0;
+  assign tree[0][13] = in_q[11] ? 24'({fold_q, 1'b1}) : 24'd0;
 
-  always_ff @(posedge clk) begin
-    power <= power_sum[23:0];
+  // Reduce the rows to two with full adders, three rows into two per level
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    localparam int IN = rows_after(ROWS, level);
+    localparam int GROUPS = IN / 3;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      logic [23:0] a;
+      logic [23:0] b;
+      logic [23:0] c;
+
+      assign a = tree[level][3*g];
+      assign b = tree[level][3*g+1];
+      assign c = tree[level][3*g+2];
+      assign tree[level+1][2*g]   = a ^ b ^ c;
+      assign tree[level+1][2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+    end
+
+    for (genvar r = 3 * GROUPS; r < IN; r++) begin : g_pass
+      assign tree[level+1][r-GROUPS] = tree[level][r];
+    end
   end
 
-  // Square root, one bit per step and three steps per stage. The remainder
-  // after k+1 root bits is at most twice the root, so it is cut to k+2 bits.
+  // Keep the power in carry-save form at A1
+  logic [23:0] power_sum;
+  logic [23:0] power_carry;
+
+  always_ff @(posedge clk) begin
+    power_sum   <= tree[LEVELS][0];
+    power_carry <= tree[LEVELS][1];
+  end
+
+  // Add the two rows at A2
+  logic [23:0] power_total;
+
+  assign power_total = power_sum + power_carry;
+
+  always_ff @(posedge clk) begin
+    power <= power_total;
+  end
+
+  // Square root, one bit per step. The first steps follow the power adder
+  // at A2, and the wider steps take two per stage from A3 to A6. The
+  // remainder after k+1 root bits is at most twice the root, so it is cut
+  // to k+2 bits.
+  localparam logic [11:0] STAGE_END = 12'b1010_1010_0100;
+
   logic [12:0][13:0] remainder;
   logic [12:0][11:0] root;
   logic [12:0][23:0] radicand;
 
   assign remainder[0] = '0;
   assign root[0]      = '0;
-  assign radicand[0]  = power;
+  assign radicand[0]  = power_total;
 
   for (genvar k = 0; k < 12; k++) begin : g_step
     localparam int BIT = 11 - k;
@@ -59,7 +135,7 @@ module dpd_magnitude (
     assign remainder_next = fits ? 14'(difference[k+1:0]) : 14'(current[k+1:0]);
     assign root_next      = {root[k][10:0], fits};
 
-    if (k % 3 == 2) begin : g_register
+    if (STAGE_END[k]) begin : g_register
       logic [13:0] remainder_stage;
       logic [11:0] root_stage;
       logic [23:0] radicand_stage;
