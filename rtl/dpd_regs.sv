@@ -111,7 +111,7 @@ module dpd_regs #(
   // Count each unit as busy from its start pulse through its done pulse.
   // This closes the cycles between a capture's end and the engine's automatic start.
   assign capture_active = cap_busy || cap_start || cap_done;
-  assign engine_active  = gram_busy || gram_start;
+  assign engine_active  = gram_busy || gram_start || gram_done;
 
   // Lock the shadows from the request until the active copies have loaded
   assign swap_pending = swap_request || (|swap_stage);
@@ -319,7 +319,8 @@ module dpd_regs #(
     end
   end
 
-  // Swap at a boundary with a request from an earlier cycle
+  // Swap at a boundary with a request from an earlier cycle. A request that
+  // arrives while a swap is still loading is taken as already served.
   assign swap = boundary && swap_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -327,7 +328,7 @@ module dpd_regs #(
       swap_request <= 1'b0;
       swap_stage   <= '0;
     end else begin
-      if (command_accepted && access_wdata[0]) begin
+      if (command_accepted && access_wdata[0] && !swap_pending) begin
         swap_request <= 1'b1;
       end else if (swap) begin
         swap_request <= 1'b0;

@@ -1,0 +1,28 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are worst setup (WNS),
+total negative setup (TNS) and worst hold, in ns, at the slow corner unless
+the record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synthesis 1
+     - synthesis, TAPS 2, 3 and 4
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 502,304 (TAPS 3)
+     - synthesis_1.rst
