@@ -118,6 +118,9 @@ module wompoo_dpd_tb;
   int     epoch;
   bit     rst_fell;
   longint last_low;
+  longint prior_low;
+  longint fall_cycle;
+  bit     reset_hold;
   bit     checking;
 
   // Stream logs, indexed by core cycle
@@ -144,6 +147,7 @@ module wompoo_dpd_tb;
   int          obs_vector_pos;
   longint      obs_vector_start;
   longint      tx_first_valid_cycle;
+  longint      force_valid_until;
 
   // Register mirror
   dpd_set_t    reset_set;
@@ -156,6 +160,7 @@ module wompoo_dpd_tb;
 
   // Actuator scoreboard
   dpd_set_t    sb_active;
+  dpd_set_t    sb_reset_active;
   dpd_set_t    sb_pend_set;
   bit          sb_pend;
   longint      sb_pend_from;
@@ -180,6 +185,7 @@ module wompoo_dpd_tb;
   realtime acc_start_time;
   realtime release_time;
   int      access_after_release_count;
+  int      busy_polls;
 
   // Capture prediction and sums
   logic [31:0] pred_tx  [1024];
@@ -482,6 +488,7 @@ module wompoo_dpd_tb;
     bit          in_valid;
     bit          may;
     bit          must;
+    bit          settled;
     logic [23:0] got;
     logic [23:0] expected_old;
     logic [23:0] expected_new;
@@ -489,24 +496,43 @@ module wompoo_dpd_tb;
     slot = int'(t % LOG_SIZE);
     out_slot = int'(c % LOG_SIZE);
     in_valid = tx_v_log[slot];
+    // Count edges from the release of rst_n: edges 1 and 2 drop, edge 3 may take, edge 4 on take
     age = t - last_low;
-    may = in_valid && age > 0;
-    must = in_valid && age >= 5;
+    may = in_valid && age >= 3;
+    must = in_valid && age >= 4;
+    settled = 1'b1;
+
+    // Let the output hold its last sample until the first edge after rst_n falls
+    if (c == fall_cycle) begin
+      age = t - prior_low;
+      may = in_valid && age >= 3;
+      must = 1'b0;
+      settled = 1'b0;
+    end
     got = dac_d_log[out_slot];
     if (dac_v_log[out_slot] && !may) begin
-      fail($sformatf("dac_tvalid high in cycle %0d with no accepted input in cycle %0d", c, t));
+      fail($sformatf("dac_tvalid high in cycle %0d with no accepted input in cycle %0d (edge %0d after the release)", c, t, age));
       return;
     end
     if (!dac_v_log[out_slot]) begin
       if (must) begin
-        fail($sformatf("no output in cycle %0d for the input of cycle %0d", c, t));
-      end else if (may && sb_amb_epoch == ep_log[slot]) begin
+        fail($sformatf("no output in cycle %0d for the input of cycle %0d (edge %0d after the release)", c, t, age));
+      end else if (settled && may && sb_amb_epoch == ep_log[slot]) begin
         fail($sformatf("input of cycle %0d dropped after an earlier one was taken out of reset", t));
       end
       return;
     end
-    if (!must) begin
+    if (!must && settled) begin
       sb_amb_epoch = ep_log[slot];
+    end
+
+    // Score a sample still held at the fall against the set that was active before the reset
+    if (!settled) begin
+      expected_old = actuator_model(tx_d_log[slot], sb_hist[0], sb_hist[1], sb_reset_active);
+      if (got != expected_old) begin
+        fail($sformatf("output %06h held into the reset in cycle %0d for input %06h, expected %06h", got, c, tx_d_log[slot], expected_old));
+      end
+      return;
     end
     if (ep_log[slot] != sb_epoch) begin
       sb_epoch = ep_log[slot];
@@ -561,6 +587,9 @@ module wompoo_dpd_tb;
       TX_RANDOM: begin
         valid = rnd(100) < tx_density;
         data = random_sample(tx_amplitude_shift);
+        if (cyc <= force_valid_until) begin
+          valid = 1'b1;
+        end
       end
       TX_VECTOR: begin
         if (tx_vector_pos < tx_vector.size()) begin
@@ -623,6 +652,10 @@ module wompoo_dpd_tb;
   always @(posedge clk) begin
     int slot;
     slot = int'(cyc % LOG_SIZE);
+    if (rst_fell) begin
+      prior_low = last_low;
+      fall_cycle = cyc;
+    end
     if (!rst_n || rst_fell) begin
       last_low = cyc;
     end
@@ -644,6 +677,24 @@ module wompoo_dpd_tb;
     end
     cyc = cyc + 1;
     drive_streams();
+  end
+
+  // Hold dac_tvalid and dac_tdata at 0 from the first clk edge after rst_n falls until it rises
+  always @(posedge clk) begin
+    if (!rst_n && epoch > 0) begin
+      #0.01;
+      reset_hold = !rst_n;
+    end
+  end
+
+  always @(posedge rst_n) begin
+    reset_hold = 1'b0;
+  end
+
+  always @(reset_hold or dac_tvalid or dac_tdata) begin
+    if (reset_hold && (dac_tvalid !== 1'b0 || dac_tdata !== 24'd0)) begin
+      fail($sformatf("dac_tvalid %b, dac_tdata %06h while rst_n is low", dac_tvalid, dac_tdata));
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -796,6 +847,7 @@ module wompoo_dpd_tb;
   function automatic void mirror_core_reset();
 
     shadow = reset_set;
+    sb_reset_active = sb_active;
     sb_active = reset_set;
     sb_pend = 1'b0;
     mirror_ctrl = 32'h0;
@@ -926,6 +978,7 @@ module wompoo_dpd_tb;
   task automatic apply_reset(input bit core, input bit apb, input bit minimum);
 
     if (core) begin
+      force_valid_until = 64'h7FFF_FFFF_FFFF_FFFF;
       rst_n = 1'b0;
       mirror_core_reset();
     end
@@ -936,12 +989,17 @@ module wompoo_dpd_tb;
       hold_minimum();
     end else begin
       wait_core(20 + rnd(20));
-      #(real'(rnd(1000)) / 100.0);
+      #(0.01 + real'(rnd(1000)) / 100.0);
     end
     rst_n = 1'b1;
     presetn = 1'b1;
     release_pcyc = pcyc;
     release_time = $realtime;
+
+    // Present a valid sample at each of the first edges after the release
+    if (core) begin
+      force_valid_until = cyc + 6;
+    end
   endtask
 
   // Release both resets for a few cycles before asserting them. Flops behind a clock gate that is off are reset
@@ -1175,6 +1233,10 @@ module wompoo_dpd_tb;
     obs_drop_cycle = -1;
     obs_vector_start = 0;
     tx_first_valid_cycle = -1;
+    force_valid_until = -1;
+    fall_cycle = -1;
+    prior_low = 0;
+    reset_hold = 1'b0;
     reset_set.bp = '0;
     reset_set.coef = '0;
     for (int j = 0; j < 6; j++) begin

@@ -83,7 +83,7 @@
       begin
         @(posedge pclk);
         wait_core(proc_offset);
-        #(real'(rnd(1200)) / 100.0);
+        #(0.01 + real'(rnd(1200)) / 100.0);
         fall_pcyc = pcyc;
         apply_reset(proc_core, proc_apb, proc_minimum);
       end
@@ -237,7 +237,8 @@
 
     note("core reset alone in mid-traffic, APB side keeps answering");
     wait_core(rnd(40));
-    #(real'(rnd(1300)) / 100.0);
+    #(0.01 + real'(rnd(1290)) / 100.0);
+    force_valid_until = 64'h7FFF_FFFF_FFFF_FFFF;
     rst_n = 1'b0;
     mirror_core_reset();
     wait_core(4);
@@ -250,10 +251,11 @@
       fail($sformatf("read during core reset: done %0d, pslverr %0d", done, err));
     end
     wait_core(rnd(10));
-    #(real'(rnd(1300)) / 100.0);
+    #(0.01 + real'(rnd(1290)) / 100.0);
     rst_n = 1'b1;
     release_pcyc = pcyc;
     release_time = $realtime;
+    force_valid_until = cyc + 6;
     access_after_release("core reset alone");
     check_registers("after core reset");
     if (irq) begin
@@ -271,7 +273,7 @@
     load_random(1'b1);
     start_capture(window_lo, window_hi);
     wait_core(30 + rnd(30));
-    #(real'(rnd(1300)) / 100.0);
+    #(0.01 + real'(rnd(1290)) / 100.0);
     apply_reset(1'b0, 1'b1, 1'b0);
     access_after_release("APB reset alone");
     wait_status_clear(32'h2, 2000, "capture across the APB reset");
@@ -292,7 +294,7 @@
       set_reg(ADDR_CAP_LEN, 32'd64);
       wr(ADDR_CMD, CMD_CAP);
       wait_core(100 + rnd(20));
-      #(real'(rnd(1300)) / 100.0);
+      #(0.01 + real'(rnd(1290)) / 100.0);
       apply_reset(1'b1, 1'b0, 1'b0);
       access_after_release($sformatf("core reset after %0d accesses", count));
       wait_core(300);
@@ -309,7 +311,7 @@
       restart_lo = acc_start_cyc;
       restart_hi = acc_end_cyc;
       wait_core(20 + rnd(20));
-      #(real'(rnd(1300)) / 100.0);
+      #(0.01 + real'(rnd(1290)) / 100.0);
       apply_reset(1'b0, 1'b1, 1'b0);
       access_after_release($sformatf("APB reset after %0d accesses", count));
       wait_core(50);
@@ -354,7 +356,7 @@
         note($sformatf("random state, then minimum %s", kinds[kind]));
         randomize_state(kinds[kind]);
         wait_core(rnd(200));
-        #(real'(rnd(1300)) / 100.0);
+        #(0.01 + real'(rnd(1290)) / 100.0);
         apply_reset(kind != 1, kind != 0, 1'b1);
         access_after_release({"minimum ", kinds[kind]});
         check_registers({"after minimum ", kinds[kind]});
@@ -427,6 +429,21 @@
     int          word;
     int          refusals;
     bit          aligned;
+    longint      loading_boundary [16];
+    longint      loading_request [16];
+    longint      loading_read [16];
+    int          loading_length [16];
+    bit          loading_pending [16];
+    int          trials;
+    int          offset;
+    int          offset_lo;
+    int          offset_hi;
+    int          inside_count;
+    longint      request_lo;
+    longint      request_hi;
+    longint      read_lo;
+    longint      read_hi;
+    longint      boundary;
 
     start_traffic(100, 3);
     wait_core(50);
@@ -560,8 +577,114 @@
     end
     check_registers("after the boundary trials");
 
-    note("frame lengths 0 and 1");
-    for (int len = 0; len < 2; len++) begin
+    // Each trial restarts the frame, requests a swap and requests it again near the boundary. The
+    // boundary is exact from the outputs, and the cycle in which a command executes is bounded by
+    // the restart offsets measured over all trials, so the verdicts are drawn after the last trial.
+    note("SWAP_REQ again while the swap is pending or loading");
+    trials = 12;
+    offset_lo = 1000;
+    offset_hi = -1000;
+    for (int trial = 0; trial < trials; trial++) begin
+      load_random(1'b0);
+      length = 2 * span - 9 + trial;
+      loading_length[trial] = length;
+      set_reg(ADDR_FRAME_LEN, 32'(length));
+      wr(ADDR_CMD, CMD_RESTART);
+      restart_lo = acc_start_cyc;
+      restart_hi = acc_end_cyc;
+      request_swap(32'h0, err);
+      apb_access(1'b1, ADDR_CMD, CMD_SWAP, rdata, err, done);
+      loading_request[trial] = acc_start_cyc;
+      if (!done || err) begin
+        fail($sformatf("trial %0d: second SWAP_REQ refused: done %0d, pslverr %0d", trial, done, err));
+      end
+      rd(ADDR_STATUS, data);
+      loading_read[trial] = acc_start_cyc;
+      loading_pending[trial] = data[0];
+      wait_core(30);
+      loading_boundary[trial] = -1;
+      if (sb_pend) begin
+        fail($sformatf("trial %0d: swap not seen", trial));
+        sb_pend = 1'b0;
+      end else if (sb_boundary_lo == sb_boundary_hi) begin
+        // The first boundary after the request is one frame after the restart
+        boundary = sb_boundary_hi;
+        offset = int'(boundary - 1 - length - restart_lo);
+        if (boundary - 1 - length > restart_hi) begin
+          fail($sformatf("trial %0d: boundary %0d is not one frame of %0d after the restart in %0d..%0d",
+                         trial, boundary, length, restart_lo, restart_hi));
+        end else begin
+          loading_boundary[trial] = boundary;
+          offset_lo = offset < offset_lo ? offset : offset_lo;
+          offset_hi = offset > offset_hi ? offset : offset_hi;
+        end
+      end
+      wait_status_clear(32'h1, 200, "second request");
+      wr(ADDR_IRQ_STATUS, 32'h1);
+    end
+
+    // Widen the bound by a cycle when only one offset was seen
+    if (offset_lo == offset_hi) begin
+      offset_lo--;
+      offset_hi++;
+    end
+    note($sformatf("commands execute %0d..%0d core cycles after their setup phase", offset_lo, offset_hi));
+    inside_count = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      boundary = loading_boundary[trial];
+      if (boundary < 0) begin
+        continue;
+      end
+      request_lo = loading_request[trial] + offset_lo;
+      request_hi = loading_request[trial] + offset_hi;
+      read_lo = loading_read[trial] + offset_lo;
+      read_hi = loading_read[trial] + offset_hi;
+      if (request_hi <= boundary + 5 && read_lo > boundary + 5) begin
+        // Pending or loading: the request is absorbed, so SWAP_PENDING is 0 once the load is done
+        if (request_lo >= boundary) begin
+          inside_count++;
+        end
+        if (loading_pending[trial]) begin
+          fail($sformatf("trial %0d: SWAP_REQ in %0d..%0d, boundary %0d: SWAP_PENDING 1 after the load, a second swap follows",
+                         trial, request_lo, request_hi, boundary));
+        end
+      end else if (request_lo > boundary + 5 && read_hi < boundary + loading_length[trial] + 5) begin
+        // After the load the request is a new one and waits for the next boundary
+        if (!loading_pending[trial]) begin
+          fail($sformatf("trial %0d: SWAP_REQ in %0d..%0d after the load of boundary %0d was lost", trial, request_lo, request_hi, boundary));
+        end
+      end
+      note($sformatf("trial %0d: frame %0d, second SWAP_REQ %0d..%0d cycles from the boundary, SWAP_PENDING %0d after it",
+                     trial, loading_length[trial], request_lo - boundary, request_hi - boundary, loading_pending[trial]));
+    end
+    if (inside_count < 2) begin
+      fail($sformatf("only %0d trials placed the second SWAP_REQ surely inside the load", inside_count));
+    end
+
+    note("SWAP_REQ together with FRAME_RESTART");
+    set_reg(ADDR_FRAME_LEN, 32'd60000);
+    load_random(1'b0);
+    request_swap(CMD_RESTART, err);
+    swap_lo = acc_start_cyc;
+    swap_hi = acc_end_cyc;
+    if (err) begin
+      fail("SWAP_REQ with FRAME_RESTART refused");
+    end
+    wait_core(30);
+    if (sb_pend) begin
+      fail("no swap after SWAP_REQ with FRAME_RESTART");
+      sb_pend = 1'b0;
+    end else if (sb_boundary_hi < swap_lo + 1 || sb_boundary_lo > swap_hi + 3) begin
+      fail($sformatf("swap in %0d..%0d after SWAP_REQ with FRAME_RESTART in %0d..%0d", sb_boundary_lo, sb_boundary_hi, swap_lo, swap_hi));
+    end
+    rd_check(ADDR_STATUS, 32'h0, "STATUS after SWAP_REQ with FRAME_RESTART");
+    wr(ADDR_IRQ_STATUS, 32'h1);
+
+    note("frame lengths 0, 1 and 5, with boundaries during the load");
+    for (int len = 0; len < 6; len++) begin
+      if (len > 1 && len < 5) begin
+        continue;
+      end
       set_reg(ADDR_FRAME_LEN, 32'(len));
       load_random(1'b0);
       request_swap(32'h0, err);
@@ -571,23 +694,68 @@
       if (sb_pend) begin
         fail($sformatf("no swap with frame length %0d", len));
         sb_pend = 1'b0;
-      end else if (sb_boundary_hi < swap_lo || sb_boundary_lo > swap_hi + 3) begin
+      end else if (sb_boundary_hi < swap_lo || sb_boundary_lo > swap_hi + 3 + len) begin
         fail($sformatf("swap in %0d..%0d with frame length %0d, request in %0d..%0d", sb_boundary_lo, sb_boundary_hi, len, swap_lo, swap_hi));
       end
-      rd_check(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT with frame length 0 or 1");
+      if (len < 2) begin
+        rd_check(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT with frame length 0 or 1");
+      end
+      rd_check(ADDR_STATUS, 32'h0, $sformatf("STATUS after the swap with frame length %0d", len));
+      rd_check(ADDR_IRQ_STATUS, 32'h1, $sformatf("SWAP_DONE with frame length %0d", len));
+      wr(ADDR_IRQ_STATUS, 32'h1);
+      wait_core(40);
+      rd_check(ADDR_IRQ_STATUS, 32'h0, $sformatf("IRQ_STATUS later with frame length %0d, no second swap", len));
     end
   endtask
 
   // ---------------------------------------------------------------------------
   // Capture pairing
 
+  // Start the engine and poll STATUS back to back through its completion
+  task automatic poll_engine(input int length, input int span, input int delay, input bit previous_error, input bit new_error);
+
+    logic [31:0] data;
+    int          polls;
+    int          lead;
+    wr(ADDR_CMD, CMD_GRAM);
+    lead = (length - TAPS + 1) * ENTRIES - 3 * span + delay;
+    wait_core(lead > 0 ? lead : 0);
+    polls = 0;
+    forever begin
+      rd(ADDR_STATUS, data);
+      if (data[2]) begin
+        if (data[3] != previous_error) begin
+          fail($sformatf("STATUS %08h: ALIGN_ERR changed while GRAM_BUSY is 1", data));
+        end
+      end else begin
+        if (data[3] != new_error) begin
+          fail($sformatf("STATUS %08h: GRAM_BUSY cleared with the ALIGN_ERR of the previous run", data));
+        end
+        break;
+      end
+      polls++;
+      if (polls > 2000) begin
+        fail("engine never completed");
+        break;
+      end
+    end
+    if (polls > 0) begin
+      busy_polls++;
+    end
+  endtask
+
   task automatic test_capture();
 
     dpd_set_t    set;
+    logic        err;
+    logic [31:0] data;
     longint      window_lo;
     longint      window_hi;
     int          delay;
     int          count;
+    int          span;
+    int          first_bad;
+    int          length;
 
     load_random(1'b0);
     set_reg(ADDR_FRAME_LEN, 32'd8);
@@ -602,8 +770,17 @@
       note($sformatf("capture in start phase %0d with gaps on both streams", phase));
       wait_core(phase * 3 + rnd(40));
       start_capture(window_lo, window_hi);
+      if (phase == 3) begin
+        note("CAP_LEN and CAP_DELAY written during the capture apply to the next one");
+        set_reg(ADDR_CAP_LEN, 32'(TAPS));
+        set_reg(ADDR_CAP_DELAY, 32'(delay + 5));
+      end
       wait_status_clear(32'h2, 2000, "capture");
       check_capture(count, delay, window_lo, window_hi);
+      if (phase == 3) begin
+        set_reg(ADDR_CAP_LEN, 32'(count));
+        set_reg(ADDR_CAP_DELAY, 32'(delay));
+      end
       for (int n = 0; n < count; n++) begin
         if (pred_obs[n] != pred_tx[n]) begin
           fail($sformatf("phase %0d: pair %0d is %08h with %08h", phase, n, pred_tx[n], pred_obs[n]));
@@ -637,6 +814,34 @@
     check_sums(count, sb_active.bp);
     set_reg(ADDR_CTRL, 32'h0);
     obs_drop_cycle = -1;
+
+    // Rerun the engine on this capture with a length that ends before or after the first unpaired
+    // word, so that ALIGN_ERR changes at every completion, and shift the polls a cycle each time
+    note("STATUS polled through completions that change ALIGN_ERR");
+    first_bad = -1;
+    for (int i = count - 1; i >= 0; i--) begin
+      if (pred_tx[i][31:24] != pred_obs[i][31:24]) begin
+        first_bad = i;
+      end
+    end
+    if (first_bad < TAPS) begin
+      fail($sformatf("first unpaired word %0d leaves no clean run", first_bad));
+    end else begin
+      measure_access(span);
+      busy_polls = 0;
+      for (int run = 0; run < 2 * span; run++) begin
+        length = run % 2 == 0 ? TAPS : first_bad + 1;
+        set_reg(ADDR_CAP_LEN, 32'(length));
+        poll_engine(length, span, run / 2, run % 2 == 0, run % 2 == 1);
+      end
+      note($sformatf("%0d of %0d completions polled while busy, first unpaired word %0d", busy_polls, 2 * span, first_bad));
+      if (busy_polls < span) begin
+        fail("too few completions were polled while the engine was busy");
+      end
+      check_sums(first_bad + 1, sb_active.bp);
+      set_reg(ADDR_CAP_LEN, 32'(count));
+      wr(ADDR_IRQ_STATUS, 32'hF);
+    end
 
     note("delay past the tag range and a longer capture across both macros");
     tx_density = 80;
@@ -723,9 +928,12 @@
 
   // Full-scale capture of 1,024 samples
   task automatic test_gram_full();
-    dpd_set_t set;
-    longint   window_lo;
-    longint   window_hi;
+    dpd_set_t    set;
+    dpd_set_t    moved;
+    logic        err;
+    logic [31:0] data;
+    longint      window_lo;
+    longint      window_hi;
 
     set = reset_set;
     for (int j = 0; j < 6; j++) begin
@@ -751,10 +959,35 @@
     wait_status_clear(32'h2, 4000, "capture");
     tx_mode = TX_IDLE;
     wr(ADDR_CMD, CMD_GRAM);
+
+    note("swap to other breakpoints while the engine runs");
+    moved = set;
+    for (int j = 0; j < 6; j++) begin
+      moved.bp[j] = 12'(1000 + rnd(1800));
+    end
+    load_shadow(moved);
+    request_swap(32'h0, err);
+    if (err) begin
+      fail("SWAP_REQ refused while the engine runs");
+    end
+    wait_status_clear(32'h1, 200, "swap while the engine runs");
+
+    // Adopt the new set here, because no sample passes the actuator during the run
+    sb_active = moved;
+    sb_pend = 1'b0;
+    rd_check(ADDR_STATUS, 32'h4, "STATUS after the swap, engine still running");
+    wr(ADDR_BP_SHADOW + 16'h4, 32'(rnd(4096)));
+    rd(ADDR_BP_SHADOW + 16'h4, data);
+    shadow.bp[1] = data[11:0];
+    set_reg(ADDR_CAP_DELAY, 32'd9);
+    set_reg(ADDR_IRQ_ENABLE, 32'h0);
+    check_registers("while the engine runs");
+    rd_check(ADDR_STATUS, 32'h4, "STATUS after the register checks, engine still running");
     wait_core(1022 * ENTRIES);
     wait_gram(4000);
     check_align(1'b0);
     check_capture(1024, 2, window_lo, window_hi);
+    note("sums must use the breakpoints latched at the engine start");
     check_sums(1024, set.bp);
   endtask
 
@@ -775,6 +1008,7 @@
   task automatic test_registers();
 
     logic [31:0]  data;
+    longint       start;
     logic [15:0]  unmapped [$];
     longint       window_lo;
     longint       window_hi;
@@ -816,6 +1050,18 @@
     if (data >= 1000) begin
       fail($sformatf("FRAME_COUNT %0d with frame length 1000", data));
     end
+
+    note("FRAME_LEN written below the current count");
+    set_reg(ADDR_FRAME_LEN, 32'hFFFFF);
+    wr(ADDR_CMD, CMD_RESTART);
+    wait_core(600);
+    set_reg(ADDR_FRAME_LEN, 32'd400);
+    start = acc_start_cyc;
+    rd(ADDR_FRAME_COUNT, data);
+    if (longint'(data) > acc_end_cyc - start) begin
+      fail($sformatf("FRAME_COUNT %0d, %0d core cycles after FRAME_LEN was set below the count", data, acc_end_cyc - start));
+    end
+    set_reg(ADDR_FRAME_LEN, 32'd1000);
 
     note("writes to read-only registers and windows");
     wr_refused(ADDR_ID, 32'h0);

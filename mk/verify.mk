@@ -1,0 +1,45 @@
+# Verification targets
+
+SIGNOFF_CONFIG = signoff/wompoo_dpd.toml
+SIGNOFF_OUT = $(BUILD_DIR)/signoff
+SIM_DIR = $(BUILD_DIR)/sim
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+TEST ?= workload
+SEED ?= 1
+TOOLS = signoff verilator yosys openroad sta python3 klayout
+
+.PHONY: tools model-test bench function sim ci
+
+# Fail at once when a tool is missing
+tools:
+	@for tool in $(TOOLS); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@python3 -c "import numpy" || { echo "missing Python module: numpy"; exit 1; }
+	@echo "tools: all present"
+
+# Run the reference model's own tests and compare the bench vectors with it
+model-test:
+	python3 tests/model/run_all.py
+
+# Run the bench through sign-off
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# Run the bench, its mutants and coverage through sign-off
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+
+# Build the bench alone for one quick run while debugging
+$(SIM_DIR)/Vwompoo_dpd_tb: $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.v)
+	verilator --binary --timing --timescale 1ns/1ps -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style \
+	  +incdir+tb --top-module wompoo_dpd_tb -Mdir $(SIM_DIR) \
+	  $(RTL_FILES) $(SRAM_MODEL) tb/models/sky130_fd_sc_hd__sdlclkp_2.v tb/wompoo_dpd_tb.sv
+
+sim: $(SIM_DIR)/Vwompoo_dpd_tb
+	$(SIM_DIR)/Vwompoo_dpd_tb +test=$(TEST) +seed=$(SEED) +period_ns=13.02 | grep -v -e " Reading " -e " Writing "
+
+# Run what CI runs: the model, the bench with its mutants and coverage, and
+# the flow through global placement with its own checks
+ci: tools model-test function place check-floorplan early
