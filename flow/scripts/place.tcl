@@ -1,0 +1,131 @@
+# Global placement
+
+source $::env(PROJECT_DIR)/flow/scripts/common.tcl
+read_corner_libraries
+read_db $::env(INPUT_DB)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Keep signals and clocks on met1 to met4
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Tell whether any row lies in a box
+proc has_rows {block box} {
+  lassign $box x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < $x1 && [$row_box xMax] > $x0 && [$row_box yMin] < $y1 && [$row_box yMax] > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Trim a channel to the part farther than a margin from the signal pins near it
+proc away_from_pins {block box margin} {
+  lassign $box x0 y0 x1 y1
+  set low {}
+  set high {}
+  set horizontal [expr {$x1 - $x0 > $y1 - $y0}]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set pin [$bpin getBBox]
+      if {[$pin xMin] >= $x1 + $margin || [$pin xMax] <= $x0 - $margin \
+          || [$pin yMin] >= $y1 + $margin || [$pin yMax] <= $y0 - $margin} {
+        continue
+      }
+      set pin_low [expr {$horizontal ? [$pin xMin] : [$pin yMin]}]
+      set pin_high [expr {$horizontal ? [$pin xMax] : [$pin yMax]}]
+      set low [expr {$low eq "" ? $pin_low : min($low, $pin_low)}]
+      set high [expr {$high eq "" ? $pin_high : max($high, $pin_high)}]
+    }
+  }
+  if {$low eq ""} {
+    return $box
+  }
+  if {$horizontal} {
+    if {$low + $high < $x0 + $x1} {
+      set x0 [expr {max($x0, $high + $margin)}]
+    } else {
+      set x1 [expr {min($x1, $low - $margin)}]
+    }
+    return [expr {$x1 > $x0 ? [list $x0 $y0 $x1 $y1] : {}}]
+  }
+  if {$low + $high < $y0 + $y1} {
+    set y0 [expr {max($y0, $high + $margin)}]
+  } else {
+    set y1 [expr {min($y1, $low - $margin)}]
+  }
+  return [expr {$y1 > $y0 ? [list $x0 $y0 $x1 $y1] : {}}]
+}
+
+# Softly block the channels between facing SRAMs
+# Global placement would otherwise fill them, and global routing overflows
+# at their mouths. A channel that opens on ports stays free beside them, so
+# that the input registers can sit by the pins. Channels without rows need nothing.
+set reach [to_dbu $block [expr {2 * $::env(MACRO_CHANNEL)}]]
+set pin_margin [to_dbu $block $::env(MACRO_CHANNEL)]
+set macros [dict values [sram_instances $block]]
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getName] >= [$second getName]} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set channel {}
+    set overlap_x [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
+    set overlap_y [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
+    set gap_x [expr {max([$a xMin], [$b xMin]) - min([$a xMax], [$b xMax])}]
+    set gap_y [expr {max([$a yMin], [$b yMin]) - min([$a yMax], [$b yMax])}]
+    if {$overlap_y > 0 && $gap_x > 0 && $gap_x <= $reach} {
+      set channel [list [expr {min([$a xMax], [$b xMax])}] [expr {max([$a yMin], [$b yMin])}] \
+        [expr {max([$a xMin], [$b xMin])}] [expr {min([$a yMax], [$b yMax])}]]
+    } elseif {$overlap_x > 0 && $gap_y > 0 && $gap_y <= $reach} {
+      set channel [list [expr {max([$a xMin], [$b xMin])}] [expr {min([$a yMax], [$b yMax])}] \
+        [expr {min([$a xMax], [$b xMax])}] [expr {max([$a yMin], [$b yMin])}]]
+    }
+    if {$channel eq "" || ![has_rows $block $channel]} {
+      continue
+    }
+    set channel [away_from_pins $block $channel $pin_margin]
+    if {$channel eq ""} {
+      continue
+    }
+    set blockage [odb::dbBlockage_create $block {*}$channel]
+    $blockage setSoft
+    puts [format "place: soft blockage between %s and %s: %s" [$first getName] [$second getName] \
+      [lmap value $channel {format %.2f [to_um $block $value]}]]
+  }
+}
+
+# Place the cells, weighting the critical nets
+# The resizer's trial buffers are taken out again, so the netlist stays the
+# floorplan's and repair is left to the next stage.
+set start [clock seconds]
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+puts "place: global placement took [expr {[clock seconds] - $start}] s"
+
+# Legalize into the rows
+# Tie cells keep a site free on either side, since conb_1 beside some cells breaks npc.2.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+
+write_db $::env(OUTPUT_DB)
+
+# Report timing with placement parasitics
+# Reset, scan enable and other high-fanout nets are still unbuffered here.
+estimate_parasitics -placement
+puts "place: timing as placed, ideal clocks, before repair"
+report_wns -max -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -group_path_count 3 -format end -digits 3

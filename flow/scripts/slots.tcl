@@ -1,0 +1,140 @@
+# SRAM slots and row keep-outs
+
+# Snap a length to the manufacturing grid of 5 nm
+proc on_grid {value} {
+  return [expr {round($value * 200.0) / 200.0}]
+}
+
+# Find the lowest bottom edge at or above a floor that puts the top edge on the SRAM top grid
+proc sram_y_above {floor height} {
+  set pitch $::env(SRAM_TOP_PITCH)
+  set offset $::env(SRAM_TOP_OFFSET)
+  set k [expr {int(ceil(($floor + $height - $offset) / $pitch - 1e-9))}]
+  return [on_grid [expr {$k * $pitch + $offset - $height}]]
+}
+
+# Find the highest bottom edge whose top edge stays at or below a ceiling and on the SRAM top grid
+proc sram_y_below {ceiling height} {
+  set pitch $::env(SRAM_TOP_PITCH)
+  set offset $::env(SRAM_TOP_OFFSET)
+  set k [expr {int(floor(($ceiling - $offset) / $pitch + 1e-9))}]
+  return [on_grid [expr {$k * $pitch + $offset - $height}]]
+}
+
+# Give the slot of every SRAM in a die of the given size, as name -> {x y orientation}
+proc sram_slots {die_width die_height sram_width sram_height} {
+  set channel $::env(MACRO_CHANNEL)
+  set tie_off $::env(MACRO_TIE_OFF_GAP)
+
+  # West column, port-1 tie-offs facing the west and south edges
+  set column_x [on_grid $tie_off]
+  set obs0_y [sram_y_above $tie_off $sram_height]
+  set obs1_y [sram_y_above [expr {$obs0_y + $sram_height + $channel}] $sram_height]
+  set tx0_y [sram_y_above [expr {$obs1_y + $sram_height + $channel}] $sram_height]
+
+  # South row, write faces over the south channel
+  set sum_y [sram_y_above $channel $sram_height]
+  set sum0_x [on_grid [expr {$column_x + $sram_width + $channel}]]
+  set sum1_x [on_grid [expr {$sum0_x + $sram_width + $channel}]]
+  set sum2_x [on_grid [expr {$sum1_x + $sram_width + $channel}]]
+
+  # North row, port-1 tie-offs facing the north edge
+  set tx1_y [sram_y_below [expr {$die_height - $tie_off}] $sram_height]
+
+  return [dict create \
+    u_cap_obs0 [list $column_x $obs0_y R180] \
+    u_cap_obs1 [list $column_x $obs1_y R180] \
+    u_cap_tx0 [list $column_x $tx0_y R180] \
+    u_cap_tx1 [list $sum0_x $tx1_y R0] \
+    u_sum0 [list $sum0_x $sum_y R0] \
+    u_sum1 [list $sum1_x $sum_y R0] \
+    u_sum2 [list $sum2_x $sum_y R0]]
+}
+
+# Give the notch in the die's northeast corner, as {x0 y0 x1 y1}
+proc notch_box {die_width die_height} {
+  set x0 [on_grid [expr {$die_width * (1.0 - $::env(NOTCH_WIDTH))}]]
+  set y0 [on_grid [expr {$die_height * (1.0 - $::env(NOTCH_HEIGHT))}]]
+  return [list $x0 $y0 $die_width $die_height]
+}
+
+# Widen the notch by the row halo, so that no row rail ends on its edge
+proc notch_keepout {die_width die_height} {
+  set halo $::env(MACRO_ROW_HALO)
+  lassign [notch_box $die_width $die_height] x0 y0 x1 y1
+  return [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] $x1 $y1]
+}
+
+# List the regions that carry no rows: the notch, each SRAM with its halo, the
+# strips between tie-off faces and the die edge, the lower gap of the column
+# and the channels around the south row. The transmit entry gap, the rev B
+# slot west of u_sum0 and the open core keep their rows.
+proc row_keepouts {die_width die_height boxes} {
+  set halo $::env(MACRO_ROW_HALO)
+  set keepouts [list [notch_keepout $die_width $die_height]]
+  dict for {name box} $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend keepouts [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+  }
+
+  lassign [dict get $boxes u_cap_obs0] column_x0 obs0_y0 column_x1 obs0_y1
+  lassign [dict get $boxes u_cap_obs1] - obs1_y0 - obs1_y1
+  lassign [dict get $boxes u_cap_tx0] - tx0_y0 - tx0_y1
+  lassign [dict get $boxes u_cap_tx1] tx1_x0 tx1_y0 tx1_x1 tx1_y1
+  lassign [dict get $boxes u_sum0] sum0_x0 sum_y0 sum0_x1 sum_y1
+  lassign [dict get $boxes u_sum1] sum1_x0 - sum1_x1 -
+  lassign [dict get $boxes u_sum2] sum2_x0 - sum2_x1 -
+
+  # Column strips and lower gap
+  lappend keepouts [list 0 0 $column_x0 $obs1_y1]
+  lappend keepouts [list 0 $tx0_y0 $column_x0 $tx0_y1]
+  lappend keepouts [list $column_x0 0 $column_x1 $obs0_y0]
+  lappend keepouts [list 0 $obs0_y1 $column_x1 $obs1_y0]
+
+  # North row strip
+  lappend keepouts [list $tx1_x0 $tx1_y1 $tx1_x1 $die_height]
+
+  # South channel, the gaps between sums and the gap east of u_sum2
+  lappend keepouts [list $sum0_x0 0 $die_width $sum_y0]
+  lappend keepouts [list $sum0_x1 0 $sum1_x0 $sum_y1]
+  lappend keepouts [list $sum1_x1 0 $sum2_x0 $sum_y1]
+  lappend keepouts [list $sum2_x1 0 $die_width $sum_y1]
+  return $keepouts
+}
+
+# Split one row around the keep-outs, dropping pieces too short for taps
+proc row_pieces {row_x0 row_x1 row_y0 row_y1 keepouts site_width min_width} {
+  set blocked {}
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$y1 <= $row_y0 || $y0 >= $row_y1 || $x1 <= $row_x0 || $x0 >= $row_x1} {
+      continue
+    }
+    # Widen to whole sites
+    set x0 [expr {$row_x0 + floor(($x0 - $row_x0) / $site_width + 1e-9) * $site_width}]
+    set x1 [expr {$row_x0 + ceil(($x1 - $row_x0) / $site_width - 1e-9) * $site_width}]
+    lappend blocked [list $x0 $x1]
+  }
+
+  set pieces {}
+  set start $row_x0
+  foreach span [lsort -real -index 0 $blocked] {
+    lassign $span x0 x1
+    if {$x0 > $start} {
+      lappend pieces [list $start $x0]
+    }
+    set start [expr {max($start, $x1)}]
+  }
+  if {$start < $row_x1} {
+    lappend pieces [list $start $row_x1]
+  }
+
+  set kept {}
+  foreach piece $pieces {
+    lassign $piece x0 x1
+    if {$x1 - $x0 >= $min_width - 1e-9} {
+      lappend kept $piece
+    }
+  }
+  return $kept
+}
