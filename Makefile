@@ -162,4 +162,4 @@ early: $(DESIGN_DIR)/3_place.odb
 # Verification
 # ---------------------------------------------------------------------------
 
-include mk/verify.mk mk/xcheck.mk
+include mk/verify.mk mk/xcheck.mk mk/scan.mk
