@@ -145,6 +145,19 @@ $(KEY_DIR)/3_place.key: $(DESIGN_DIR)/2_6_pdn.odb FORCE
 $(DESIGN_DIR)/3_place.odb: $(KEY_DIR)/3_place.key
 	$(call run_stage,flow/scripts/place.tcl,$(DESIGN_DIR)/2_6_pdn.odb)
 
+# Report placed timing in each sign-off mode, after a trial repair that is not saved
+PLACE_REPORT_DIR = $(DESIGN_DIR)/reports/place
+REPORT_DB ?= $(DESIGN_DIR)/3_scan_stitch.odb
+
+.PHONY: report-place
+report-place: $(PLACE_REPORT_DIR)/func.txt $(PLACE_REPORT_DIR)/shift.txt
+
+$(PLACE_REPORT_DIR)/%.txt: $(REPORT_DB) flow/scripts/report_place.tcl constraints/%.sdc
+	@mkdir -p $(@D)
+	INPUT_DB=$< MODE_SDC=constraints/$*.sdc MODE_NAME=$* $(OPENROAD) flow/scripts/report_place.tcl > $@.tmp 2>&1
+	@mv $@.tmp $@
+	@grep -E "^report:|^worst slack|^tns" $@
+
 # ---------------------------------------------------------------------------
 # Floorplan and early sign-off checks
 # ---------------------------------------------------------------------------

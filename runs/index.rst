@@ -26,3 +26,12 @@ the record says otherwise.
      - n/a
      - 502,304 (TAPS 3)
      - synthesis_1.rst
+   * - placement 1
+     - scan stitching after global placement
+     - -0.315 (func), +1.049 (shift)
+     - -0.781 (func), 0 (shift)
+     - -0.005, ideal clocks
+     - not routed
+     - not routed
+     - 558,014 (with scan flops, before repair)
+     - placement_1.rst

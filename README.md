@@ -1,0 +1,77 @@
+# Wompoo-DPD
+
+Wompoo-DPD is the piecewise-linear digital predistorter and adaptation engine of
+the single transmit chain in a 10 MHz private-LTE transceiver. Transmit samples
+(12-bit I and Q, AXI4-Stream) pass through a three-tap memory predistorter with
+seven magnitude segments at one sample per 76.8 MHz cycle. A capture unit stores
+up to 1,024 pairs of predistorted and observed samples, and a Gram engine turns
+them into the 96-bit normal-equation sums that firmware solves for new
+coefficients. Control is a 32-bit APB3 port on its own 40 MHz clock. The block
+is one flat sky130hd hard macro with seven 512x32 SRAMs.
+
+![Placed layout](runs/placement_1.png)
+
+The block is **not signed off**. The repository holds the RTL, the testbench,
+the constraints and the flow through scan stitching and global placement;
+clock tree, routing and the whole sign-off run are the next work, and every
+open item is listed in `signoff/pending`.
+
+## Targets and results
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| transmit latency, port to port | at most 15 cycles | 12 cycles | bench, `+test=workload` |
+| actuator throughput | 1 sample per cycle | 64,664 samples in 64,664 cycles | bench, `+test=workload` |
+| Gram engine, 3 taps | at most 254 cycles per captured sample | 64,061 cycles for 256 samples (250.2) | bench, `+test=workload` |
+| `TAPS` | 2 to 4, 3 planned | 3 | [Synthesis 1](runs/synthesis_1.rst) |
+| synthesized cells | about 40,000 estimated, at most 120,000 (1.5 x the locked 80,000) | 81,824 (79,512 logic cells) | [Synthesis 1](runs/synthesis_1.rst) |
+| standard-cell area with scan flops | 0.55 mm2 planned | 0.558 mm2 | [Placement 1](runs/placement_1.rst) |
+| starting utilization, row-area rule | 46% | 46.00% | [Placement 1](runs/placement_1.rst) |
+| outline | L from a 2:1 rectangle | 2,995.2 x 1,497.6 um, notch 1,198.1 x 748.8 um | [Placement 1](runs/placement_1.rst) |
+| placed setup slack, slow corner, `func` | within about 5% of 13.02 ns (-0.65 ns) | WNS -0.315 ns, TNS -0.781 ns | [Placement 1](runs/placement_1.rst) |
+| placed setup slack, slow corner, `shift` | within about 5% of 40 ns | WNS +1.049 ns | [Placement 1](runs/placement_1.rst) |
+| scan | eight chains balanced within one flop | 820 to 821 flops, one lockup latch | `make scan-sim` |
+| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `make function` |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `make function` |
+| setup and hold at every corner, IR drop, DRC, LVS | sign-off limits | not run yet | |
+
+## Using the repository
+
+You need the tools that this machine provides: the `signoff` command (the
+project's sign-off; only its SIGNOFF PASS counts), OpenROAD-flow-scripts in
+`$FLOW_HOME`, OpenROAD, Yosys with the slang front end, Verilator, Icarus
+Verilog, KLayout, Python 3 with NumPy, and the sky130A PDK with its SRAM macros
+in `$PDK_ROOT`. `make tools` fails if one is missing.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the reference model's tests, the testbench with its mutants and
+coverage through `signoff`, synthesis, the floorplan stages and global
+placement, the floorplan and scan target check, and `signoff --early` on the
+placed design. Other targets:
+
+| target | what it does |
+| --- | --- |
+| `make bench` | the testbench through `signoff --only lock,design,bench` |
+| `make sim TEST=swap` | one bench run in Verilator, for debugging |
+| `make model-test` | the reference model's tests, and the bench vectors against the model |
+| `make xcheck` | the four-state reset check in Icarus |
+| `make synth`, `floorplan`, `place` | the flow stages, each saved as a database under `build/wompoo_dpd/` |
+| `make scan-stitch`, `scan-sim` | scan chains and the shift simulation through every chain |
+| `make report-place` | placed timing in `func` and `shift` |
+| `make check-floorplan` | utilization, keep-outs, pin sides, macro slots and orientation, scan flops and layers |
+| `make early` | `signoff --early` on the placed database |
+
+A stage is redone only when the content of its inputs changes. `NUM_CORES`
+sets the thread count (4 by default); results repeat exactly only at a fixed
+count.
+
+## Documents
+
+* `doc/specification.rst`: the design, its numbers, pipeline, memories, clocks,
+  resets, floorplan and power plan.
+* `doc/interface.rst`: ports, registers and the outcome wherever requests meet.
+* `doc/design_review.rst`: the review findings and the test or run for each.
+* `runs/`: the table of runs and a record of each one that decided something.
