@@ -1,0 +1,374 @@
+# Clock tree and timing repair
+
+source $::env(PROJECT_DIR)/flow/scripts/common.tcl
+read_corner_libraries
+read_db $::env(INPUT_DB)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Legalize with room beside the tie cells
+# conb_1 next to some cells breaks npc.2, so it keeps a site free on either side.
+proc legalize {} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  check_placement
+}
+
+# Report slack at both corners
+proc report_slack {stage} {
+  puts "cts: $stage"
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts [format "cts: %-5s setup wns %8.3f tns %10.3f  hold wns %8.3f tns %10.3f" $corner {*}$figures]
+  }
+}
+
+# Buffer the ports and repair slew, capacitance and fanout
+# The fanout limit is the flow's own. Without it the reset and scan enable nets
+# are repaired as long chains of buffers, which miss recovery by several ns.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+legalize
+estimate_parasitics -placement
+report_slack "after design repair, ideal clocks"
+
+# Take the SRAM clock pins off the clock nets
+# The tree builder would give the macros a tree of their own, balanced apart
+# from the registers. They get drivers of their own on the register tree once it stands.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set sram_clock_pins {}
+set sram_clock_sources [dict create]
+dict for {name inst} [sram_instances $block] {
+  foreach iterm [$inst getITerms] {
+    if {![string match clk* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [lsearch -exact $clock_ports [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]] < 0} {
+      continue
+    }
+    lappend sram_clock_pins $iterm
+    dict set sram_clock_sources $iterm [[lindex [$net getBTerms] 0] getName]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the clock nets"
+
+# Build the tree
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the clock port that reaches a net through buffers alone
+proc buffered_source {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return ""
+    }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# List the register clock pins that exchange data with an SRAM port
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+proc port_registers {inst port} {
+  set name [$inst getName]
+  set inputs [get_pins -quiet [list $name/addr$port* $name/din$port* $name/csb$port $name/web$port $name/wmask$port*]]
+  set outputs [get_pins -quiet $name/dout$port*]
+  set cells {}
+  if {[llength $inputs]} {
+    lappend cells {*}[get_fanin -to $inputs -startpoints_only -only_cells -flat]
+  }
+  if {[llength $outputs]} {
+    lappend cells {*}[get_fanout -from $outputs -endpoints_only -only_cells -flat]
+  }
+  set clock_pins {}
+  foreach cell $cells {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {[dict exists $::register_clock_pins [get_full_name $pin]]} {
+        lappend clock_pins [sta::sta_to_db_pin $pin]
+      }
+    }
+  }
+  return $clock_pins
+}
+
+# Give the slow-corner latency of a pin on a clock
+proc latency {pin clock} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set corner [lindex $::env(CORNERS) 0]
+  if {![dict exists $arrivals $clock $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+}
+
+# Collect the clock nets that reach their port through buffers alone
+# Only these may clock an SRAM, since a gated net would stop the macro's clock.
+sta::worst_slack_cmd max
+set ungated [dict create]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set source [buffered_source $net]
+  if {$source in $clock_ports} {
+    dict lappend ungated $source $net
+  }
+}
+
+# Choose a tap of the tree for an SRAM clock driver
+# The tap is the unused ungated net passing near the pin whose latency, with the
+# driver's delay and that of the wire to it, comes closest to the target. Each
+# millimetre of wire to the tap counts as a fixed latency error, to keep taps near.
+proc choose_tap {iterm source clock target offset slope used} {
+  set block [ord::get_db_block]
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set radius [to_dbu $block $::env(SRAM_TAP_RADIUS)]
+  set nearby {}
+  set fallback {}
+  foreach net [dict get $::ungated $source] {
+    if {$net in $used} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    set distance ""
+    foreach net_iterm [$net getITerms] {
+      lassign [$net_iterm getAvgXY] - x y
+      set reach [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance eq "" || $reach < $distance} {
+        set distance $reach
+      }
+    }
+    set value [latency [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] $clock]
+    if {$value eq ""} {
+      continue
+    }
+    set predicted [expr {$value + $offset + $slope * [to_um $block $distance]}]
+    set cost [expr {abs($predicted - $target) + $::env(SRAM_TAP_WIRE_COST) * [to_um $block $distance] / 1000}]
+    set entry [list $cost $distance $value $net]
+    if {$distance <= $radius} {
+      lappend nearby $entry
+    }
+    lappend fallback $entry
+  }
+  if {[llength $nearby] == 0} {
+    set nearby [lrange [lsort -integer -index 1 $fallback] 0 0]
+  }
+  return [lindex [lsort -real -index 0 $nearby] 0]
+}
+
+# Give each SRAM clock pin a driver of its own on the register tree
+# The driver sits beside the pin and taps the tree where the latency matches the
+# mean of the registers that exchange data with that port, so the macro is
+# balanced against them and not against a macro tree. The tap is chosen twice,
+# the second time with the driver's delay as measured after the first.
+set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set drivers {}
+set used {}
+foreach iterm $sram_clock_pins {
+  set inst [$iterm getInst]
+  set source [dict get $sram_clock_sources $iterm]
+  set clock ""
+  foreach candidate [all_clocks] {
+    if {[get_full_name [lindex [get_property $candidate sources] 0]] eq $source} {
+      set clock [get_name $candidate]
+    }
+  }
+  if {$clock eq "" || ![dict exists $ungated $source]} {
+    error "cts: no ungated clock net of $source for [$inst getName]"
+  }
+
+  # Average the latency of the registers on this port
+  set port [string index [[$iterm getMTerm] getName] end]
+  set sum 0.0
+  set count 0
+  foreach register_pin [port_registers $inst $port] {
+    set value [latency [sta::find_pin [[$register_pin getInst] getName]/[[$register_pin getMTerm] getName]] $clock]
+    if {$value ne ""} {
+      set sum [expr {$sum + $value}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: no clocked register exchanges data with [$inst getName] port $port"
+  }
+  set target [expr {$sum / $count}]
+
+  # Place the driver just outside the macro edge nearest the pin
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set box [$inst getBBox]
+  set gap [to_dbu $block 5]
+  set sides [list \
+    [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - $gap - [$master getWidth]}] $pin_y] \
+    [list [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $gap}] $pin_y] \
+    [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - $gap - [$master getHeight]}]] \
+    [list [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + $gap}]]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] - x y
+  set name "sram_clock_[string map {/ _} [$inst getName]]_[[$iterm getMTerm] getName]"
+  set driver [odb::dbInst_create $block $master $name]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  $iterm connect $net
+  foreach driver_iterm [$driver getITerms] {
+    if {[$driver_iterm isOutputSignal]} {
+      $driver_iterm connect $net
+    } elseif {[$driver_iterm isInputSignal]} {
+      set input $driver_iterm
+    }
+  }
+  lassign [choose_tap $iterm $source $clock $target $::env(SRAM_CLOCK_DELAY) 0.0 $used] - distance value tap
+  $input connect $tap
+  lappend used $tap
+  lappend drivers [list $iterm $input $source $clock $target $tap]
+}
+
+# Choose each tap again with the driver's delay as measured
+# The delay from tap to macro pin is fitted as a constant plus a part that grows
+# with the distance from the tap's nearest pin.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set samples {}
+foreach entry $drivers {
+  lassign $entry iterm input source clock target tap
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set driver [$tap getFirstOutput]
+  set tap_latency [latency [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] $clock]
+  lassign [$input getAvgXY] - input_x input_y
+  set distance ""
+  foreach net_iterm [$tap getITerms] {
+    lassign [$net_iterm getAvgXY] - x y
+    set reach [expr {abs($x - $input_x) + abs($y - $input_y)}]
+    if {$net_iterm ne $input && ($distance eq "" || $reach < $distance)} {
+      set distance $reach
+    }
+  }
+  lappend samples [list [to_um $block $distance] [expr {[latency $pin $clock] - $tap_latency}]]
+}
+set count [llength $samples]
+set mean_distance [expr {[tcl::mathop::+ {*}[lmap sample $samples {lindex $sample 0}]] / $count}]
+set mean_offset [expr {[tcl::mathop::+ {*}[lmap sample $samples {lindex $sample 1}]] / $count}]
+set covariance 0.0
+set variance 0.0
+foreach sample $samples {
+  lassign $sample distance offset
+  set covariance [expr {$covariance + ($distance - $mean_distance) * ($offset - $mean_offset)}]
+  set variance [expr {$variance + ($distance - $mean_distance) ** 2}]
+}
+set slope [expr {$variance > 0 ? max(0.0, $covariance / $variance) : 0.0}]
+set offset [expr {$mean_offset - $slope * $mean_distance}]
+puts [format "cts: SRAM clock driver delay %.3f ns plus %.3f ns per mm from its tap" $offset [expr {1000 * $slope}]]
+set retapped {}
+set used [lmap entry $drivers {lindex $entry 5}]
+foreach entry $drivers {
+  lassign $entry iterm input source clock target tap
+  set others [lsearch -all -inline -exact -not $used $tap]
+  set better [lindex [choose_tap $iterm $source $clock $target $offset $slope $others] 3]
+  if {$better ne $tap} {
+    $input disconnect
+    $input connect $better
+    set used [lreplace $used [lsearch -exact $used $tap] [lsearch -exact $used $tap] $better]
+    set tap $better
+  }
+  lappend retapped [list $iterm $tap $target]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach entry $retapped {
+  lassign $entry iterm tap target
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set source [dict get $sram_clock_sources $iterm]
+  foreach candidate [all_clocks] {
+    if {[get_full_name [lindex [get_property $candidate sources] 0]] eq $source} {
+      set clock [get_name $candidate]
+    }
+  }
+  puts [format "cts: %s/%s taps %s, latency %.3f ns against %.3f ns for its registers" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$tap getName] [latency $pin $clock] $target]
+}
+
+# Legalize the tree buffers
+legalize
+estimate_parasitics -placement
+
+# Report the tree
+report_clock_skew -setup -digits 3
+report_clock_skew -hold -digits 3
+foreach clock [all_clocks] {
+  foreach corner $::env(CORNERS) {
+    puts [format "cts: %s %s mean register latency %.3f ns" [get_name $clock] $corner \
+      [mean_clock_arrival [get_name $clock] $corner]]
+  }
+}
+foreach iterm $sram_clock_pins {
+  set pin [sta::find_pin [$iterm getName]]
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    dict for {corner time} $corners {
+      puts [format "cts: %s %s latency %s %.3f ns" [$iterm getName] $clock $corner [sta::time_sta_ui $time]]
+    }
+  }
+}
+
+# Read the constraints again with the tree built
+# Port budgets now count from the registers' mean arrival on the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_slack "after the tree, before timing repair"
+
+# Repair slew and capacitance again, then setup, then hold at both corners
+# Legalization has moved cells since the first repair and the tree has loaded its nets.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+report_slack "after second design repair"
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+report_slack "after setup repair"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+report_slack "after hold repair"
+
+# Legalize the repair buffers
+legalize
+estimate_parasitics -placement
+report_slack "after legalization"
+report_checks -path_delay max -group_path_count 3 -format end -digits 3
+report_checks -path_delay min -group_path_count 3 -format end -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $::env(OUTPUT_DB)

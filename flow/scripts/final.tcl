@@ -1,0 +1,36 @@
+# Fill and final database
+
+source $::env(PROJECT_DIR)/flow/scripts/common.tcl
+read_corner_libraries
+read_db $::env(INPUT_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Fill the rows
+# Decap went in before detailed routing, since decap cells placed next to
+# routed wires can break spacing. Fill cells have no metal besides the rails.
+filler_placement $::env(FILL_CELLS)
+check_placement
+
+# Tie every supply pin
+global_connect
+
+write_db $::env(OUTPUT_DB)
+
+# Write the DEF without routing obstructions
+# The notch obstructions would be streamed as blockage shapes.
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $::env(FINAL_DEF)
+
+# Write the netlist without physical-only cells
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match *__decap_* [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $::env(FINAL_NETLIST)

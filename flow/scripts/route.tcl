@@ -1,0 +1,120 @@
+# Global and detailed routing
+
+source $::env(PROJECT_DIR)/flow/scripts/common.tcl
+read_corner_libraries
+read_db $::env(INPUT_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set_thread_count $::env(NUM_CORES)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Read the constraints against the built tree
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Report slack at both corners
+proc report_slack {stage} {
+  puts "route: $stage"
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts [format "route: %-5s setup wns %8.3f tns %10.3f  hold wns %8.3f tns %10.3f" $corner {*}$figures]
+  }
+}
+
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+if {$::env(ROUTE_STEP) eq "global"} {
+  # Derate the routing layers
+  # The lower layers lose most to pin access and the met1 rails. These are set
+  # here and not before placement, where the placer would read them as well.
+  foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+
+  # Check the soft blockages between facing SRAMs
+  # Placement puts them in the channels so that the channel mouths keep room for wires.
+  set soft 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      incr soft
+    }
+  }
+  puts "route: $soft soft placement blockages in the SRAM channels"
+
+  # Route globally
+  pin_access
+  global_route -congestion_iterations 50 \
+    -congestion_report_file $reports/congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_slack "after global route"
+
+  # Repair timing with the global routes' parasitics
+  # Repaired and moved cells are routed again incrementally.
+  if {$::env(GLOBAL_ROUTE_REPAIR)} {
+    global_route -start_incremental
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    check_placement
+    global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+    estimate_parasitics -global_routing
+    report_slack "after repair at global route"
+  }
+
+  # Repair antennas on the global routes
+  # The SRAM input pins carry a gate area in the run-time LEF, so nets into them are repaired too.
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 30
+  check_placement
+  check_antennas -report_file $reports/global_route_antennas.rpt
+  estimate_parasitics -global_routing
+  report_slack "after antenna repair"
+  report_checks -path_delay max -group_path_count 3 -format end -digits 3
+  report_checks -path_delay min -group_path_count 3 -format end -digits 3
+
+  write_guides $reports/route.guide
+  write_db $::env(OUTPUT_DB)
+  exit
+}
+
+# Route in detail
+if {![grt::have_routes]} {
+  error "route: the database holds no global routes"
+}
+
+# Fill the gaps of three sites and more with decap
+# Decap placed beside routed wires can break spacing, so it goes in before the router.
+# The one- and two-site gaps are left to the fill cells.
+filler_placement -prefix DECAP_ $::env(DECAP_CELLS)
+check_placement
+global_connect
+
+detailed_route -output_drc $reports/detailed_route_drc.rpt \
+  -output_maze $reports/detailed_route_maze.log \
+  -drc_report_iter_step 5 -verbose 1
+
+# Repair the antennas that remain and route the changed nets again
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+  puts "route: antenna repair round $round"
+  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30
+  detailed_route -output_drc $reports/detailed_route_drc.rpt \
+    -output_maze $reports/detailed_route_maze.log -verbose 1
+}
+check_antennas -report_file $reports/detailed_route_antennas.rpt
+
+if {![design_is_routed]} {
+  error "route: unrouted nets remain"
+}
+report_design_area
+write_db $::env(OUTPUT_DB)

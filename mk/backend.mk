@@ -1,0 +1,147 @@
+# Clock tree, routing, final database, GDS and hand-off views
+
+# Clock tree and timing repair
+CTS_INPUT_DB ?= $(DESIGN_DIR)/3_place.odb
+export PORT_BUFFER ?= sky130_fd_sc_hd__buf_4
+export MAX_FANOUT ?= 16
+export SLEW_MARGIN ?= 20
+export CAP_MARGIN ?= 20
+export CTS_ROOT_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export SRAM_CLOCK_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
+export SRAM_CLOCK_DELAY ?= 0.3
+export SRAM_TAP_RADIUS ?= 1500
+export SRAM_TAP_WIRE_COST ?= 0.2
+export SETUP_SLACK_MARGIN ?= 0.0
+export HOLD_SLACK_MARGIN ?= 0.05
+
+# Routing
+export GLOBAL_ROUTE_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.1 met4 0.1
+export GLOBAL_ROUTE_REPAIR ?= 1
+export ANTENNA_DIODE ?= sky130_fd_sc_hd__diode_2
+export ANTENNA_ROUNDS ?= 2
+export DECAP_CELLS ?= sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+export REPORTS_DIR = $(DESIGN_DIR)/reports
+
+# Final database
+export FILL_CELLS ?= sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+export FINAL_DEF = $(DESIGN_DIR)/6_final.def
+export FINAL_NETLIST = $(DESIGN_DIR)/6_final.v
+
+# Layout
+KLAYOUT_TEMPLATE = $(PLATFORM_DIR)/sky130hd.lyt
+KLAYOUT_TECH = $(DESIGN_DIR)/objects/$(DESIGN_NAME).lyt
+STREAM_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(ADDITIONAL_LEFS)
+STREAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(ADDITIONAL_GDS)
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
+
+# Hand-off views
+VIEW_DIR = $(DESIGN_DIR)/views
+VIEW_SDC ?= constraints/func.sdc
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+CTS_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+  PORT_BUFFER MAX_FANOUT SLEW_MARGIN CAP_MARGIN CTS_ROOT_BUFFER CTS_BUFFERS SRAM_CLOCK_BUFFER SRAM_CLOCK_DELAY \
+  SRAM_TAP_RADIUS SRAM_TAP_WIRE_COST \
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+ROUTE_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+  GLOBAL_ROUTE_ADJUSTMENTS GLOBAL_ROUTE_REPAIR SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+  ANTENNA_DIODE ANTENNA_ROUNDS DECAP_CELLS
+FINAL_SETTINGS = $(COMMON_SETTINGS) FILL_CELLS
+GDS_SETTINGS = DESIGN_NAME KLAYOUT_VERSION
+VIEW_SETTINGS = $(COMMON_SETTINGS) VIEW_SDC OPENROAD_VERSION
+
+.PHONY: cts route final gds views
+cts: $(DESIGN_DIR)/4_cts.odb
+route: $(DESIGN_DIR)/5_2_route.odb
+final: $(DESIGN_DIR)/6_final.odb
+gds: $(DESIGN_DIR)/6_final.gds
+views: $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME).sdc $(VIEW_DIR)/$(DESIGN_NAME).v \
+  $(foreach corner,$(CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib)
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+$(KEY_DIR)/4_cts.key: $(CTS_INPUT_DB) FORCE
+	$(call write_key,flow/scripts/cts.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $<,$(CTS_SETTINGS))
+$(DESIGN_DIR)/4_cts.odb: $(KEY_DIR)/4_cts.key
+	$(call run_stage,flow/scripts/cts.tcl,$(CTS_INPUT_DB))
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+$(KEY_DIR)/5_1_grt.key: $(DESIGN_DIR)/4_cts.odb FORCE
+	$(call write_key,flow/scripts/route.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $<,$(ROUTE_SETTINGS))
+$(DESIGN_DIR)/5_1_grt.odb: export ROUTE_STEP = global
+$(DESIGN_DIR)/5_1_grt.odb: $(KEY_DIR)/5_1_grt.key
+	$(call run_stage,flow/scripts/route.tcl,$(DESIGN_DIR)/4_cts.odb)
+
+$(KEY_DIR)/5_2_route.key: $(DESIGN_DIR)/5_1_grt.odb FORCE
+	$(call write_key,flow/scripts/route.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $<,$(ROUTE_SETTINGS))
+$(DESIGN_DIR)/5_2_route.odb: export ROUTE_STEP = detail
+$(DESIGN_DIR)/5_2_route.odb: $(KEY_DIR)/5_2_route.key
+	$(call run_stage,flow/scripts/route.tcl,$(DESIGN_DIR)/5_1_grt.odb)
+
+# ---------------------------------------------------------------------------
+# Final database, DEF and netlist
+# ---------------------------------------------------------------------------
+
+$(KEY_DIR)/6_final.key: $(DESIGN_DIR)/5_2_route.odb FORCE
+	$(call write_key,flow/scripts/final.tcl $(COMMON_SCRIPTS) $<,$(FINAL_SETTINGS))
+$(DESIGN_DIR)/6_final.odb: $(KEY_DIR)/6_final.key
+	$(call run_stage,flow/scripts/final.tcl,$(DESIGN_DIR)/5_2_route.odb)
+$(FINAL_DEF) $(FINAL_NETLIST): $(DESIGN_DIR)/6_final.odb
+	@test -f $@
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+
+# The stream reads the DEF, so the LEFs in the technology are named from its folder.
+# KLayout only warns about a cell or via that it cannot find, and that counts as a failure here.
+$(KEY_DIR)/6_final_gds.key: $(FINAL_DEF) FORCE
+	$(call write_key,flow/scripts/gds_tech.py $(KLAYOUT_TEMPLATE) $(STREAM_LEFS) $(STREAM_GDS) $<,$(GDS_SETTINGS))
+$(DESIGN_DIR)/6_final.gds: $(KEY_DIR)/6_final_gds.key
+	@mkdir -p $(dir $(KLAYOUT_TECH)) $(LOG_DIR)
+	python3 flow/scripts/gds_tech.py --template $(KLAYOUT_TEMPLATE) --output $(KLAYOUT_TECH) \
+	  --def-dir $(dir $(FINAL_DEF)) --lef $(STREAM_LEFS)
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FINAL_DEF) -rd in_files="$(STREAM_GDS)" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$(@:.gds=.tmp.gds) -rd tech_file=$(KLAYOUT_TECH) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/6_final_gds.log; exit 1; }
+	@if grep -q "^Warning" $(LOG_DIR)/6_final_gds.log; then \
+	  grep "^Warning" $(LOG_DIR)/6_final_gds.log | head; echo "gds: the stream lost shapes"; exit 1; fi
+	@mv $(@:.gds=.tmp.gds) $@
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+$(KEY_DIR)/views.key: $(DESIGN_DIR)/6_final.odb FORCE
+	$(call write_key,flow/scripts/views.tcl flow/scripts/abstract.tcl $(COMMON_SCRIPTS) $(VIEW_SDC) $<,$(VIEW_SETTINGS))
+
+$(VIEW_DIR)/$(DESIGN_NAME).lef: $(KEY_DIR)/views.key
+	@mkdir -p $(@D) $(LOG_DIR)
+	INPUT_DB=$(DESIGN_DIR)/6_final.odb OUTPUT_LEF=$@.tmp \
+	  $(OPENROAD) -log $(LOG_DIR)/views_abstract.log flow/scripts/abstract.tcl
+	@mv $@.tmp $@
+
+# Each corner is written in a session of its own. With both corners loaded,
+# the fast model would take the slow corner's clock-to-output times.
+$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(KEY_DIR)/views.key
+	@mkdir -p $(@D) $(LOG_DIR)
+	INPUT_DB=$(DESIGN_DIR)/6_final.odb VIEW_CORNER=$* SDC_FILE=$(abspath $(VIEW_SDC)) \
+	  VIEW_LIBERTY=$@.tmp VIEW_SPEF=$(VIEW_DIR)/$(DESIGN_NAME)_$*.spef \
+	  $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/scripts/views.tcl
+	@mv $@.tmp $@
+
+$(VIEW_DIR)/$(DESIGN_NAME).sdc: $(VIEW_SDC) $(KEY_DIR)/views.key
+	@mkdir -p $(@D)
+	cp $(VIEW_SDC) $@
+
+$(VIEW_DIR)/$(DESIGN_NAME).v: $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
