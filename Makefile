@@ -168,7 +168,7 @@ CHECK_DB ?= $(DESIGN_DIR)/3_place.odb
 check-floorplan: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
-early: $(DESIGN_DIR)/3_place.odb
+early: $(DESIGN_DIR)/3_scan_stitch.odb
 	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) --early $< --out $(BUILD_DIR)/signoff/early
 
 # ---------------------------------------------------------------------------

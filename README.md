@@ -48,9 +48,11 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests, the testbench with its mutants and
-coverage through `signoff`, synthesis, the floorplan stages and global
-placement, the floorplan and scan target check, and `signoff --early` on the
-placed design. Other targets:
+coverage through `signoff`, the four-state reset check, synthesis, the
+floorplan stages and global placement, the floorplan and scan target check,
+scan stitching with the shift simulation through every chain, and
+`signoff --early` on the stitched design. It took 17 minutes on 6 threads in a
+fresh clone. Other targets:
 
 | target | what it does |
 | --- | --- |
