@@ -14,9 +14,9 @@ repair_design
 # Summarize the mode
 estimate_parasitics -placement
 puts "report: mode $::env(MODE_NAME), slow corner, ideal clocks, placement parasitics"
-report_worst_slack -max -corner slow
-report_tns -corner slow
-report_worst_slack -min -corner fast
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay max -corner slow -fields {fanout slew} -digits 3
 
