@@ -58,6 +58,10 @@ export CORE_MARGIN = 5.52 5.44
 
 # Macros
 export MACRO_CHANNEL = 60
+# The channel between the column and u_cap_tx1 carries the control faces of
+# both SRAMs, the observation port and the north data of u_cap_tx0. At 60 um
+# global routing crossed both SRAMs (Global route 1), so it is twice as wide.
+export NORTH_CHANNEL = 120
 export MACRO_TIE_OFF_GAP = 20
 export MACRO_ROW_HALO = 5
 export ROW_MIN_WIDTH = 14
@@ -87,5 +91,6 @@ export TAP_DISTANCE = 14
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
-export PLACE_DENSITY = 0.60
+# A target of 0.50 spreads the waist, where 0.60 left 22% more overflow (Global route 1)
+export PLACE_DENSITY = 0.50
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0

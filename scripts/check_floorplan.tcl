@@ -180,7 +180,8 @@ check "west column from the south edge" [expr {$obs0_y0 >= $target_tie_off && $o
   [format "%.2f um" $obs0_y0]
 set tx1_orient [expr {[dict exists $srams u_cap_tx1] ? [[dict get $srams u_cap_tx1] getOrient] : "none"}]
 check "u_cap_tx1 in the north row" [expr {$height - $tx1_y1 >= $target_tie_off && $height - $tx1_y1 <= $target_tie_off + $target_top_pitch \
-    && [near [expr {$tx1_x0 - $column_x1}] $target_channel 1.0] && $tx1_orient eq "R0"}] \
+    && $tx1_x0 - $column_x1 >= $target_channel - 1e-6 && [near [expr {$tx1_x0 - $column_x1}] $::env(NORTH_CHANNEL) 1.0] \
+    && $tx1_orient eq "R0"}] \
   [format "%.2f um below the north edge, %.2f um east of the column, %s" [expr {$height - $tx1_y1}] [expr {$tx1_x0 - $column_x1}] $tx1_orient]
 set previous_x1 $column_x1
 foreach name $south_names {

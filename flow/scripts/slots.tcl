@@ -39,13 +39,14 @@ proc sram_slots {die_width die_height sram_width sram_height} {
   set sum2_x [on_grid [expr {$sum1_x + $sram_width + $channel}]]
 
   # North row, port-1 tie-offs facing the north edge
+  set tx1_x [on_grid [expr {$column_x + $sram_width + $::env(NORTH_CHANNEL)}]]
   set tx1_y [sram_y_below [expr {$die_height - $tie_off}] $sram_height]
 
   return [dict create \
     u_cap_obs0 [list $column_x $obs0_y R180] \
     u_cap_obs1 [list $column_x $obs1_y R180] \
     u_cap_tx0 [list $column_x $tx0_y R180] \
-    u_cap_tx1 [list $sum0_x $tx1_y R0] \
+    u_cap_tx1 [list $tx1_x $tx1_y R0] \
     u_sum0 [list $sum0_x $sum_y R0] \
     u_sum1 [list $sum1_x $sum_y R0] \
     u_sum2 [list $sum2_x $sum_y R0]]
