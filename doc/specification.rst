@@ -530,8 +530,8 @@ west column, R180  ``u_cap_obs0``,              20 um from the west and south ed
                    ``u_cap_obs1``,              apart, data faces north, controls east
                    ``u_cap_tx0``, bottom to
                    top
-north row, R0      ``u_cap_tx1``                20 um from the north edge, 60 um east of the
-                                                column, data face south
+north row, R0      ``u_cap_tx1``                20 um from the north edge, 120 um east of
+                                                the column, data face south
 south row, R0      ``u_sum0``, ``u_sum1``,      60 um above the south edge, 60 um apart,
                    ``u_sum2``                   east of the column, read face north toward
                                                 the Gram engine, write face south
@@ -543,6 +543,13 @@ its port 1 tie-offs may face the die edge at 20 um. A sum SRAM uses both long
 faces, so each needs a channel of at least 60 um. Two faces with used pins
 never share a gap narrower than 60 um, and rows narrower than 14 um beside a
 macro are blocked.
+
+The channel between the column and ``u_cap_tx1`` is 120 um wide, twice the
+usual channel. It carries the control faces of ``u_cap_tx0`` and
+``u_cap_tx1``, the observation port and every net that leaves the column's
+north side, and at 60 um global routing had to cross both SRAMs (run record
+*Global route 1*). The move does not change the outline, which the south row
+sets.
 
 .. code-block:: text
 

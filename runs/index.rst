@@ -35,3 +35,12 @@ the record says otherwise.
      - not routed
      - 558,014 (with scan flops, before repair)
      - placement_1.rst
+   * - global route 1
+     - clock tree, then global routing stopped (GRT-0116)
+     - +0.220 after the tree (flow SDC)
+     - 0
+     - +0.041 (fast)
+     - 31,433
+     - not routed
+     - not measured
+     - global_route_1.rst
