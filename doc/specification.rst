@@ -526,10 +526,10 @@ Macros
 =================  ===========================  ===========================================
 Slot               SRAMs                        Place
 =================  ===========================  ===========================================
-west column, R180  ``u_cap_obs0``,              20 um from the west and south edges, 60 um
-                   ``u_cap_obs1``,              apart, data faces north, controls east
-                   ``u_cap_tx0``, bottom to
-                   top
+west column        ``u_cap_obs0``,              20 um from the west and south edges, 60 um
+                   ``u_cap_obs1``,              apart, controls east; the two observation
+                   ``u_cap_tx0``, bottom to     SRAMs are R180 with data faces north,
+                   top                          ``u_cap_tx0`` is MY with its data face south
 north row, R0      ``u_cap_tx1``                20 um from the north edge, 120 um east of
                                                 the column, data face south
 south row, R0      ``u_sum0``, ``u_sum1``,      60 um above the south edge, 60 um apart,
@@ -548,7 +548,9 @@ The channel between the column and ``u_cap_tx1`` is 120 um wide, twice the
 usual channel. It carries the control faces of ``u_cap_tx0`` and
 ``u_cap_tx1``, the observation port and every net that leaves the column's
 north side, and at 60 um global routing had to cross both SRAMs (run record
-*Global route 1*). The move does not change the outline, which the south row
+*Global route 1*). For the same reason ``u_cap_tx0`` is mirrored, so that its
+data face opens into the transmit entry gap toward the logic rather than onto
+the north edge. The move does not change the outline, which the south row
 sets.
 
 .. code-block:: text

@@ -78,14 +78,21 @@ those of the real stage and serve only for comparison.
      - 14,428
    * - density 0.50, 120 um channel east of the column
      - 4,268
+   * - as above, ``u_cap_tx0`` mirrored (MY) so that its data face turns south
+     - 73
+   * - as above, after scan stitching
+     - 166
 
-The last two changes are now the flow's settings (``PLACE_DENSITY``,
-``NORTH_CHANNEL``). With them 93% of the remaining probe overflow lies over
-``u_cap_tx0``, from its own data nets (``tx0_rdata`` and ``tx0_wdata``), which
-points at the orientation of that macro as the next change.
+With the wider channel, 93% of the remaining probe overflow lay over
+``u_cap_tx0``, from its own data nets (``tx0_rdata`` and ``tx0_wdata``), so
+that macro was mirrored: its data face now opens into the transmit entry gap
+toward the logic, its controls still face east, and its unused port faces the
+west and north edges. All three changes are now the flow's settings, and the
+floorplan check passes 71 of 71 on the new placement (45.99% utilization).
 
 Not run
 -------
 
 Detailed routing, antenna repair, the GDS and every check after them were not
-run. The clock tree and global routing were not rerun on the new placement.
+run. The clock tree and the real global routing stage were not rerun on the
+new placement; only the probe was.

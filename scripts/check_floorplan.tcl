@@ -171,7 +171,7 @@ lassign [box_of u_cap_tx1] tx1_x0 tx1_y0 tx1_x1 tx1_y1
 foreach name $column_names {
   lassign [box_of $name] x0
   set orient [expr {[dict exists $srams $name] ? [[dict get $srams $name] getOrient] : "none"}]
-  check "$name in the west column" [expr {[near $x0 $column_x0] && $x0 >= $target_tie_off && $x0 <= $target_tie_off + 1.0 && $orient eq "R180"}] \
+  check "$name in the west column" [expr {[near $x0 $column_x0] && $x0 >= $target_tie_off && $x0 <= $target_tie_off + 1.0 && $orient eq [dict get {u_cap_obs0 R180 u_cap_obs1 R180 u_cap_tx0 MY} $name]}] \
     [format "x %.2f, %s" $x0 $orient]
 }
 check "west column order" [expr {$obs0_y1 < $obs1_y0 && $obs1_y1 < $tx0_y0}] \

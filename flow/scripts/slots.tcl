@@ -27,6 +27,8 @@ proc sram_slots {die_width die_height sram_width sram_height} {
   set tie_off $::env(MACRO_TIE_OFF_GAP)
 
   # West column, port-1 tie-offs facing the west and south edges
+  # u_cap_tx0 is mirrored so that its data face turns south to the logic; facing
+  # north, its data nets crossed the macro itself (Global route 1).
   set column_x [on_grid $tie_off]
   set obs0_y [sram_y_above $tie_off $sram_height]
   set obs1_y [sram_y_above [expr {$obs0_y + $sram_height + $channel}] $sram_height]
@@ -45,7 +47,7 @@ proc sram_slots {die_width die_height sram_width sram_height} {
   return [dict create \
     u_cap_obs0 [list $column_x $obs0_y R180] \
     u_cap_obs1 [list $column_x $obs1_y R180] \
-    u_cap_tx0 [list $column_x $tx0_y R180] \
+    u_cap_tx0 [list $column_x $tx0_y MY] \
     u_cap_tx1 [list $tx1_x $tx1_y R0] \
     u_sum0 [list $sum0_x $sum_y R0] \
     u_sum1 [list $sum1_x $sum_y R0] \
