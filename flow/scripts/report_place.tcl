@@ -7,9 +7,12 @@ read_sdc $::env(MODE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Buffer the high-fanout nets as the next stage will, without saving the result
+# Buffer the ports and high-fanout nets as the clock tree stage will, without saving the result
+# The stage's fanout limit keeps repair_design from chaining the reset net.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
-repair_design
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Summarize the mode
 estimate_parasitics -placement
