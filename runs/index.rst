@@ -44,3 +44,12 @@ the record says otherwise.
      - not routed
      - not measured
      - global_route_1.rst
+   * - placement 2
+     - scan stitching after global placement
+     - -0.762 (func), +8.404 (shift)
+     - -3.266 (func), 0 (shift)
+     - +0.047, ideal clocks
+     - probe 166
+     - not routed
+     - 558,014 (with scan flops, before repair)
+     - placement_2.rst

@@ -9,11 +9,11 @@ them into the 96-bit normal-equation sums that firmware solves for new
 coefficients. Control is a 32-bit APB3 port on its own 40 MHz clock. The block
 is one flat sky130hd hard macro with seven 512x32 SRAMs.
 
-![Placed layout](runs/placement_1.png)
+![Placed layout](runs/placement_2.png)
 
 The block is **not signed off**. The repository holds the RTL, the testbench,
 the constraints and the flow through scan stitching and global placement;
-clock tree, routing and the whole sign-off run are the next work, and every
+the clock tree, routing and the whole sign-off run are the next work, and every
 open item is listed in `signoff/pending`.
 
 ## Targets and results
@@ -26,10 +26,11 @@ open item is listed in `signoff/pending`.
 | `TAPS` | 2 to 4, 3 planned | 3 | [Synthesis 1](runs/synthesis_1.rst) |
 | synthesized cells | about 40,000 estimated, at most 120,000 (1.5 x the locked 80,000) | 81,824 (79,512 logic cells) | [Synthesis 1](runs/synthesis_1.rst) |
 | standard-cell area with scan flops | 0.55 mm2 planned | 0.558 mm2 | [Placement 1](runs/placement_1.rst) |
-| starting utilization, row-area rule | 46% | 46.00% | [Placement 1](runs/placement_1.rst) |
+| starting utilization, row-area rule | 46% | 45.99% | [Placement 2](runs/placement_2.rst) |
 | outline | L from a 2:1 rectangle | 2,995.2 x 1,497.6 um, notch 1,198.1 x 748.8 um | [Placement 1](runs/placement_1.rst) |
-| placed setup slack, slow corner, `func` | within about 5% of 13.02 ns (-0.65 ns) | WNS -0.315 ns, TNS -0.781 ns | [Placement 1](runs/placement_1.rst) |
-| placed setup slack, slow corner, `shift` | within about 5% of 40 ns | WNS +1.049 ns | [Placement 1](runs/placement_1.rst) |
+| placed setup slack, slow corner, `func` | within about 5% of 13.02 ns (-0.65 ns) | WNS -0.762 ns, TNS -3.266 ns (missed; -0.315 ns in Placement 1) | [Placement 2](runs/placement_2.rst) |
+| placed setup slack, slow corner, `shift` | within about 5% of 40 ns | WNS +8.404 ns | [Placement 2](runs/placement_2.rst) |
+| global route overflow | none before detailed routing | 31,433 on Placement 1; probe 166 on Placement 2 | [Global route 1](runs/global_route_1.rst) |
 | scan | eight chains balanced within one flop | 820 to 821 flops, one lockup latch | `make scan-sim` |
 | mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `make function` |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `make function` |
