@@ -52,9 +52,8 @@ It runs the reference model's tests, the testbench with its mutants and
 coverage through `signoff`, the four-state reset check, synthesis, the
 floorplan stages and global placement, the floorplan and scan target check,
 scan stitching with the shift simulation through every chain, and
-`signoff --early` on the stitched design. In a fresh clone on 6 threads, the
-same target without the four-state check and the scan steps took 17 minutes;
-those add about two minutes. Other targets:
+`signoff --early` on the stitched design. It passed in a fresh clone with an
+empty HOME in 24 minutes on 6 threads, most of it global placement. Other targets:
 
 | target | what it does |
 | --- | --- |
