@@ -101,11 +101,11 @@ module dpd_magnitude (
     power <= power_total;
   end
 
-  // Square root, one bit per step. The first steps follow the power adder
-  // at A2, and the wider steps take two per stage from A3 to A6. The
-  // remainder after k+1 root bits is at most twice the root, so it is cut
-  // to k+2 bits.
-  localparam logic [11:0] STAGE_END = 12'b1010_1010_0100;
+  // Square root, one bit per step. Two steps follow the power adder at A2,
+  // three steps each are registered at A3 and A4, and the widest steps take
+  // two per stage at A5 and A6. The remainder after k+1 root bits is at most
+  // twice the root, so it is cut to k+2 bits.
+  localparam logic [11:0] STAGE_END = 12'b1010_1001_0010;
 
   logic [12:0][13:0] remainder;
   logic [12:0][11:0] root;
