@@ -121,6 +121,7 @@ module wompoo_dpd_tb;
   longint prior_low;
   longint fall_cycle;
   bit     reset_hold;
+  bit     release_bypass;
   bit     checking;
 
   // Stream logs, indexed by core cycle
@@ -502,6 +503,12 @@ module wompoo_dpd_tb;
     must = in_valid && age >= 4;
     settled = 1'b1;
 
+    // Take every sample from edge 1 when test_mode bypassed the synchronizer at the release
+    if (release_bypass) begin
+      may = in_valid && age >= 1;
+      must = may;
+    end
+
     // Let the output hold its last sample until the first edge after rst_n falls
     if (c == fall_cycle) begin
       age = t - prior_low;
@@ -689,6 +696,7 @@ module wompoo_dpd_tb;
 
   always @(posedge rst_n) begin
     reset_hold = 1'b0;
+    release_bypass = test_mode;
   end
 
   always @(reset_hold or dac_tvalid or dac_tdata) begin
@@ -1237,6 +1245,7 @@ module wompoo_dpd_tb;
     fall_cycle = -1;
     prior_low = 0;
     reset_hold = 1'b0;
+    release_bypass = 1'b0;
     reset_set.bp = '0;
     reset_set.coef = '0;
     for (int j = 0; j < 6; j++) begin

@@ -392,6 +392,20 @@
     check_align(1'b0);
     check_capture(12, obs_delay, window_lo, window_hi);
     check_sums(12, sb_active.bp);
+
+    // The scoreboard then expects every valid sample from the first edge after the release
+    tx_density = 100;
+    test_mode = 1'b1;
+    for (int kind = 0; kind < 3; kind++) begin
+      note($sformatf("minimum %s in test mode, with the reset synchronizers bypassed", kinds[kind]));
+      wait_core(20 + rnd(20));
+      #(0.01 + real'(rnd(1290)) / 100.0);
+      apply_reset(kind != 1, kind != 0, 1'b1);
+      wait_core(LATENCY + 8);
+      access_after_release({"minimum ", kinds[kind], " in test mode"});
+      check_registers({"after minimum ", kinds[kind], " in test mode"});
+    end
+    test_mode = 1'b0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -756,6 +770,9 @@
     int          span;
     int          first_bad;
     int          length;
+    int          mismatches;
+    logic [31:0] kept_tx [88];
+    logic [31:0] kept_obs [88];
 
     load_random(1'b0);
     set_reg(ADDR_FRAME_LEN, 32'd8);
@@ -850,6 +867,37 @@
     start_capture(window_lo, window_hi);
     wait_status_clear(32'h2, 4000, "long capture");
     check_capture(600, delay + 300, window_lo, window_hi);
+
+    // Keep the words that the long capture stored in the upper macros
+    for (int i = 512; i < 600; i++) begin
+      kept_tx[i - 512] = pred_tx[i];
+      kept_obs[i - 512] = pred_obs[i];
+    end
+
+    note("a short capture leaves the words beyond its length unchanged");
+    set_reg(ADDR_CAP_DELAY, 32'(delay));
+    set_reg(ADDR_CAP_LEN, 32'(count));
+    start_capture(window_lo, window_hi);
+    wait_status_clear(32'h2, 2000, "short capture");
+    check_capture(count, delay, window_lo, window_hi);
+    mismatches = 0;
+    for (int i = 512; i < 600; i++) begin
+      rd(ADDR_TX_CAPTURE + 16'(4 * i), data);
+      if (data != kept_tx[i - 512]) begin
+        mismatches++;
+        if (mismatches < 5) begin
+          fail($sformatf("TX_CAPTURE[%0d] reads %08h after a capture of %0d, the earlier capture stored %08h", i, data, count, kept_tx[i - 512]));
+        end
+      end
+      rd(ADDR_OBS_CAPTURE + 16'(4 * i), data);
+      if (data != kept_obs[i - 512]) begin
+        mismatches++;
+        if (mismatches < 5) begin
+          fail($sformatf("OBS_CAPTURE[%0d] reads %08h after a capture of %0d, the earlier capture stored %08h", i, data, count, kept_obs[i - 512]));
+        end
+      end
+    end
+    note($sformatf("words 512 to 599 of the earlier capture checked, %0d mismatches", mismatches));
   endtask
 
   // ---------------------------------------------------------------------------

@@ -1,0 +1,33 @@
+# Whole sign-off: the final layout, the signoff command and the project's own checks
+
+SIGNOFF_RUN_OUT ?= $(SIGNOFF_OUT)/$(DESIGN_NAME)
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = model-test xcheck check-floorplan scan-sim check-clock-tree
+
+.PHONY: signoff signoff-run own-checks
+
+# Run the command on the final layout
+# The timing checks read the final database and the GDS, so both are built first.
+signoff-run: $(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/6_final.gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_RUN_OUT) $(SIGNOFF_FLAGS)
+
+# Run every own check, and fail at the end if one failed
+# The shift simulation and the clock-tree check read the final database here.
+own-checks: $(DESIGN_DIR)/6_final.odb
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check SCAN_SIM_DB=$(DESIGN_DIR)/6_final.odb \
+	    CLOCK_CHECK_DB=$(DESIGN_DIR)/6_final.odb || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS ($(OWN_CHECKS))"
+
+# Rebuild everything, then judge it
+# Both parts run even when the first fails, so that one run gives every verdict.
+signoff:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes on $(NUM_CORES) threads"; \
+	exit $$status
