@@ -30,7 +30,7 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 
 # Cells kept out of synthesis and repair
 # The platform lists the same cells for synthesis, and the OpenROAD stages read this list.
-export DONT_USE_CELLS += sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 # Synthesis
 # Hierarchy is kept so that equal pipeline registers of different units are
