@@ -114,8 +114,10 @@ test or run passes, and its result is kept with the run records.
        three stages.
      - medium
      - The segment comes from I^2 + Q^2 against squared breakpoints at A3,
-       so the root has four stages and the latency stays 12 cycles.
-     - run record *Placement 1* (root stages and A6 path)
+       so the root can spread over A2 to A6 and the latency stays 12 cycles.
+       Two root bits follow the sum at A2, since three missed by 0.76 ns
+       (Placement 2).
+     - run records *Placement 1* and *Placement 3* (root stages and A6 path)
    * - B2
      - The drawn channels sum to 0.384 mm2, so 2.96 x 1.48 mm gave 48.7%,
        and cells were planned in channels counted as keep-out.

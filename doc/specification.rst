@@ -138,7 +138,7 @@ A0         input register, placed beside the west pins
 A1, A2     I*I + Q*Q, two 12x12 squarers and the 24-bit sum
 A3         six comparisons of s against the squared breakpoints, segment
            index registered
-A3 .. A6   square root, 12-bit r, in four stages
+A2 .. A6   square root, 12-bit r, 2 + 3 + 3 + 2 + 2 bits a stage
 A4, A5     index delay
 A6         index fanout to the 7:1 coefficient muxes of every tap, registered
 A7, A8     gains c + a*r, two real products per tap
@@ -147,8 +147,9 @@ A11        tap sum, rounding, saturation, output register beside the notch
            pins
 =========  ================================================================
 
-A digit-by-digit root costs 2.0 to 2.6 ns per bit at the slow corner, so 12
-bits need four stages of about 9.5 ns. The segment comes from the squares, so
+A digit-by-digit root costs 2.0 to 2.6 ns per bit at the slow corner. Two
+bits follow the 24-bit sum at A2, three bits each are resolved at A3 and A4,
+and the two widest pairs at A5 and A6. The segment comes from the squares, so
 the comparison does not wait for the root. The A6 path is the critical one.
 It fans the registered index out to the selects of 12T muxes, so the active
 coefficient copy must be placed around the muxes. The same ``dpd_magnitude``

@@ -53,3 +53,12 @@ the record says otherwise.
      - not routed
      - 558,014 (with scan flops, before repair)
      - placement_2.rst
+   * - placement 3
+     - scan stitching after global placement, two root bits at A2
+     - +0.905 (func), +8.441 (shift)
+     - 0 (func), 0 (shift)
+     - +0.046, ideal clocks
+     - not routed
+     - not routed
+     - 556,578 (with scan flops, before repair)
+     - placement_3.rst

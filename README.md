@@ -9,7 +9,7 @@ them into the 96-bit normal-equation sums that firmware solves for new
 coefficients. Control is a 32-bit APB3 port on its own 40 MHz clock. The block
 is one flat sky130hd hard macro with seven 512x32 SRAMs.
 
-![Placed layout](runs/placement_2.png)
+![Placed layout](runs/placement_3.png)
 
 The block is **not signed off**. The repository holds the RTL, the testbench,
 the constraints and the flow through scan stitching and global placement;
@@ -24,15 +24,15 @@ open item is listed in `signoff/pending`.
 | actuator throughput | 1 sample per cycle | 64,664 samples in 64,664 cycles | bench, `+test=workload` |
 | Gram engine, 3 taps | at most 254 cycles per captured sample | 64,061 cycles for 256 samples (250.2) | bench, `+test=workload` |
 | `TAPS` | 2 to 4, 3 planned | 3 | [Synthesis 1](runs/synthesis_1.rst) |
-| synthesized cells | about 40,000 estimated, at most 120,000 (1.5 x the locked 80,000) | 81,824 (79,512 logic cells) | [Synthesis 1](runs/synthesis_1.rst) |
-| standard-cell area with scan flops | 0.55 mm2 planned | 0.558 mm2 | [Placement 1](runs/placement_1.rst) |
+| synthesized cells | about 40,000 estimated, at most 120,000 (1.5 x the locked 80,000) | 81,549 with the SRAMs (81,824 in Synthesis 1) | [Placement 3](runs/placement_3.rst) |
+| standard-cell area with scan flops | 0.55 mm2 planned | 0.557 mm2 (556,578 um2) | [Placement 3](runs/placement_3.rst) |
 | starting utilization, row-area rule | 46% | 45.99% | [Placement 2](runs/placement_2.rst) |
 | outline | L from a 2:1 rectangle | 2,995.2 x 1,497.6 um, notch 1,198.1 x 748.8 um | [Placement 1](runs/placement_1.rst) |
-| placed setup slack, slow corner, `func` | within about 5% of 13.02 ns (-0.65 ns) | WNS -0.762 ns, TNS -3.266 ns (missed; -0.315 ns in Placement 1) | [Placement 2](runs/placement_2.rst) |
-| placed setup slack, slow corner, `shift` | within about 5% of 40 ns | WNS +8.404 ns | [Placement 2](runs/placement_2.rst) |
+| placed setup slack, slow corner, `func` | within about 5% of 13.02 ns (-0.65 ns) | WNS +0.905 ns, TNS 0 (-0.762 ns in Placement 2) | [Placement 3](runs/placement_3.rst) |
+| placed setup slack, slow corner, `shift` | within about 5% of 40 ns | WNS +8.441 ns, TNS 0 | [Placement 3](runs/placement_3.rst) |
 | global route overflow | none before detailed routing | 31,433 on Placement 1; probe 166 on Placement 2 | [Global route 1](runs/global_route_1.rst) |
 | scan | eight chains balanced within one flop | 820 to 821 flops, one lockup latch | `make scan-sim` |
-| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `make function` |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors change no port (reasons in `signoff/pending`) | `make function` |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `make function` |
 | setup and hold at every corner, IR drop, DRC, LVS | sign-off limits | not run yet | |
 
