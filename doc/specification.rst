@@ -545,6 +545,14 @@ faces, so each needs a channel of at least 60 um. Two faces with used pins
 never share a gap narrower than 60 um, and rows narrower than 14 um beside a
 macro are blocked.
 
+The gap between the two observation SRAMs carries no rows except a band of
+two rows along ``u_cap_obs0``, whose read data pins face the gap. The band
+holds only the buffers for those pins, since a soft blockage keeps global
+placement out of it. Without it the buffers were legalized about 400 um away
+and 32 read data pins missed the SRAM's 0.03 pF load limit (run record
+*Global route 2*). Every tie-off pin gets a tie cell of its own before global
+placement, because one tie cell per SRAM drove 43 pins around the macro.
+
 The channel between the column and ``u_cap_tx1`` is 120 um wide, twice the
 usual channel. It carries the control faces of ``u_cap_tx0`` and
 ``u_cap_tx1``, the observation port and every net that leaves the column's
@@ -636,6 +644,78 @@ The ``pclk`` tree is small and local to the APB slave under the notch. It is
 asynchronous to ``clk``, and the only paths between the two trees are the
 synchronized crossings listed under `Clocks`_. The ``clk`` leaves near the
 rev B slot keep room for 30 more sinks within their slew and fanout limits.
+
+The tree is built in four steps by the clock tree stage:
+
+#. The tree builder builds the ``clk`` and ``pclk`` trees with the SRAM clock
+   pins taken off the net.
+#. Each SRAM clock pin gets a ``clkbuf_8`` of its own beside the macro. The
+   buffer taps the ungated part of the tree where its latency matches the mean
+   arrival of the registers that exchange data with that port.
+#. Ungated registers of the transmit, output and observation ports that lie
+   more than 0.2 ns from the mean ``clk`` arrival are moved, in groups of up
+   to 12 neighbours, onto a ``clkbuf_8`` of their own, tapped in the same way.
+   Port budgets count from the mean arrival, and sign-off allows port
+   registers 0.5 ns from it.
+#. Two spare ``clkbuf_8`` leaves without sinks are placed by the rev B slot
+   and tapped near the mean latency. The Gram engine's gated clock serves
+   every other leaf there, and it is off during a capture, so a rev B flop on
+   the observation path needs an ungated leaf. The spares give 32 sinks of
+   room at the fanout limit of 16.
+
+
+Clock tree check
+----------------
+
+Sign-off judges the slack, the slew and the port registers, but not how the
+tree serves the SRAMs or the rev B slot. ``make check-clock-tree`` measures
+these on the final database, in the ``func`` and ``shift`` modes at the slow
+and fast corners. Each run loads one corner only, reads the mode's SDC with
+the tree marked as built and propagates every clock. On the final database it
+reads the SPEF of the hand-off views. You can point it at another database
+with ``CLOCK_CHECK_DB`` (for example the clock-tree database), which is then
+timed with placement parasitics unless you give ``CLOCK_CHECK_SPEF_slow`` and
+``CLOCK_CHECK_SPEF_fast``. The reports are written to
+``reports/clock_tree/MODE_CORNER.txt`` in the design's build folder, and each
+ends in ``clock-tree: PASS`` or ``clock-tree: FAIL``.
+
+Every arrival is taken midway between the early and the late arrival at the
+register's active edge, as in the port budgets. A report contains:
+
+* The insertion delay of each clock (minimum, mean and maximum over its
+  registers, without clock gates and SRAMs).
+* The arrival at the registers of each port bus and its deviation from the
+  clock's mean. These are figures only, since sign-off judges them.
+* The arrival at each SRAM clock pin in use, against the mean arrival of the
+  registers that exchange data with that port (the fan-in of its address,
+  data, select, write-enable and mask pins and the fan-out of its read data).
+* The free sink room of the ``clk`` leaves by the rev B slot.
+
+The slot is the stretch of the south edge between the SRAM column and
+``u_sum0``. A leaf is by the slot when its buffer lies within 500 um of that
+stretch, which takes in the rows of the channel up to the top of ``u_sum0``.
+A leaf counts only when it is ungated or shares the clock gate of the
+observation input registers, because a flop added on that input must run
+whenever they do. A spare leaf counts with no sinks, and each sink added to it
+is taken to load it like the mean sink of the register leaves by the slot. The room of a leaf is the smallest of the sinks left under
+the flow's fanout limit of 16, under the driver's capacitance limit and under
+the slew limit at every pin of the leaf net. Each added sink is taken to load
+the net with the mean pin and wire capacitance of its present loads.
+
+A run fails when any of these holds:
+
+* An SRAM clock pin arrives more than 0.5 ns from the mean of its registers.
+* The counted leaves by the slot have room for fewer than the 30 sinks that
+  the clock plan keeps.
+* Something that the check needs is missing, for example a file, a clock
+  without registers, an SRAM port in use without registers or without a clock
+  arrival, a leaf net without wire parasitics or the observation input
+  registers.
+
+The check was seen to fail on a copy of the clock-tree database in which the
+driver of ``u_sum2`` port 1 was moved to the net after the clock root buffer::
+
+   FAIL: u_sum2/u_macro/clk1 arrives -3.952 ns from the mean of its 54 registers, limit 0.50 ns
 
 
 Rev B

@@ -64,6 +64,7 @@ export MACRO_CHANNEL = 60
 export NORTH_CHANNEL = 120
 export MACRO_TIE_OFF_GAP = 20
 export MACRO_ROW_HALO = 5
+export COLUMN_GAP_BAND = 8
 export ROW_MIN_WIDTH = 14
 export SRAM_TOP_PITCH = 6.9
 export SRAM_TOP_OFFSET = 0.8

@@ -364,6 +364,60 @@ dict for {name entry} $register_arrival {
   }
 }
 
+# Add the spare leaves by the slot
+# A spare is a clock buffer whose output has no sinks yet. It counts as a
+# leaf when its input reaches a clock port through buffers alone.
+set register_leaves [dict size $leaves]
+foreach inst [$block getInsts] {
+  if {![string match *clkbuf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output ""
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  if {$output eq "" || $input eq "" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set dx [expr {max($slot_x0 - $x, 0.0, $x - $slot_x1)}]
+  set distance [to_um $block [expr {hypot($dx, $y - $slot_y)}]]
+  if {$distance <= $radius} {
+    dict set leaves [$net getName] [list $output $distance [get_nets [$net getName]]]
+  }
+}
+puts "clock-tree: [dict size $leaves] leaves by the slot, [expr {[dict size $leaves] - $register_leaves}] of them spare"
+
+# Find the mean load of a sink on the register leaves by the slot
+# A spare leaf has no sinks of its own, so each added sink is taken to load it
+# like the mean sink of the others, with the same share of wire.
+set sink_sum 0.0
+set sink_count 0
+dict for {name leaf} $leaves {
+  set net [lindex $leaf 2]
+  set loads [expr {[llength [get_pins -of_objects $net]] - 1}]
+  if {$loads > 0} {
+    set sink_sum [expr {$sink_sum + [sta::capacitance_sta_ui [sta::Net_capacitance $net $scene max]]}]
+    incr sink_count $loads
+  }
+}
+if {$sink_count == 0} {
+  fail "no register leaf by the slot to take the sink load from"
+  finish
+}
+set mean_sink [expr {$sink_sum / $sink_count}]
+
 # Estimate the free sink room of each leaf
 # Room is the smallest of three: sinks left under the fanout limit, sinks
 # until the capacitance limit of the driver, and sinks until the worst pin of
@@ -394,7 +448,7 @@ dict for {name leaf} $leaves {
   set loads [expr {[llength $pins] - 1}]
   set wire [sta::capacitance_sta_ui [$net wire_capacitance $scene max]]
   set total [sta::capacitance_sta_ui [sta::Net_capacitance $net $scene max]]
-  set per_sink [expr {$total / $loads}]
+  set per_sink [expr {$loads > 0 ? $total / $loads : $mean_sink}]
   set limits [report_limits $net [llength $pins]]
   if {$limits eq ""} {
     fail "no slew or capacitance limit reported on $name"

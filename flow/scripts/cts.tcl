@@ -156,9 +156,8 @@ foreach net [$block getNets] {
 # The tap is the unused ungated net passing near the pin whose latency, with the
 # driver's delay and that of the wire to it, comes closest to the target. Each
 # millimetre of wire to the tap counts as a fixed latency error, to keep taps near.
-proc choose_tap {iterm source clock target offset slope used} {
+proc choose_tap {pin_x pin_y source clock target offset slope used} {
   set block [ord::get_db_block]
-  lassign [$iterm getAvgXY] - pin_x pin_y
   set radius [to_dbu $block $::env(SRAM_TAP_RADIUS)]
   set nearby {}
   set fallback {}
@@ -254,7 +253,7 @@ foreach iterm $sram_clock_pins {
       set input $driver_iterm
     }
   }
-  lassign [choose_tap $iterm $source $clock $target $::env(SRAM_CLOCK_DELAY) 0.0 $used] - distance value tap
+  lassign [choose_tap $pin_x $pin_y $source $clock $target $::env(SRAM_CLOCK_DELAY) 0.0 $used] - distance value tap
   $input connect $tap
   lappend used $tap
   lappend drivers [list $iterm $input $source $clock $target $tap]
@@ -300,7 +299,8 @@ set used [lmap entry $drivers {lindex $entry 5}]
 foreach entry $drivers {
   lassign $entry iterm input source clock target tap
   set others [lsearch -all -inline -exact -not $used $tap]
-  set better [lindex [choose_tap $iterm $source $clock $target $offset $slope $others] 3]
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set better [lindex [choose_tap $pin_x $pin_y $source $clock $target $offset $slope $others] 3]
   if {$better ne $tap} {
     $input disconnect
     $input connect $better
@@ -322,6 +322,184 @@ foreach entry $retapped {
   }
   puts [format "cts: %s/%s taps %s, latency %.3f ns against %.3f ns for its registers" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$tap getName] [latency $pin $clock] $target]
+}
+
+# Find the distance from a point to the nearest pin of a net, in microns
+proc tap_distance {net x y skip} {
+  set block [ord::get_db_block]
+  set distance ""
+  foreach iterm [$net getITerms] {
+    if {$iterm in $skip} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set reach [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$distance eq "" || $reach < $distance} {
+      set distance $reach
+    }
+  }
+  return [to_um $block $distance]
+}
+
+# Create a clock driver at a point, with a net of its own
+proc clock_driver {name master x y} {
+  set block [ord::get_db_block]
+  set driver [odb::dbInst_create $block $master $name]
+  $driver setLocation [expr {round($x)}] [expr {round($y)}]
+  $driver setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  return [list $driver $net $input]
+}
+
+# Bring the sample-bus registers to the mean arrival
+# The tree left the transmit and output registers up to 0.8 ns after the mean
+# arrival, from which their port budgets count. Ungated registers of these
+# ports that lie further than the tolerance from the mean are moved, in groups
+# of neighbours, onto drivers of their own, each tapped where its latency fits.
+set port_clock core_clk
+set port_source [get_full_name [lindex [get_property [get_clocks $port_clock] sources] 0]]
+set slow_corner [lindex $::env(CORNERS) 0]
+set port_target [mean_clock_arrival $port_clock $slow_corner]
+set ungated_nets [dict create]
+foreach net [dict get $ungated $port_source] {
+  dict set ungated_nets [$net getName] 1
+}
+set port_master [[ord::get_db] findMaster $::env(PORT_CLOCK_BUFFER)]
+set port_groups {}
+foreach pattern $::env(PORT_BALANCE_PORTS) {
+  set cells {}
+  set inputs [get_ports -quiet $pattern -filter "direction == input"]
+  set outputs [get_ports -quiet $pattern -filter "direction == output"]
+  if {[llength $inputs]} {
+    lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells -flat]
+  }
+  if {[llength $outputs]} {
+    lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells -flat]
+  }
+  set sinks [dict create]
+  set gated 0
+  foreach cell $cells {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {![dict exists $register_clock_pins [get_full_name $pin]]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![dict exists $ungated_nets [$net getName]]} {
+        incr gated
+        continue
+      }
+      set value [latency $pin $port_clock]
+      if {$value ne "" && abs($value - $port_target) > $::env(PORT_SKEW_TOLERANCE)} {
+        lassign [$iterm getAvgXY] - x y
+        dict set sinks [$iterm getName] [list $iterm $x $y]
+      }
+    }
+  }
+  puts [format "cts: %s: %d registers beyond %.2f ns of the mean %.3f ns, %d gated left alone" \
+    $pattern [dict size $sinks] $::env(PORT_SKEW_TOLERANCE) $port_target $gated]
+  if {[dict size $sinks] == 0} {
+    continue
+  }
+
+  # Split the registers along their longer spread into groups of neighbours
+  set entries [dict values $sinks]
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set entries [lsort -integer -index $axis $entries]
+  set count [expr {int(ceil([llength $entries] / double($::env(PORT_CLUSTER_SIZE))))}]
+  for {set k 0} {$k < $count} {incr k} {
+    set first [expr {$k * [llength $entries] / $count}]
+    set last [expr {($k + 1) * [llength $entries] / $count - 1}]
+    set group [lrange $entries $first $last]
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group])}]
+    set name "port_clock_[regsub -all {[^A-Za-z0-9]} $pattern {}]_$k"
+    lassign [clock_driver $name $port_master [expr {$x - [$port_master getWidth] / 2}] $y] driver net input
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [choose_tap $x $y $port_source $port_clock $port_target \
+      [expr {$offset + $::env(PORT_CLOCK_LOAD_DELAY)}] $slope $used] - - - tap
+    $input connect $tap
+    lappend used $tap
+    lappend port_groups [list $name $net $input $tap $x $y [llength $group]]
+  }
+}
+
+# Choose each group's tap again with the delay of its own driver as measured
+if {[llength $port_groups]} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set regrouped {}
+  foreach entry $port_groups {
+    lassign $entry name net input tap x y size
+    set sum 0.0
+    foreach iterm [$net getITerms] {
+      if {$iterm ne [$net getFirstOutput]} {
+        set sum [expr {$sum + [latency [sta::find_pin [$iterm getName]] $port_clock]}]
+      }
+    }
+    set group_latency [expr {$sum / $size}]
+    set driver [$tap getFirstOutput]
+    set tap_latency [latency [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] $port_clock]
+    set delay [expr {$group_latency - $tap_latency - $slope * [tap_distance $tap $x $y [list $input]]}]
+    set others [lsearch -all -inline -exact -not $used $tap]
+    set better [lindex [choose_tap $x $y $port_source $port_clock $port_target $delay $slope $others] 3]
+    if {$better ne $tap} {
+      $input disconnect
+      $input connect $better
+      set used [lreplace $used [lsearch -exact $used $tap] [lsearch -exact $used $tap] $better]
+    }
+    lappend regrouped [list $name $net $size]
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach entry $regrouped {
+    lassign $entry name net size
+    set values {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne [$net getFirstOutput]} {
+        lappend values [latency [sta::find_pin [$iterm getName]] $port_clock]
+      }
+    }
+    puts [format "cts: %s drives %d registers at %.3f to %.3f ns against the mean %.3f ns" \
+      $name $size [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $port_target]
+  }
+}
+
+# Keep spare clock leaves by the rev B slot
+# Every leaf near the slot is behind the Gram engine's clock gate, which is off
+# during a capture, so a rev B flop on the observation path would find no
+# leaf there. Each spare is an ungated driver without sinks, tapped near the
+# mean latency, and rev B may hang up to the fanout limit of flops on it.
+set column [dict get [sram_instances $block] u_cap_obs0]
+set slot_x0 [[$column getBBox] xMax]
+set slot_x1 [[[dict get [sram_instances $block] u_sum0] getBBox] xMin]
+set spare_master [[ord::get_db] findMaster $::env(SPARE_CLOCK_BUFFER)]
+set core [$block getCoreArea]
+for {set k 0} {$k < $::env(SPARE_CLOCK_LEAVES)} {incr k} {
+  set x [expr {($slot_x0 + $slot_x1) / 2 - [$spare_master getWidth] / 2}]
+  set y [expr {[$core yMin] + [to_dbu $block [expr {20.0 * ($k + 1)}]]}]
+  lassign [clock_driver "spare_clock_leaf_$k" $spare_master $x $y] driver net input
+  lassign [choose_tap $x $y $port_source $port_clock $port_target [expr {$offset + $::env(PORT_CLOCK_LOAD_DELAY)}] \
+    $slope $used] - - value tap
+  $input connect $tap
+  lappend used $tap
+  set_dont_touch [get_cells [$driver getName]]
+  puts [format "cts: %s taps %s at %.3f ns" [$driver getName] [$tap getName] $value]
 }
 
 # Legalize the tree buffers
@@ -366,6 +544,19 @@ report_slack "after hold repair"
 legalize
 estimate_parasitics -placement
 report_slack "after legalization"
+
+# Repair what legalization broke
+# Repair buffers placed over an SRAM move up to 400 um when legalized, and
+# their nets then miss the slew limit. One more round fixes most of them.
+repair_clock_nets
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+legalize
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+legalize
+estimate_parasitics -placement
+report_slack "after the second repair and legalization"
 report_checks -path_delay max -group_path_count 3 -format end -digits 3
 report_checks -path_delay min -group_path_count 3 -format end -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -105,11 +105,19 @@ foreach first $macros {
   }
 }
 
-# Place the cells, weighting the critical nets
+# Give every tie-off pin a tie cell of its own
+# With one tie cell per SRAM wrapper, a net of 43 pins around the macro
+# missed the slew limit by 0.85 ns after the clock tree.
+repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
+
+# Place the cells, weighting the critical nets and spreading congested bins
 # The resizer's trial buffers are taken out again, so the netlist stays the
-# floorplan's and repair is left to the next stage.
+# floorplan's and repair is left to the next stage. Without the routability
+# mode the band between the south row and the notch overflowed by 2,800 at
+# global route once repair had added its buffers (Global route 2).
 set start [clock seconds]
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) \
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 puts "place: global placement took [expr {[clock seconds] - $start}] s"

@@ -53,7 +53,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # Route globally
   pin_access
-  global_route -congestion_iterations 50 \
+  # A trial may route on through overflow, so that its detailed route shows where the wires fail
+  set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+  global_route -congestion_iterations 50 {*}$allow \
     -congestion_report_file $reports/congestion.rpt -verbose
   estimate_parasitics -global_routing
   report_slack "after global route"
@@ -68,7 +70,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
     check_placement
-    global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+    global_route -end_incremental {*}$allow -congestion_report_file $reports/congestion_repair.rpt
     estimate_parasitics -global_routing
     report_slack "after repair at global route"
   }
@@ -102,6 +104,7 @@ global_connect
 
 detailed_route -output_drc $reports/detailed_route_drc.rpt \
   -output_maze $reports/detailed_route_maze.log \
+  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
   -drc_report_iter_step 5 -verbose 1
 
 # Repair the antennas that remain and route the changed nets again
@@ -109,7 +112,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr r
   puts "route: antenna repair round $round"
   repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30
   detailed_route -output_drc $reports/detailed_route_drc.rpt \
-    -output_maze $reports/detailed_route_maze.log -verbose 1
+    -output_maze $reports/detailed_route_maze.log -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 }
 check_antennas -report_file $reports/detailed_route_antennas.rpt
 

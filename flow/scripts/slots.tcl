@@ -70,7 +70,7 @@ proc notch_keepout {die_width die_height} {
 
 # List the regions that carry no rows: the notch, each SRAM with its halo, the
 # strips between tie-off faces and the die edge, the lower gap of the column
-# and the channels around the south row. The transmit entry gap, the rev B
+# above its band of rows and the channels around the south row. The transmit entry gap, the rev B
 # slot west of u_sum0 and the open core keep their rows.
 proc row_keepouts {die_width die_height boxes} {
   set halo $::env(MACRO_ROW_HALO)
@@ -89,10 +89,12 @@ proc row_keepouts {die_width die_height boxes} {
   lassign [dict get $boxes u_sum2] sum2_x0 - sum2_x1 -
 
   # Column strips and lower gap
+  # The lower gap keeps a band of rows along u_cap_obs0, whose read data pins
+  # face it. Without them the buffers for those pins were legalized 400 um away.
   lappend keepouts [list 0 0 $column_x0 $obs1_y1]
   lappend keepouts [list 0 $tx0_y0 $column_x0 $tx0_y1]
   lappend keepouts [list $column_x0 0 $column_x1 $obs0_y0]
-  lappend keepouts [list 0 $obs0_y1 $column_x1 $obs1_y0]
+  lappend keepouts [list 0 [expr {$obs0_y1 + $halo + $::env(COLUMN_GAP_BAND)}] $column_x1 $obs1_y0]
 
   # North row strip
   lappend keepouts [list $tx1_x0 $tx1_y1 $tx1_x1 $die_height]

@@ -1,0 +1,4 @@
+# Database to DEF
+
+read_db $::env(PICTURE_DB)
+write_def $::env(PICTURE_DEF)
