@@ -499,6 +499,31 @@ rule. The floorplan step takes the larger of the two widths, so the die is
 2,992.4 x 1,496.2 um (L area 3.58 mm2), and the utilization by its own row
 count is then about 45.1%. The west column is 1,390 um tall.
 
+RTL freeze
+----------
+
+The RTL is frozen from the netlist of run record *Placement 3* on. Later RTL
+changes need a reason from a report, a review or a failing test. The frozen
+netlist and the outline that the floorplan step derives from it at 46% are:
+
+==================================  ==========================================
+Figure                              Value
+==================================  ==========================================
+synthesized cells, SRAMs included   81,549
+standard-cell area, synthesized     500,566 um2
+standard-cell area with scan flops  556,578 um2
+die                                 2,993.80 x 1,496.90 um, 4.481 mm2
+notch (removed corner)              x from 1,796.28 um, y from 748.45 um,
+                                    1,197.52 x 748.45 um
+L area                              3.585 mm2
+row area                            1,210,380 um2
+utilization by the row-area rule    45.98% planned, 46.05% as placed
+==================================  ==========================================
+
+The L's south band is 2,993.80 x 748.45 um and its north-west part
+1,796.28 x 748.45 um.
+
+
 Tap count
 ---------
 

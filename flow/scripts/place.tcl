@@ -111,13 +111,11 @@ foreach first $macros {
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
 
-# Place the cells, weighting the critical nets and spreading congested bins
+# Place the cells, weighting the critical nets
 # The resizer's trial buffers are taken out again, so the netlist stays the
-# floorplan's and repair is left to the next stage. Without the routability
-# mode the band between the south row and the notch overflowed by 2,800 at
-# global route once repair had added its buffers (Global route 2).
+# floorplan's and repair is left to the next stage.
 set start [clock seconds]
-global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) \
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 puts "place: global placement took [expr {[clock seconds] - $start}] s"

@@ -11,10 +11,21 @@ is one flat sky130hd hard macro with seven 512x32 SRAMs.
 
 ![Placed layout](runs/placement_3.png)
 
-The block is **not signed off**. The repository holds the RTL, the testbench,
-the constraints and the flow through scan stitching and global placement;
-the clock tree, routing and the whole sign-off run are the next work, and every
-open item is listed in `signoff/pending`.
+The block is **not signed off**. The RTL is frozen (see below), and the
+flow runs from synthesis to the GDS, but the design does not yet route
+cleanly: global routing overflows in the band between the south SRAM row and
+the notch. Every open item is listed in `signoff/pending`, and the run
+records in `runs/` say what each run showed.
+
+## RTL freeze
+
+The RTL is frozen from the netlist of [Placement 3](runs/placement_3.rst) on.
+Later RTL changes need a reason from a report, a review or a failing test.
+That netlist has 81,549 cells with the SRAMs and 500,566 um2 of standard
+cells (556,578 um2 with scan flops). The floorplan step derives the outline
+from it at 46% by the row-area rule: a die of 2,993.80 x 1,496.90 um
+(4.481 mm2) without its north-east corner of 1,197.52 x 748.45 um, so the L
+covers 3.585 mm2. The specification gives the derivation.
 
 ## Targets and results
 
@@ -66,6 +77,19 @@ empty HOME in 24 minutes on 6 threads, most of it global placement. Other target
 | `make report-place` | placed timing in `func` and `shift` |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro slots and orientation, scan flops and layers |
 | `make early` | `signoff --early` on the placed database |
+| `make cts`, `route`, `final`, `gds`, `views` | the clock tree, global and detailed routing, the final database, the GDS and the hand-off views |
+| `make check-clock-tree` | SRAM clock balance, port-register arrivals and the free sink room by the rev B slot, in both modes at both corners |
+| `make picture PICTURE_DB=...` | a picture of any database |
+| `make signoff` | rebuilds everything, runs `signoff` on the final layout, then the project's own checks (model, four-state reset check, floorplan check, shift simulation and clock-tree check on the final database), and fails if either part failed |
+
+Sign-off itself is the machine's `signoff` command; the project writes no copy
+or wrapper of its checks. The project's own scripts cover only what the
+command does not measure: the shift simulation through every chain
+(`make scan-sim`), the four-state reset check in Icarus (`make xcheck`),
+utilization by the row-area rule with the floorplan targets
+(`make check-floorplan`), and the clock-tree check. Each was seen to fail on
+a bad input. The SDCs set no slew limit on clock paths alone, so no clock
+slew script is needed.
 
 A stage is redone only when the content of its inputs changes. `NUM_CORES`
 sets the thread count (4 by default); results repeat exactly only at a fixed
