@@ -94,4 +94,6 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 # A target of 0.50 spreads the waist, where 0.60 left 22% more overflow (Global route 1)
 export PLACE_DENSITY = 0.50
+export BAND_SCREEN_PITCH ?= 0
+export BAND_SCREEN_WIDTH ?= 20
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0

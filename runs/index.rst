@@ -62,3 +62,21 @@ the record says otherwise.
      - not routed
      - 556,578 (with scan flops, before repair)
      - placement_3.rst
+   * - global route 2
+     - clock tree, then global routing stopped (GRT-0116), Placement 2
+     - -0.454 after the tree (flow SDC)
+     - -0.908
+     - +0.044 (fast)
+     - 16,201
+     - not routed
+     - not measured
+     - global_route_2.rst
+   * - global route 3
+     - clock tree, then global routing stopped (GRT-0116), frozen netlist
+     - +0.002 after the tree (flow SDC)
+     - 0
+     - +0.051 (fast)
+     - 6,727
+     - not routed
+     - not measured
+     - global_route_3.rst

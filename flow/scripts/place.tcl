@@ -105,6 +105,43 @@ foreach first $macros {
   }
 }
 
+# Screen the band between the south row and the notch
+# Global placement packed it with the coefficient store and the actuator, and
+# once repair and hold buffers were added global routing overflowed there and
+# detoured into the notch (Global route 3). Soft stripes keep part of the band
+# free in global placement, so that cells spill into the open core and the
+# buffers find rows nearby when they are legalized.
+if {$::env(BAND_SCREEN_PITCH) > 0} {
+  set notch ""
+  set die [$block getDieArea]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+      set notch $box
+    }
+  }
+  if {$notch eq ""} {
+    error "place: no notch blockage found"
+  }
+  set band_y0 0
+  dict for {name inst} [sram_instances $block] {
+    if {[string match u_sum* $name]} {
+      set band_y0 [expr {max($band_y0, [[$inst getBBox] yMax] + [to_dbu $block $::env(MACRO_ROW_HALO)])}]
+    }
+  }
+  set band_x1 [[$block getCoreArea] xMax]
+  set pitch [to_dbu $block $::env(BAND_SCREEN_PITCH)]
+  set width [to_dbu $block $::env(BAND_SCREEN_WIDTH)]
+  set stripes 0
+  for {set x [expr {[$notch xMin] + $pitch - $width}]} {$x + $width <= $band_x1} {incr x $pitch} {
+    set stripe [odb::dbBlockage_create $block $x $band_y0 [expr {$x + $width}] [$notch yMin]]
+    $stripe setSoft
+    incr stripes
+  }
+  puts [format "place: %d soft stripes of %.0f um every %.0f um over the band from y %.2f to %.2f um" \
+    $stripes $::env(BAND_SCREEN_WIDTH) $::env(BAND_SCREEN_PITCH) [to_um $block $band_y0] [to_um $block [$notch yMin]]]
+}
+
 # Give every tie-off pin a tie cell of its own
 # With one tie cell per SRAM wrapper, a net of 43 pins around the macro
 # missed the slew limit by 0.85 ns after the clock tree.
