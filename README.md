@@ -37,15 +37,17 @@ covers 3.585 mm2. The specification gives the derivation.
 | `TAPS` | 2 to 4, 3 planned | 3 | [Synthesis 1](runs/synthesis_1.rst) |
 | synthesized cells | about 40,000 estimated, at most 120,000 (1.5 x the locked 80,000) | 81,549 with the SRAMs (81,824 in Synthesis 1) | [Placement 3](runs/placement_3.rst) |
 | standard-cell area with scan flops | 0.55 mm2 planned | 0.557 mm2 (556,578 um2) | [Placement 3](runs/placement_3.rst) |
-| starting utilization, row-area rule | 46% | 45.99% | [Placement 2](runs/placement_2.rst) |
-| outline | L from a 2:1 rectangle | 2,995.2 x 1,497.6 um, notch 1,198.1 x 748.8 um | [Placement 1](runs/placement_1.rst) |
+| starting utilization, row-area rule | 46% | 46.05% as placed (45.98% planned) | [Global route 3](runs/global_route_3.rst), `make check-floorplan` |
+| outline (RTL freeze) | L from a 2:1 rectangle | 2,993.80 x 1,496.90 um, notch 1,197.52 x 748.45 um, L area 3.585 mm2 | floorplan of [Global route 3](runs/global_route_3.rst) |
 | placed setup slack, slow corner, `func` | within about 5% of 13.02 ns (-0.65 ns) | WNS +0.905 ns, TNS 0 (-0.762 ns in Placement 2) | [Placement 3](runs/placement_3.rst) |
 | placed setup slack, slow corner, `shift` | within about 5% of 40 ns | WNS +8.441 ns, TNS 0 | [Placement 3](runs/placement_3.rst) |
-| global route overflow | none before detailed routing | 31,433 on Placement 1; probe 166 on Placement 2 | [Global route 1](runs/global_route_1.rst) |
+| global route overflow | none before detailed routing | 6,727 (missed; 16,201 in Global route 2, 31,433 in Global route 1) | [Global route 3](runs/global_route_3.rst) |
+| setup and hold after the clock tree, flow SDC | no violation | setup +0.002 ns (slow), hold +0.051 ns (fast) | [Global route 3](runs/global_route_3.rst) |
+| port registers from the mean clock arrival | within 0.5 ns | -0.20 to +0.40 ns after the tree (slow) | [Global route 3](runs/global_route_3.rst) |
 | scan | eight chains balanced within one flop | 820 to 821 flops, one lockup latch | `make scan-sim` |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors change no port (reasons in `signoff/pending`) | `make function` |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `make function` |
-| setup and hold at every corner, IR drop, DRC, LVS | sign-off limits | not run yet | |
+| setup and hold at every corner, IR drop, DRC, LVS | sign-off limits | not run: no routed layout yet | `signoff/pending` |
 
 ## Using the repository
 
