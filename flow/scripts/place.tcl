@@ -142,6 +142,129 @@ if {$::env(BAND_SCREEN_PITCH) > 0} {
     $stripes $::env(BAND_SCREEN_WIDTH) $::env(BAND_SCREEN_PITCH) [to_um $block $band_y0] [to_um $block [$notch yMin]]]
 }
 
+# Keep the coefficient store beside its selection muxes
+# The active copy's 1,008 outputs fan into the 7:1 muxes of stage A6. Left
+# free, the placer put the store at the east end of the band and the muxes
+# west of it, and those wires overflowed the band (Global route 3). A region
+# at the east end of the band holds the store, the muxes and the A6 registers,
+# so that only the registered coefficients cross the band.
+proc is_register {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK GATE GATE_N}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {$::env(COEF_REGION_UTILIZATION) > 0} {
+  # Collect the store and trace the active copy forward to the next registers
+  set members [dict create]
+  set front {}
+  foreach inst [$block getInsts] {
+    if {[string match u_coef/* [$inst getName]]} {
+      dict set members $inst 1
+      if {[string match u_coef/g_active* [$inst getName]]} {
+        lappend front $inst
+      }
+    }
+  }
+  set store_cells [dict size $members]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach sink [$net getITerms] {
+          set load [$sink getInst]
+          if {![$sink isInputSignal] || [dict exists $members $load]} {
+            continue
+          }
+          dict set members $load 1
+          if {![is_register [$load getMaster]]} {
+            lappend next $load
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  set member_area 0
+  foreach inst [dict keys $members] {
+    set master [$inst getMaster]
+    incr member_area [expr {[$master getWidth] * [$master getHeight]}]
+  }
+
+  # Find the band between the south row and the notch
+  set die [$block getDieArea]
+  set notch ""
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+      set notch $box
+    }
+  }
+  if {$notch eq ""} {
+    error "place: no notch blockage found"
+  }
+  set band_y0 0
+  dict for {name inst} [sram_instances $block] {
+    if {[string match u_sum* $name]} {
+      set band_y0 [expr {max($band_y0, [[$inst getBBox] yMax])}]
+    }
+  }
+  set band_y1 [$notch yMin]
+  set band_x1 [[$block getCoreArea] xMax]
+
+  # Widen the region westward until its free row area holds the members at the target
+  set fixed_boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {[$box yMin] >= $band_y0 && [$box yMax] <= $band_y1} {
+        lappend fixed_boxes [list [$box xMin] [expr {[$box getDX] * [$box getDY]}]]
+      }
+    }
+  }
+  set needed [expr {$member_area * 100.0 / $::env(COEF_REGION_UTILIZATION)}]
+  set step [to_dbu $block 10]
+  for {set band_x0 [expr {$band_x1 - $step}]} {$band_x0 > [$notch xMin]} {incr band_x0 -$step} {
+    set free 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] >= $band_y0 && [$box yMax] <= $band_y1} {
+        set free [expr {$free + max(0, min([$box xMax], $band_x1) - max([$box xMin], $band_x0)) * double([$box getDY])}]
+      }
+    }
+    foreach fixed $fixed_boxes {
+      if {[lindex $fixed 0] >= $band_x0} {
+        set free [expr {$free - [lindex $fixed 1]}]
+      }
+    }
+    if {$free >= $needed} {
+      break
+    }
+  }
+  if {$band_x0 <= [$notch xMin]} {
+    error "place: the band cannot hold the coefficient store at $::env(COEF_REGION_UTILIZATION)%"
+  }
+
+  # Make the region and put the members in it
+  set region [odb::dbRegion_create $block coef_select]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $band_x0 $band_y0 $band_x1 $band_y1
+  set group [odb::dbGroup_create $region coef_select]
+  foreach inst [dict keys $members] {
+    $group addInst $inst
+  }
+  puts [format "place: region coef_select %.2f %.2f %.2f %.2f um, %d store and %d selection cells, %.0f um2 at %s%%" \
+    [to_um $block $band_x0] [to_um $block $band_y0] [to_um $block $band_x1] [to_um $block $band_y1] \
+    $store_cells [expr {[dict size $members] - $store_cells}] [expr {$member_area / 1e6}] $::env(COEF_REGION_UTILIZATION)]
+}
+
 # Give every tie-off pin a tie cell of its own
 # With one tie cell per SRAM wrapper, a net of 43 pins around the macro
 # missed the slew limit by 0.85 ns after the clock tree.

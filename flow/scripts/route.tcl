@@ -77,7 +77,11 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # Repair antennas on the global routes
   # The SRAM input pins carry a gate area in the run-time LEF, so nets into them are repaired too.
-  repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 30
+  # A trial through overflow may leave this to the rounds after detailed routing,
+  # since each iteration reroutes the congested nets again.
+  if {$::env(GLOBAL_ROUTE_ANTENNA_ITERATIONS) > 0} {
+    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(GLOBAL_ROUTE_ANTENNA_ITERATIONS) -ratio_margin 30
+  }
   check_placement
   check_antennas -report_file $reports/global_route_antennas.rpt
   estimate_parasitics -global_routing
