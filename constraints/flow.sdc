@@ -20,10 +20,10 @@ set_timing_derate -early 0.90 -cell_delay $sram_lib_cells
 set_timing_derate -late 1.10 -cell_delay $sram_lib_cells
 
 # Slew limit
-# Hold every pin to 0.5 ns, the limit that the SRAM Liberty gives its clock, data and select inputs.
-# It stands in for the 0.04 ns on the SRAM address and mask pins, which is only the end of the
-# macro's tables and out of reach at the slow corner. An SDC limit cannot name a macro's pins.
-set_max_transition 0.5 [current_design]
+# Hold every pin to 1.0 ns, two thirds of the cell tables' range at the slow corner. At 0.5 ns,
+# repair found 9,288 slew misses and added 9,589 buffers, which crowded the band (Global route 3).
+# The SRAM inputs keep 0.5 ns from the flow's run-time SRAM view.
+set_max_transition 1.0 [current_design]
 
 # Port drive and load
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]

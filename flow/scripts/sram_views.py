@@ -8,6 +8,7 @@ import sys
 
 GATE_AREA = "ANTENNAGATEAREA 0.06 ;"
 LIMITED_BUSES = ("addr0", "addr1", "wmask0")
+SRAM_INPUT_SLEW = "0.5"
 
 
 def patch_lef(text):
@@ -25,8 +26,9 @@ def patch_lef(text):
 
 
 def patch_liberty(text):
-    # Drop the 0.04 ns pin limit on address and mask buses, which no driver
-    # meets at the slow corner. The SDC sets the limit the flow must hold.
+    # Raise the 0.04 ns pin limit on address and mask buses, which no driver
+    # meets at the slow corner, to the library's 0.5 ns default that holds
+    # the other inputs.
     lines = []
     bus = None
     count = 0
@@ -38,7 +40,7 @@ def patch_liberty(text):
             bus = None
         if bus in LIMITED_BUSES and re.fullmatch(r"\s*max_transition\s*:\s*[0-9.]+\s*;\s*", line):
             count += 1
-            continue
+            line = re.sub(r"[0-9.]+", SRAM_INPUT_SLEW, line)
         lines.append(line)
     return "\n".join(lines) + "\n", count
 
@@ -60,7 +62,7 @@ def main():
     liberty, limits = patch_liberty(args.lib.read_text())
     if limits != len(LIMITED_BUSES):
         sys.exit(f"sram_views: expected {len(LIMITED_BUSES)} bus limits in {args.lib}, found {limits}")
-    print(f"sram_views: removed {limits} bus transition limits")
+    print(f"sram_views: raised {limits} bus transition limits to {SRAM_INPUT_SLEW} ns")
 
     # Write both beside each other
     args.out.mkdir(parents=True, exist_ok=True)
