@@ -236,7 +236,7 @@ if {$::env(COEF_REGION_UTILIZATION) > 0} {
     foreach row [$block getRows] {
       set box [$row getBBox]
       if {[$box yMin] >= $band_y0 && [$box yMax] <= $band_y1} {
-        set free [expr {$free + max(0, min([$box xMax], $band_x1) - max([$box xMin], $band_x0)) * double([$box getDY])}]
+        set free [expr {$free + max(0, min([$box xMax], $band_x1) - max([$box xMin], $band_x0)) * double([$box dy])}]
       }
     }
     foreach fixed $fixed_boxes {
