@@ -96,6 +96,4 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PLACE_DENSITY = 0.50
 export BAND_SCREEN_PITCH ?= 0
 export BAND_SCREEN_WIDTH ?= 20
-# The coefficient region is filled to this percentage of its free row area
-export COEF_REGION_UTILIZATION ?= 50
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
