@@ -6,10 +6,11 @@ read_db $::env(INPUT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# Fill the rows
-# Decap went in before detailed routing, since decap cells placed next to
-# routed wires can break spacing. Fill cells have no metal besides the rails.
-filler_placement $::env(FILL_CELLS)
+# Fill the rows with decap, and the gaps that decap cannot fill with fill cells
+# Decap went before detailed routing at first, but the placer stops on a gap
+# that its widths cannot make up exactly (DPL-0002, 29 sites), and a full row
+# would leave antenna repair no site for a diode.
+filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 check_placement
 
 # Tie every supply pin

@@ -99,13 +99,6 @@ if {![grt::have_routes]} {
   error "route: the database holds no global routes"
 }
 
-# Fill the gaps of three sites and more with decap
-# Decap placed beside routed wires can break spacing, so it goes in before the router.
-# The one- and two-site gaps are left to the fill cells.
-filler_placement -prefix DECAP_ $::env(DECAP_CELLS)
-check_placement
-global_connect
-
 detailed_route -output_drc $reports/detailed_route_drc.rpt \
   -output_maze $reports/detailed_route_maze.log \
   -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
