@@ -24,7 +24,7 @@ sdc = ["constraints/shift.sdc"]
 # SRAM pins with a slew limit that no cell meets
 [[timing.macro_pin]]
 name = ["u_*/u_macro/addr0", "u_*/u_macro/addr1", "u_*/u_macro/wmask0"]
-reason = "The SRAM Liberty gives these buses a 0.04 ns slew limit, which is only the last point of its tables and out of reach of any sky130hd driver at the slow corner. An SDC limit cannot name a macro pin, so the SDC holds every pin to 0.5 ns, the limit that the same Liberty gives the macro's clock, data and select inputs."
+reason = "The SRAM Liberty gives these buses a 0.04 ns slew limit, which is only the last point of its tables and out of reach of any sky130hd driver at the slow corner. An SDC limit cannot name a macro pin, so sign-off holds them to the SDC's 1.0 ns on every pin. The flow holds them to 0.5 ns, the limit that the same Liberty gives the macro's clock, data and select inputs, through its run-time copy of the view."
 
 # Resets
 [[crossing]]
