@@ -796,6 +796,8 @@ setup after placement      every stage with about 5% of 13.02 ns in
                            flip-flops, clock gates, 5% OCV and 0.4 ns
                            uncertainty
 static IR drop             3% per rail
+data slew                  1.0 ns at every pin and 0.5 ns at the SRAM
+                           inputs, at the slow corner
 =========================  ==============================================
 
 The testbench's workload run (``+test=workload``) measures the latency and
