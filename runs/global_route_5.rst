@@ -77,6 +77,12 @@ rather than those inside it (``GPL-0302 ... adjusting to uniform density
 -0.0300``), so the region never spread and the timing-driven repair stopped
 (``RSZ-2008``). The region was dropped.
 
+The same netlist and limits with the placer's routability mode, run beside
+it on 3 threads, did much worse. The placer raised its target density to
+0.76 to hold the inflated cells and reverted to its least congested
+iteration, and global routing after the tree ended at 18,333 overflow
+(55.02% usage), so the mode stays off.
+
 Not fixed in this run
 ---------------------
 
