@@ -78,5 +78,14 @@ the record says otherwise.
      - +0.051 (fast)
      - 6,727
      - not routed
-     - not measured
+     - 765,816 after the tree
      - global_route_3.rst
+   * - global route 4
+     - clock tree, then global routing stopped (GRT-0116), band density screen
+     - +0.052 after the tree (flow SDC)
+     - 0
+     - +0.051 (fast)
+     - 10,820
+     - not routed
+     - 768,782 after the tree
+     - global_route_4.rst
