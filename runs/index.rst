@@ -89,3 +89,12 @@ the record says otherwise.
      - not routed
      - 768,782 after the tree
      - global_route_4.rst
+   * - global route 5
+     - clock tree, then global routing with overflow, 1.0 ns slew limit
+     - +0.088 after the tree (flow SDC)
+     - 0
+     - +0.050 (fast)
+     - 1,178 (18,333 with the routability mode)
+     - not routed
+     - 681,464 after the tree
+     - global_route_5.rst
