@@ -152,37 +152,10 @@ foreach net [$block getNets] {
   }
 }
 
-# Find the pin of a net nearest to a point
-# The latency there includes the wire from the net's driver, which on an upper
-# net of the tree reaches 1 ns at the slow corner.
-proc nearest_pin {net x y skip} {
-  set distance ""
-  set nearest ""
-  foreach iterm [$net getITerms] {
-    if {$iterm in $skip} {
-      continue
-    }
-    lassign [$iterm getAvgXY] - pin_x pin_y
-    set reach [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-    if {$distance eq "" || $reach < $distance} {
-      set distance $reach
-      set nearest $iterm
-    }
-  }
-  return [list $distance $nearest]
-}
-
-# Give the latency of a net at its pin nearest to a point
-proc tap_latency {net x y skip clock} {
-  set nearest [lindex [nearest_pin $net $x $y $skip] 1]
-  return [latency [sta::find_pin [$nearest getName]] $clock]
-}
-
 # Choose a tap of the tree for an SRAM clock driver
-# The tap is the unused ungated net passing near the pin whose latency at its
-# nearest pin, with the driver's delay and that of the wire to it, comes
-# closest to the target. Each millimetre of wire to the tap counts as a fixed
-# latency error, to keep taps near.
+# The tap is the unused ungated net passing near the pin whose latency, with the
+# driver's delay and that of the wire to it, comes closest to the target. Each
+# millimetre of wire to the tap counts as a fixed latency error, to keep taps near.
 proc choose_tap {pin_x pin_y source clock target offset slope used} {
   set block [ord::get_db_block]
   set radius [to_dbu $block $::env(SRAM_TAP_RADIUS)]
@@ -192,11 +165,16 @@ proc choose_tap {pin_x pin_y source clock target offset slope used} {
     if {$net in $used} {
       continue
     }
-    lassign [nearest_pin $net $pin_x $pin_y {}] distance nearest
-    if {$nearest eq ""} {
-      continue
+    set driver [$net getFirstOutput]
+    set distance ""
+    foreach net_iterm [$net getITerms] {
+      lassign [$net_iterm getAvgXY] - x y
+      set reach [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance eq "" || $reach < $distance} {
+        set distance $reach
+      }
     }
-    set value [latency [sta::find_pin [$nearest getName]] $clock]
+    set value [latency [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] $clock]
     if {$value eq ""} {
       continue
     }
@@ -290,9 +268,17 @@ set samples {}
 foreach entry $drivers {
   lassign $entry iterm input source clock target tap
   set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set driver [$tap getFirstOutput]
+  set tap_latency [latency [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] $clock]
   lassign [$input getAvgXY] - input_x input_y
-  set distance [lindex [nearest_pin $tap $input_x $input_y [list $input]] 0]
-  set tap_latency [tap_latency $tap $input_x $input_y [list $input] $clock]
+  set distance ""
+  foreach net_iterm [$tap getITerms] {
+    lassign [$net_iterm getAvgXY] - x y
+    set reach [expr {abs($x - $input_x) + abs($y - $input_y)}]
+    if {$net_iterm ne $input && ($distance eq "" || $reach < $distance)} {
+      set distance $reach
+    }
+  }
   lappend samples [list [to_um $block $distance] [expr {[latency $pin $clock] - $tap_latency}]]
 }
 set count [llength $samples]
@@ -336,6 +322,23 @@ foreach entry $retapped {
   }
   puts [format "cts: %s/%s taps %s, latency %.3f ns against %.3f ns for its registers" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$tap getName] [latency $pin $clock] $target]
+}
+
+# Find the distance from a point to the nearest pin of a net, in microns
+proc tap_distance {net x y skip} {
+  set block [ord::get_db_block]
+  set distance ""
+  foreach iterm [$net getITerms] {
+    if {$iterm in $skip} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set reach [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$distance eq "" || $reach < $distance} {
+      set distance $reach
+    }
+  }
+  return [to_um $block $distance]
 }
 
 # Create a clock driver at a point, with a net of its own
@@ -450,8 +453,9 @@ if {[llength $port_groups]} {
       }
     }
     set group_latency [expr {$sum / $size}]
-    set distance [to_um $block [lindex [nearest_pin $tap $x $y [list $input]] 0]]
-    set delay [expr {$group_latency - [tap_latency $tap $x $y [list $input] $port_clock] - $slope * $distance}]
+    set driver [$tap getFirstOutput]
+    set tap_latency [latency [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] $port_clock]
+    set delay [expr {$group_latency - $tap_latency - $slope * [tap_distance $tap $x $y [list $input]]}]
     set others [lsearch -all -inline -exact -not $used $tap]
     set better [lindex [choose_tap $x $y $port_source $port_clock $port_target $delay $slope $others] 3]
     if {$better ne $tap} {
