@@ -90,3 +90,19 @@ The port-register drivers placed two of the three transmit groups about
 1.1 ns after the mean arrival (``port_clock_tx_1`` at 6.187 ns and
 ``port_clock_tx_2`` at 6.234 to 6.290 ns against 5.127 ns), and the clock of
 ``u_cap_tx1`` 0.578 ns after its registers. Both miss the clock plan.
+
+The transmit registers were placed along the north edge above ``u_cap_tx0``,
+up to 1.5 mm from taps with a fitting latency. ``port_clock_tx_0`` tapped a
+first-level net of the tree, and its long branch raised that net's load to
+0.351 pF, so its buffer took 0.678 ns and delayed the half of the tree below
+it, where ``port_clock_tx_1`` had tapped::
+
+   3    0.351    0.537    0.678    4.208 ^ clkbuf_1_0_0_clk_regs/X (sky130_fd_sc_hd__clkbuf_16)
+   9    0.312    0.478    0.669    5.936 ^ clkbuf_4_4_0_clk_regs/X (sky130_fd_sc_hd__clkbuf_16)
+   8    0.072    0.210    0.566    6.502 ^ port_clock_tx_1/X (sky130_fd_sc_hd__clkbuf_8)
+
+The tap choice takes each net's latency as it was before the driver was
+added. Taking it at the net's pin nearest the driver instead gave the same
+taps and arrivals in a second run of the tree stage, so that change was
+taken back. Keeping port drivers off the upper levels of the tree, or
+placing the transmit registers by their pins, is the next step.
