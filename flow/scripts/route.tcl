@@ -64,7 +64,12 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # Repaired and moved cells are routed again incrementally.
   if {$::env(GLOBAL_ROUTE_REPAIR)} {
     global_route -start_incremental
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    # Design repair with global-route parasitics made no progress in 33 minutes
+    # on 94,569 nets, so it runs only when asked for. The tree stage has repaired
+    # slew and capacitance with placement parasitics.
+    if {$::env(GLOBAL_ROUTE_REPAIR_DESIGN)} {
+      repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    }
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
