@@ -28,7 +28,9 @@ export HOLD_SLACK_MARGIN ?= 0.05
 # where the coefficient store meets its muxes in the band. The flow routes on
 # and leaves that to the detailed router.
 export GLOBAL_ROUTE_ADJUSTMENTS ?= met1 0.3 met2 0.25 met3 0.1 met4 0.1
-export GLOBAL_ROUTE_REPAIR ?= 1
+# Repair at global route is left out: with global-route parasitics, hold repair
+# of 162 endpoints had not finished its first pass after 10 minutes (Full pass 1).
+export GLOBAL_ROUTE_REPAIR ?= 0
 export GLOBAL_ROUTE_REPAIR_DESIGN ?= 0
 export GLOBAL_ROUTE_ALLOW_CONGESTION ?= 1
 export DETAIL_ROUTE_ITERATIONS ?= 64
