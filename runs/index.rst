@@ -98,3 +98,12 @@ the record says otherwise.
      - not routed
      - 681,464 after the tree
      - global_route_5.rst
+   * - detailed route 1
+     - detailed routing of Global route 3 through its overflow, stopped after 9 iterations
+     - -2.225 at global route
+     - -10.832
+     - -0.726 (slow)
+     - 6,727
+     - 17,266 router violations, no database saved
+     - 765,816 after the tree
+     - detailed_route_1.rst
