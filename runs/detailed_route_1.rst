@@ -44,15 +44,16 @@ in with the fill cells after routing.
      - 12
    * - 6
      - 19,421
-     - about 12
+     - 13
    * - 7
      - 18,146
-     - about 12
+     - 15
    * - 8
      - 17,266
-     - about 13
+     - 17
 
-The count fell by less than 1,000 an iteration at the end, so this
+The router took 2 hours 15 minutes in all. The count fell by less than
+1,000 an iteration at the end, so this
 placement cannot route clean, and the cause has to be removed before routing
 (Global route 5). The route script was edited while the stage ran, and the
 stage stopped with a Tcl error when it read on after the router, so no
