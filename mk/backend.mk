@@ -33,10 +33,13 @@ export GLOBAL_ROUTE_ADJUSTMENTS ?= met1 0.3 met2 0.25 met3 0.1 met4 0.1
 export GLOBAL_ROUTE_REPAIR ?= 0
 export GLOBAL_ROUTE_REPAIR_DESIGN ?= 0
 export GLOBAL_ROUTE_ALLOW_CONGESTION ?= 1
-export DETAIL_ROUTE_ITERATIONS ?= 64
+# The router stops after 20 iterations, so that a route that does not converge
+# still leaves a database to judge. Through the overflow of Global route 3 the
+# count fell by less than 1,000 an iteration after the eighth (Detailed route 1).
+export DETAIL_ROUTE_ITERATIONS ?= 20
 export GLOBAL_ROUTE_ANTENNA_ITERATIONS ?= 2
 export ANTENNA_DIODE ?= sky130_fd_sc_hd__diode_2
-export ANTENNA_ROUNDS ?= 2
+export ANTENNA_ROUNDS ?= 1
 export DECAP_CELLS ?= sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
 export REPORTS_DIR = $(DESIGN_DIR)/reports
