@@ -66,7 +66,7 @@ coverage through `signoff`, the four-state reset check, synthesis, the
 floorplan stages and global placement, the floorplan and scan target check,
 scan stitching with the shift simulation through every chain, and
 `signoff --early` on the stitched design. It passed in a fresh clone with an
-empty HOME in 24 minutes on 6 threads, most of it global placement. Other targets:
+empty HOME in 25 minutes on 4 threads, most of it global placement. Other targets:
 
 | target | what it does |
 | --- | --- |
