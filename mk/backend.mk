@@ -37,7 +37,10 @@ export GLOBAL_ROUTE_ALLOW_CONGESTION ?= 1
 # still leaves a database to judge. Through the overflow of Global route 3 the
 # count fell by less than 1,000 an iteration after the eighth (Detailed route 1).
 export DETAIL_ROUTE_ITERATIONS ?= 20
-export GLOBAL_ROUTE_ANTENNA_ITERATIONS ?= 2
+# Antenna repair at global route reroutes the whole design through its overflow
+# after each pass, and one pass took over 35 minutes, so the repair is left to
+# the round after detailed routing.
+export GLOBAL_ROUTE_ANTENNA_ITERATIONS ?= 0
 export ANTENNA_DIODE ?= sky130_fd_sc_hd__diode_2
 export ANTENNA_ROUNDS ?= 1
 export DECAP_CELLS ?= sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
