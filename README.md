@@ -9,13 +9,14 @@ them into the 96-bit normal-equation sums that firmware solves for new
 coefficients. Control is a 32-bit APB3 port on its own 40 MHz clock. The block
 is one flat sky130hd hard macro with seven 512x32 SRAMs.
 
-![Placed layout](runs/placement_3.png)
+![Layout after the clock tree](runs/global_route_5.png)
 
 The block is **not signed off**. The RTL is frozen (see below), and the
 flow runs from synthesis to the GDS, but the design does not yet route
-cleanly: global routing overflows in the band between the south SRAM row and
-the notch. Every open item is listed in `signoff/pending`, and the run
-records in `runs/` say what each run showed.
+cleanly: global routing after the clock tree ends at 1,178 overflow, most of
+it over SRAM edges and in the band between the south SRAM row and the notch.
+Every open item is listed in `signoff/pending`, and the run records in
+`runs/` say what each run showed.
 
 ## RTL freeze
 
@@ -41,9 +42,9 @@ covers 3.585 mm2. The specification gives the derivation.
 | outline (RTL freeze) | L from a 2:1 rectangle | 2,993.80 x 1,496.90 um, notch 1,197.52 x 748.45 um, L area 3.585 mm2 | floorplan of [Global route 3](runs/global_route_3.rst) |
 | placed setup slack, slow corner, `func` | within about 5% of 13.02 ns (-0.65 ns) | WNS +0.905 ns, TNS 0 (-0.762 ns in Placement 2) | [Placement 3](runs/placement_3.rst) |
 | placed setup slack, slow corner, `shift` | within about 5% of 40 ns | WNS +8.441 ns, TNS 0 | [Placement 3](runs/placement_3.rst) |
-| global route overflow | none before detailed routing | 6,727 (missed; 16,201 in Global route 2, 31,433 in Global route 1) | [Global route 3](runs/global_route_3.rst) |
-| setup and hold after the clock tree, flow SDC | no violation | setup +0.002 ns (slow), hold +0.051 ns (fast) | [Global route 3](runs/global_route_3.rst) |
-| port registers from the mean clock arrival | within 0.5 ns | -0.20 to +0.40 ns after the tree (slow) | [Global route 3](runs/global_route_3.rst) |
+| global route overflow | none before detailed routing | 1,178 (missed; 6,727 in Global route 3 with the 0.5 ns slew limit) | [Global route 5](runs/global_route_5.rst) |
+| setup and hold after the clock tree, flow SDC | no violation | setup +0.088 ns (slow), hold +0.050 ns (fast) | [Global route 5](runs/global_route_5.rst) |
+| port registers from the mean clock arrival | within 0.5 ns | transmit groups at -0.49, +1.06 and +1.16 ns after the tree (slow), missed | [Global route 5](runs/global_route_5.rst) |
 | scan | eight chains balanced within one flop | 820 to 821 flops, one lockup latch | `make scan-sim` |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors change no port (reasons in `signoff/pending`) | `make function` |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `make function` |
