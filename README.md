@@ -44,7 +44,7 @@ covers 3.585 mm2. The specification gives the derivation.
 | placed setup slack, slow corner, `shift` | within about 5% of 40 ns | WNS +8.441 ns, TNS 0 | [Placement 3](runs/placement_3.rst) |
 | global route overflow | none before detailed routing | 1,178 (missed; 6,727 in Global route 3 with the 0.5 ns slew limit) | [Global route 5](runs/global_route_5.rst) |
 | setup and hold after the clock tree, flow SDC | no violation | setup +0.088 ns (slow), hold +0.050 ns (fast) | [Global route 5](runs/global_route_5.rst) |
-| port registers from the mean clock arrival | within 0.5 ns | transmit groups at -0.49, +1.06 and +1.16 ns after the tree (slow), missed | [Global route 5](runs/global_route_5.rst) |
+| port registers from the mean clock arrival | within 0.5 ns | transmit groups at -0.48, +1.06 and +1.16 ns after the tree (slow), missed | [Global route 5](runs/global_route_5.rst) |
 | scan | eight chains balanced within one flop | 820 to 821 flops, one lockup latch | `make scan-sim` |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors change no port (reasons in `signoff/pending`) | `make function` |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `make function` |
