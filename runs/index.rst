@@ -107,3 +107,12 @@ the record says otherwise.
      - 17,266 router violations, no database saved
      - 765,816 after the tree
      - detailed_route_1.rst
+   * - full pass 1
+     - GDS after one router iteration, whole sign-off run (SIGNOFF FAIL)
+     - -1.253 (func); +7.278 (shift)
+     - -1.253
+     - -0.582 (slow), -0.219 (fast)
+     - 1,178
+     - 80,050 router violations; 13,148 DRC markers; 4,477 LVS shorts
+     - 660,606
+     - full_pass_1.rst
