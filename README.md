@@ -9,14 +9,17 @@ them into the 96-bit normal-equation sums that firmware solves for new
 coefficients. Control is a 32-bit APB3 port on its own 40 MHz clock. The block
 is one flat sky130hd hard macro with seven 512x32 SRAMs.
 
-![Layout after the clock tree](runs/global_route_5.png)
+![Routed layout of Full pass 1](runs/full_pass_1.png)
 
 The block is **not signed off**. The RTL is frozen (see below), and the
-flow runs from synthesis to the GDS, but the design does not yet route
-cleanly: global routing after the clock tree ends at 1,178 overflow, most of
-it over SRAM edges and in the band between the south SRAM row and the notch.
-Every open item is listed in `signoff/pending`, and the run records in
-`runs/` say what each run showed.
+flow runs from synthesis to the GDS. The first routed GDS
+([Full pass 1](runs/full_pass_1.rst)) was judged by a whole `signoff` run in
+`func` and `shift` at all three corners, with the verdict SIGNOFF FAIL. The
+design does not yet route cleanly: global routing after the clock tree ends
+at 1,178 overflow, most of it over SRAM edges and in the band between the
+south SRAM row and the notch, and that pass was routed with a single router
+iteration. Every open item is listed in `signoff/pending`, and the run
+records in `runs/` say what each run showed.
 
 ## RTL freeze
 
@@ -48,7 +51,15 @@ covers 3.585 mm2. The specification gives the derivation.
 | scan | eight chains balanced within one flop | 820 to 821 flops, one lockup latch | `make scan-sim` |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors change no port (reasons in `signoff/pending`) | `make function` |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `make function` |
-| setup and hold at every corner, IR drop, DRC, LVS | sign-off limits | not run: no routed layout yet | `signoff/pending` |
+| setup slack, `func` (ss / tt / ff) | not negative | -1.253 / +2.935 / +3.860 ns, missed at ss (one endpoint) | [Full pass 1](runs/full_pass_1.rst) |
+| hold slack, `func` (ss / tt / ff) | not negative | -0.582 / -0.363 / -0.219 ns, missed (46 to 123 scan paths) | [Full pass 1](runs/full_pass_1.rst) |
+| setup slack, `shift` (ss / tt / ff) | not negative | +7.278 / +9.999 / +11.092 ns | [Full pass 1](runs/full_pass_1.rst) |
+| hold slack, `shift` (ss / tt / ff) | not negative | -0.582 / -0.363 / -0.219 ns, missed | [Full pass 1](runs/full_pass_1.rst) |
+| DRC, kit deck | no marker | 13,148 markers in 14 of 17 rules, missed (one router iteration) | [Full pass 1](runs/full_pass_1.rst) |
+| LVS | clean | 4,477 shorts, missed | [Full pass 1](runs/full_pass_1.rst) |
+| static IR drop | within 3% per rail | not computed: two spare clock leaves have untied supply pins | [Full pass 1](runs/full_pass_1.rst) |
+| power on the workload | figure only | 122.88 mW (estimate; 56.56 mW of it SRAMs) | [Full pass 1](runs/full_pass_1.rst) |
+| cells and area after routing | figure only | 81,542 synthesized cells, 660,606 um2 of standard cells, 60.3% by sign-off's own measure | [Full pass 1](runs/full_pass_1.rst) |
 
 ## Using the repository
 
@@ -84,6 +95,10 @@ empty HOME in 25 minutes on 4 threads, most of it global placement. Other target
 | `make check-clock-tree` | SRAM clock balance, port-register arrivals and the free sink room by the rev B slot, in both modes at both corners |
 | `make picture PICTURE_DB=...` | a picture of any database |
 | `make signoff` | rebuilds everything, runs `signoff` on the final layout, then the project's own checks (model, four-state reset check, floorplan check, shift simulation and clock-tree check on the final database), and fails if either part failed |
+
+`make signoff` has not yet run in one go from a clean checkout, so its
+running time is not known. Full pass 1 was built stage by stage from an
+empty build folder; its whole `signoff` run took 26 minutes on 8 threads.
 
 Sign-off itself is the machine's `signoff` command; the project writes no copy
 or wrapper of its checks. The project's own scripts cover only what the
