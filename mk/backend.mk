@@ -72,13 +72,15 @@ CTS_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER M
 ROUTE_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   GLOBAL_ROUTE_ADJUSTMENTS GLOBAL_ROUTE_REPAIR GLOBAL_ROUTE_REPAIR_DESIGN GLOBAL_ROUTE_ALLOW_CONGESTION GLOBAL_ROUTE_ANTENNA_ITERATIONS DETAIL_ROUTE_ITERATIONS SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   ANTENNA_DIODE ANTENNA_ROUNDS
+ECO_SETTINGS = $(ROUTE_SETTINGS)
 FINAL_SETTINGS = $(COMMON_SETTINGS) DECAP_CELLS FILL_CELLS
 GDS_SETTINGS = DESIGN_NAME KLAYOUT_VERSION
 VIEW_SETTINGS = $(COMMON_SETTINGS) VIEW_SDC OPENROAD_VERSION
 
-.PHONY: cts route final gds views
+.PHONY: cts route eco final gds views
 cts: $(DESIGN_DIR)/4_cts.odb
 route: $(DESIGN_DIR)/5_2_route.odb
+eco: $(DESIGN_DIR)/5_3_eco.odb
 final: $(DESIGN_DIR)/6_final.odb
 gds: $(DESIGN_DIR)/6_final.gds
 views: $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME).sdc $(VIEW_DIR)/$(DESIGN_NAME).v \
@@ -110,13 +112,22 @@ $(DESIGN_DIR)/5_2_route.odb: $(KEY_DIR)/5_2_route.key
 	$(call run_stage,flow/scripts/route.tcl,$(DESIGN_DIR)/5_1_grt.odb)
 
 # ---------------------------------------------------------------------------
+# Timing repair on the routed database
+# ---------------------------------------------------------------------------
+
+$(KEY_DIR)/5_3_eco.key: $(DESIGN_DIR)/5_2_route.odb FORCE
+	$(call write_key,flow/scripts/eco.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $(RCX_RULES) $<,$(ECO_SETTINGS))
+$(DESIGN_DIR)/5_3_eco.odb: $(KEY_DIR)/5_3_eco.key
+	$(call run_stage,flow/scripts/eco.tcl,$(DESIGN_DIR)/5_2_route.odb)
+
+# ---------------------------------------------------------------------------
 # Final database, DEF and netlist
 # ---------------------------------------------------------------------------
 
-$(KEY_DIR)/6_final.key: $(DESIGN_DIR)/5_2_route.odb FORCE
+$(KEY_DIR)/6_final.key: $(DESIGN_DIR)/5_3_eco.odb FORCE
 	$(call write_key,flow/scripts/final.tcl $(COMMON_SCRIPTS) $<,$(FINAL_SETTINGS))
 $(DESIGN_DIR)/6_final.odb: $(KEY_DIR)/6_final.key
-	$(call run_stage,flow/scripts/final.tcl,$(DESIGN_DIR)/5_2_route.odb)
+	$(call run_stage,flow/scripts/final.tcl,$(DESIGN_DIR)/5_3_eco.odb)
 $(FINAL_DEF) $(FINAL_NETLIST): $(DESIGN_DIR)/6_final.odb
 	@test -f $@
 

@@ -33,3 +33,17 @@ proc to_dbu {block value} {
 proc to_um {block value} {
   return [expr {double($value) / [$block getDbUnitsPerMicron]}]
 }
+
+# Report setup and hold slack at every corner
+proc report_corner_slack {prefix stage} {
+  puts "$prefix: $stage"
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts [format "%s: %-5s setup wns %8.3f tns %10.3f  hold wns %8.3f tns %10.3f" $prefix $corner {*}$figures]
+  }
+}

@@ -18,20 +18,6 @@ proc legalize {} {
   check_placement
 }
 
-# Report slack at both corners
-proc report_slack {stage} {
-  puts "cts: $stage"
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    set figures {}
-    foreach side {max min} {
-      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-    }
-    puts [format "cts: %-5s setup wns %8.3f tns %10.3f  hold wns %8.3f tns %10.3f" $corner {*}$figures]
-  }
-}
-
 # Buffer the ports and repair slew, capacitance and fanout
 # The fanout limit is the flow's own. Without it the reset and scan enable nets
 # are repaired as long chains of buffers, which miss recovery by several ns.
@@ -41,7 +27,7 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 legalize
 estimate_parasitics -placement
-report_slack "after design repair, ideal clocks"
+report_corner_slack cts "after design repair, ideal clocks"
 
 # Take the SRAM clock pins off the clock nets
 # The tree builder would give the macros a tree of their own, balanced apart
@@ -152,6 +138,31 @@ foreach net [$block getNets] {
   }
 }
 
+# Keep taps off the upper levels of the tree
+# A branch hung on an upper net loads it and delays every register below it
+# (Full pass 1 put half the tree 0.5 ns late so). Only nets that drive
+# registers or leaf buffers alone may serve as taps.
+set tap_nets [dict create]
+dict for {source nets} $ungated {
+  foreach net $nets {
+    set upper 0
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$iterm ne [$net getFirstOutput] && [regexp {__(clk)?buf_|__sdlclkp_|__dlclkp_} [[$load getMaster] getName]] \
+          && ![string match clkbuf_leaf_* [$load getName]]} {
+        set upper 1
+        break
+      }
+    }
+    if {!$upper} {
+      dict lappend tap_nets $source $net
+    }
+  }
+}
+dict for {source nets} $tap_nets {
+  puts "cts: [llength $nets] of [llength [dict get $ungated $source]] ungated nets of $source may serve as taps"
+}
+
 # Choose a tap of the tree for an SRAM clock driver
 # The tap is the unused ungated net passing near the pin whose latency, with the
 # driver's delay and that of the wire to it, comes closest to the target. Each
@@ -161,7 +172,7 @@ proc choose_tap {pin_x pin_y source clock target offset slope used} {
   set radius [to_dbu $block $::env(SRAM_TAP_RADIUS)]
   set nearby {}
   set fallback {}
-  foreach net [dict get $::ungated $source] {
+  foreach net [dict get $::tap_nets $source] {
     if {$net in $used} {
       continue
     }
@@ -209,7 +220,7 @@ foreach iterm $sram_clock_pins {
       set clock [get_name $candidate]
     }
   }
-  if {$clock eq "" || ![dict exists $ungated $source]} {
+  if {$clock eq "" || ![dict exists $tap_nets $source]} {
     error "cts: no ungated clock net of $source for [$inst getName]"
   }
 
@@ -498,6 +509,10 @@ for {set k 0} {$k < $::env(SPARE_CLOCK_LEAVES)} {incr k} {
     $slope $used] - - value tap
   $input connect $tap
   lappend used $tap
+
+  # Tie the supplies before the spare is made untouchable
+  # global_connect leaves dont_touch cells alone, so a later pass would miss them.
+  global_connect
   set_dont_touch [get_cells [$driver getName]]
   puts [format "cts: %s taps %s at %.3f ns" [$driver getName] [$tap getName] $value]
 }
@@ -529,21 +544,21 @@ foreach iterm $sram_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-report_slack "after the tree, before timing repair"
+report_corner_slack cts "after the tree, before timing repair"
 
 # Repair slew and capacitance again, then setup, then hold at both corners
 # Legalization has moved cells since the first repair and the tree has loaded its nets.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-report_slack "after second design repair"
+report_corner_slack cts "after second design repair"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-report_slack "after setup repair"
+report_corner_slack cts "after setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-report_slack "after hold repair"
+report_corner_slack cts "after hold repair"
 
 # Legalize the repair buffers
 legalize
 estimate_parasitics -placement
-report_slack "after legalization"
+report_corner_slack cts "after legalization"
 
 # Repair what legalization broke
 # Repair buffers placed over an SRAM move up to 400 um when legalized, and
@@ -556,7 +571,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 legalize
 estimate_parasitics -placement
-report_slack "after the second repair and legalization"
+report_corner_slack cts "after the second repair and legalization"
 report_checks -path_delay max -group_path_count 3 -format end -digits 3
 report_checks -path_delay min -group_path_count 3 -format end -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators

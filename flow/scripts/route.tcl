@@ -16,20 +16,6 @@ estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Report slack at both corners
-proc report_slack {stage} {
-  puts "route: $stage"
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    set figures {}
-    foreach side {max min} {
-      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-    }
-    puts [format "route: %-5s setup wns %8.3f tns %10.3f  hold wns %8.3f tns %10.3f" $corner {*}$figures]
-  }
-}
-
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
@@ -58,7 +44,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -congestion_iterations 50 {*}$allow \
     -congestion_report_file $reports/congestion.rpt -verbose
   estimate_parasitics -global_routing
-  report_slack "after global route"
+  report_corner_slack route "after global route"
 
   # Repair timing with the global routes' parasitics
   # Repaired and moved cells are routed again incrementally.
@@ -77,7 +63,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     check_placement
     global_route -end_incremental {*}$allow -congestion_report_file $reports/congestion_repair.rpt
     estimate_parasitics -global_routing
-    report_slack "after repair at global route"
+    report_corner_slack route "after repair at global route"
   }
 
   # Repair antennas on the global routes
@@ -90,7 +76,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   check_placement
   check_antennas -report_file $reports/global_route_antennas.rpt
   estimate_parasitics -global_routing
-  report_slack "after antenna repair"
+  report_corner_slack route "after antenna repair"
   report_checks -path_delay max -group_path_count 3 -format end -digits 3
   report_checks -path_delay min -group_path_count 3 -format end -digits 3
 

@@ -1,0 +1,147 @@
+# Timing repair on the routed database
+
+source $::env(PROJECT_DIR)/flow/scripts/common.tcl
+read_corner_libraries
+read_db $::env(INPUT_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set_thread_count $::env(NUM_CORES)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+# Read the constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Extract the routed parasitics
+# The extraction rules have one corner, so both timing corners read the same file.
+define_process_corner -ext_model_index 0 X
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+extract_routed $reports/eco_before.spef
+report_corner_slack eco "routed, extracted"
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.rpt
+
+# Record each cell's master, place and nets
+# A cell whose record changes has its nets routed again.
+proc cell_records {block} {
+  set records [dict create]
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set records [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+  }
+  return $records
+}
+set before [cell_records $block]
+
+# Repair slew, capacitance, setup and hold with the routed parasitics
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Legalize the new and resized cells alone
+# Unchanged cells are locked, so that their wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] \
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Take the wires off every net whose pins changed or moved
+set after [cell_records $block]
+set touched [dict create]
+dict for {name record} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $record} {
+    continue
+  }
+  foreach net_name [lindex $record 3] {
+    dict set touched $net_name 1
+  }
+  if {[dict exists $before $name]} {
+    foreach net_name [lindex [dict get $before $name] 3] {
+      dict set touched $net_name 1
+    }
+  }
+}
+dict for {name record} $before {
+  if {![dict exists $after $name]} {
+    foreach net_name [lindex $record 3] {
+      dict set touched $net_name 1
+    }
+  }
+}
+set unwired 0
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+set added 0
+dict for {name record} $after {
+  if {![dict exists $before $name]} {
+    incr added
+  }
+}
+set removed [expr {[dict size $before] + $added - [dict size $after]}]
+puts "eco: $added cells added, $removed removed, [dict size $touched] nets touched, $unwired unwired"
+
+# Route the touched nets again
+set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+global_route -end_incremental {*}$allow -congestion_report_file $reports/congestion_eco.rpt
+if {$unwired > 0} {
+  detailed_route -output_drc $reports/eco_route_drc.rpt \
+    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+
+  # Repair the antennas of the rerouted nets
+  if {[check_antennas]} {
+    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30
+    detailed_route -output_drc $reports/eco_route_drc.rpt \
+      -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+  }
+}
+check_antennas -report_file $reports/eco_antennas.rpt
+if {![design_is_routed]} {
+  error "eco: unrouted nets remain"
+}
+
+# Report the repaired slack on extracted parasitics
+extract_routed $reports/eco_after.spef
+report_corner_slack eco "after the repair, extracted"
+report_checks -path_delay max -group_path_count 3 -format end -digits 3
+report_checks -path_delay min -group_path_count 3 -format end -digits 3
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_after.rpt
+report_design_area
+
+write_db $::env(OUTPUT_DB)
