@@ -422,17 +422,33 @@ foreach pattern $::env(PORT_BALANCE_PORTS) {
   }
 
   # Split the registers along their longer spread into groups of neighbours
+  # A group closes at the cluster size or where it would span more than the
+  # group span, since a driver with a long net misses the clock-pin slew limit
+  # (a group of Full pass 1 spanned 1.2 mm).
   set entries [dict values $sinks]
   set xs [lmap entry $entries {lindex $entry 1}]
   set ys [lmap entry $entries {lindex $entry 2}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set entries [lsort -integer -index $axis $entries]
-  set count [expr {int(ceil([llength $entries] / double($::env(PORT_CLUSTER_SIZE))))}]
-  for {set k 0} {$k < $count} {incr k} {
-    set first [expr {$k * [llength $entries] / $count}]
-    set last [expr {($k + 1) * [llength $entries] / $count - 1}]
-    set group [lrange $entries $first $last]
+  set span [to_dbu $block $::env(PORT_GROUP_SPAN)]
+  set groups {}
+  set group {}
+  foreach entry [lsort -integer -index $axis $entries] {
+    set members [concat $group [list $entry]]
+    set gx [lmap member $members {lindex $member 1}]
+    set gy [lmap member $members {lindex $member 2}]
+    set extent [expr {[tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx] + \
+      [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy]}]
+    if {[llength $group] > 0 && ($extent > $span || [llength $group] >= $::env(PORT_CLUSTER_SIZE))} {
+      lappend groups $group
+      set group [list $entry]
+    } else {
+      set group $members
+    }
+  }
+  lappend groups $group
+  for {set k 0} {$k < [llength $groups]} {incr k} {
+    set group [lindex $groups $k]
     set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group])}]
     set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group])}]
     set name "port_clock_[regsub -all {[^A-Za-z0-9]} $pattern {}]_$k"
