@@ -19,15 +19,14 @@ set_propagated_clock [all_clocks]
 
 # Extract the routed parasitics
 # The extraction rules have one corner, so both timing corners read the same file.
-define_process_corner -ext_model_index 0 X
-proc extract_routed {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+proc extract_routed {db spef} {
+  exec env INPUT_DB=$db OUTPUT_SPEF=$spef openroad -exit -no_init -threads $::env(NUM_CORES) \
+    -log $spef.log $::env(PROJECT_DIR)/flow/scripts/extract.tcl >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
-extract_routed $reports/eco_before.spef
+extract_routed $::env(INPUT_DB) $reports/eco_before.spef
 report_corner_slack eco "routed, extracted"
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.rpt
 
@@ -136,12 +135,12 @@ if {![design_is_routed]} {
   error "eco: unrouted nets remain"
 }
 
+write_db $::env(OUTPUT_DB)
+
 # Report the repaired slack on extracted parasitics
-extract_routed $reports/eco_after.spef
+extract_routed $::env(OUTPUT_DB) $reports/eco_after.spef
 report_corner_slack eco "after the repair, extracted"
 report_checks -path_delay max -group_path_count 3 -format end -digits 3
 report_checks -path_delay min -group_path_count 3 -format end -digits 3
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_after.rpt
 report_design_area
-
-write_db $::env(OUTPUT_DB)
