@@ -2,7 +2,7 @@
 
 SIGNOFF_RUN_OUT ?= $(SIGNOFF_OUT)/$(DESIGN_NAME)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = model-test xcheck check-floorplan scan-sim check-clock-tree
+OWN_CHECKS = model-test xcheck check-floorplan scan-sim check-clock-tree check-clones
 
 .PHONY: signoff signoff-run own-checks
 
@@ -18,7 +18,7 @@ own-checks: $(DESIGN_DIR)/6_final.odb
 	for check in $(OWN_CHECKS); do \
 	  echo "own-checks: $$check"; \
 	  $(MAKE) --no-print-directory $$check SCAN_SIM_DB=$(DESIGN_DIR)/6_final.odb \
-	    CLOCK_CHECK_DB=$(DESIGN_DIR)/6_final.odb || failed="$$failed $$check"; \
+	    CLOCK_CHECK_DB=$(DESIGN_DIR)/6_final.odb CLONE_CHECK_DB=$(DESIGN_DIR)/6_final.odb || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS ($(OWN_CHECKS))"
