@@ -138,42 +138,18 @@ foreach net [$block getNets] {
   }
 }
 
-# Keep taps off the upper levels of the tree
-# A branch hung on an upper net loads it and delays every register below it
-# (Full pass 1 put half the tree 0.5 ns late so). Only nets that drive
-# registers or leaf buffers alone may serve as taps.
-set tap_nets [dict create]
-dict for {source nets} $ungated {
-  foreach net $nets {
-    set upper 0
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      if {$iterm ne [$net getFirstOutput] && [regexp {__(clk)?buf_|__sdlclkp_|__dlclkp_} [[$load getMaster] getName]] \
-          && ![string match clkbuf_leaf_* [$load getName]]} {
-        set upper 1
-        break
-      }
-    }
-    if {!$upper} {
-      dict lappend tap_nets $source $net
-    }
-  }
-}
-dict for {source nets} $tap_nets {
-  puts "cts: [llength $nets] of [llength [dict get $ungated $source]] ungated nets of $source may serve as taps"
-}
-
 # Choose a tap of the tree for an SRAM clock driver
-# The tap is the unused ungated net passing near the pin whose latency, with the
+# The tap is the ungated net passing near the pin whose latency, with the
 # driver's delay and that of the wire to it, comes closest to the target. Each
 # millimetre of wire to the tap counts as a fixed latency error, to keep taps near.
+# A net may serve a few drivers, since each hangs on it through one buffer.
 proc choose_tap {pin_x pin_y source clock target offset slope used} {
   set block [ord::get_db_block]
   set radius [to_dbu $block $::env(SRAM_TAP_RADIUS)]
   set nearby {}
   set fallback {}
-  foreach net [dict get $::tap_nets $source] {
-    if {$net in $used} {
+  foreach net [dict get $::ungated $source] {
+    if {[llength [lsearch -all -exact $used $net]] >= $::env(TAP_MAX_USES)} {
       continue
     }
     set driver [$net getFirstOutput]
@@ -203,6 +179,75 @@ proc choose_tap {pin_x pin_y source clock target offset slope used} {
   return [lindex [lsort -real -index 0 $nearby] 0]
 }
 
+# Find the distance from a point to the nearest pin of a net, in microns
+proc tap_distance {net x y skip} {
+  set block [ord::get_db_block]
+  set distance ""
+  foreach iterm [$net getITerms] {
+    if {$iterm in $skip} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set reach [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$distance eq "" || $reach < $distance} {
+      set distance $reach
+    }
+  }
+  return [to_um $block $distance]
+}
+
+# Create a clock driver at a point, with a net of its own
+proc clock_driver {name master x y} {
+  set block [ord::get_db_block]
+  set driver [odb::dbInst_create $block $master $name]
+  $driver setLocation [expr {round($x)}] [expr {round($y)}]
+  $driver setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  return [list $driver $net $input]
+}
+
+# Hang a driver on a tap through a buffer at the tap's nearest pin
+# The buffer keeps the long wire to the driver off the tap net. Hung on a
+# first-level net directly, such a wire loaded it and delayed half the tree by
+# 0.5 ns (Full pass 1).
+proc attach_tap {input tap} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(TAP_BUFFER)]
+  set net [$input getNet]
+  if {$net eq "NULL"} {
+    lassign [clock_driver "[[$input getInst] getName]_tap" $master 0 0] buffer net buffer_input
+    $input connect $net
+  } else {
+    set buffer [[$net getFirstOutput] getInst]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        set buffer_input $iterm
+      }
+    }
+    $buffer_input disconnect
+  }
+  lassign [$input getAvgXY] - x y
+  set nearest ""
+  foreach iterm [$tap getITerms] {
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set reach [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$nearest eq "" || $reach < [lindex $nearest 0]} {
+      set nearest [list $reach $pin_x $pin_y]
+    }
+  }
+  lassign $nearest - pin_x pin_y
+  $buffer setLocation [expr {round($pin_x - [$master getWidth] / 2)}] [expr {round($pin_y)}]
+  $buffer_input connect $tap
+}
+
 # Give each SRAM clock pin a driver of its own on the register tree
 # The driver sits beside the pin and taps the tree where the latency matches the
 # mean of the registers that exchange data with that port, so the macro is
@@ -220,7 +265,7 @@ foreach iterm $sram_clock_pins {
       set clock [get_name $candidate]
     }
   }
-  if {$clock eq "" || ![dict exists $tap_nets $source]} {
+  if {$clock eq "" || ![dict exists $ungated $source]} {
     error "cts: no ungated clock net of $source for [$inst getName]"
   }
 
@@ -265,7 +310,7 @@ foreach iterm $sram_clock_pins {
     }
   }
   lassign [choose_tap $pin_x $pin_y $source $clock $target $::env(SRAM_CLOCK_DELAY) 0.0 $used] - distance value tap
-  $input connect $tap
+  attach_tap $input $tap
   lappend used $tap
   lappend drivers [list $iterm $input $source $clock $target $tap]
 }
@@ -313,8 +358,7 @@ foreach entry $drivers {
   lassign [$iterm getAvgXY] - pin_x pin_y
   set better [lindex [choose_tap $pin_x $pin_y $source $clock $target $offset $slope $others] 3]
   if {$better ne $tap} {
-    $input disconnect
-    $input connect $better
+    attach_tap $input $better
     set used [lreplace $used [lsearch -exact $used $tap] [lsearch -exact $used $tap] $better]
     set tap $better
   }
@@ -333,41 +377,6 @@ foreach entry $retapped {
   }
   puts [format "cts: %s/%s taps %s, latency %.3f ns against %.3f ns for its registers" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$tap getName] [latency $pin $clock] $target]
-}
-
-# Find the distance from a point to the nearest pin of a net, in microns
-proc tap_distance {net x y skip} {
-  set block [ord::get_db_block]
-  set distance ""
-  foreach iterm [$net getITerms] {
-    if {$iterm in $skip} {
-      continue
-    }
-    lassign [$iterm getAvgXY] - pin_x pin_y
-    set reach [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-    if {$distance eq "" || $reach < $distance} {
-      set distance $reach
-    }
-  }
-  return [to_um $block $distance]
-}
-
-# Create a clock driver at a point, with a net of its own
-proc clock_driver {name master x y} {
-  set block [ord::get_db_block]
-  set driver [odb::dbInst_create $block $master $name]
-  $driver setLocation [expr {round($x)}] [expr {round($y)}]
-  $driver setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm connect $net
-    } elseif {[$iterm isInputSignal]} {
-      set input $iterm
-    }
-  }
-  return [list $driver $net $input]
 }
 
 # Bring the sample-bus registers to the mean arrival
@@ -460,7 +469,7 @@ foreach pattern $::env(PORT_BALANCE_PORTS) {
     }
     lassign [choose_tap $x $y $port_source $port_clock $port_target \
       [expr {$offset + $::env(PORT_CLOCK_LOAD_DELAY)}] $slope $used] - - - tap
-    $input connect $tap
+    attach_tap $input $tap
     lappend used $tap
     lappend port_groups [list $name $net $input $tap $x $y [llength $group]]
   }
@@ -486,8 +495,7 @@ if {[llength $port_groups]} {
     set others [lsearch -all -inline -exact -not $used $tap]
     set better [lindex [choose_tap $x $y $port_source $port_clock $port_target $delay $slope $others] 3]
     if {$better ne $tap} {
-      $input disconnect
-      $input connect $better
+      attach_tap $input $better
       set used [lreplace $used [lsearch -exact $used $tap] [lsearch -exact $used $tap] $better]
     }
     lappend regrouped [list $name $net $size]
@@ -523,7 +531,7 @@ for {set k 0} {$k < $::env(SPARE_CLOCK_LEAVES)} {incr k} {
   lassign [clock_driver "spare_clock_leaf_$k" $spare_master $x $y] driver net input
   lassign [choose_tap $x $y $port_source $port_clock $port_target [expr {$offset + $::env(PORT_CLOCK_LOAD_DELAY)}] \
     $slope $used] - - value tap
-  $input connect $tap
+  attach_tap $input $tap
   lappend used $tap
 
   # Tie the supplies before the spare is made untouchable
