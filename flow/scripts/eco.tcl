@@ -125,7 +125,7 @@ if {$unwired > 0} {
 
   # Repair the antennas of the rerouted nets
   if {[check_antennas]} {
-    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30
+    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30 {*}$allow
     detailed_route -output_drc $reports/eco_route_drc.rpt \
       -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
   }

@@ -19,6 +19,11 @@ set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
+# Let a trial route on through overflow, so that its detailed route shows where the wires fail
+# Antenna repair reroutes globally too, and without the flag it marks the
+# guides congested and the detailed router then refuses them (DRT-0352).
+set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+
 if {$::env(ROUTE_STEP) eq "global"} {
   # Derate the routing layers
   # The lower layers lose most to pin access and the met1 rails. These are set
@@ -39,8 +44,6 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # Route globally
   pin_access
-  # A trial may route on through overflow, so that its detailed route shows where the wires fail
-  set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
   global_route -congestion_iterations 50 {*}$allow \
     -congestion_report_file $reports/congestion.rpt -verbose
   estimate_parasitics -global_routing
@@ -71,7 +74,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # A trial through overflow may leave this to the rounds after detailed routing,
   # since each iteration reroutes the congested nets again.
   if {$::env(GLOBAL_ROUTE_ANTENNA_ITERATIONS) > 0} {
-    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(GLOBAL_ROUTE_ANTENNA_ITERATIONS) -ratio_margin 30
+    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(GLOBAL_ROUTE_ANTENNA_ITERATIONS) -ratio_margin 30 {*}$allow
   }
   check_placement
   check_antennas -report_file $reports/global_route_antennas.rpt
@@ -98,7 +101,7 @@ detailed_route -output_drc $reports/detailed_route_drc.rpt \
 # Repair the antennas that remain and route the changed nets again
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   puts "route: antenna repair round $round"
-  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30
+  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30 {*}$allow
   detailed_route -output_drc $reports/detailed_route_drc.rpt \
     -output_maze $reports/detailed_route_maze.log -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 }
