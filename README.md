@@ -76,8 +76,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the reference model's tests, the testbench with its mutants and
 coverage through `signoff`, the four-state reset check, synthesis, the
 floorplan stages and global placement, the floorplan and scan target check,
-scan stitching with the shift simulation through every chain, and
-`signoff --early` on the stitched design. It passed in a fresh clone with an
+scan stitching with the shift simulation through every chain, the register
+copy check with its negative test on the stitched design, and
+`signoff --early` on it. It passed in a fresh clone with an
 empty HOME in 25 minutes on 4 threads, most of it global placement. Other targets:
 
 | target | what it does |
@@ -93,8 +94,9 @@ empty HOME in 25 minutes on 4 threads, most of it global placement. Other target
 | `make early` | `signoff --early` on the placed database |
 | `make cts`, `route`, `final`, `gds`, `views` | the clock tree, global and detailed routing, the final database, the GDS and the hand-off views |
 | `make check-clock-tree` | SRAM clock balance, port-register arrivals and the free sink room by the rev B slot, in both modes at both corners |
+| `make check-clones`, `test-clones` | every register without an RTL name has the master class and input sources of a named register, and the check fails on a database with an inverted copy added |
 | `make picture PICTURE_DB=...` | a picture of any database |
-| `make signoff` | rebuilds everything, runs `signoff` on the final layout, then the project's own checks (model, four-state reset check, floorplan check, shift simulation and clock-tree check on the final database), and fails if either part failed |
+| `make signoff` | rebuilds everything, runs `signoff` on the final layout, then the project's own checks (model, four-state reset check, floorplan check, shift simulation, clock-tree check and register copy check on the final database), and fails if either part failed |
 
 `make signoff` has not yet run in one go from a clean checkout, so its
 running time is not known. Full pass 1 was built stage by stage from an
@@ -106,7 +108,11 @@ command does not measure: the shift simulation through every chain
 (`make scan-sim`), the four-state reset check in Icarus (`make xcheck`),
 utilization by the row-area rule with the floorplan targets
 (`make check-floorplan`), and the clock-tree check. Each was seen to fail on
-a bad input. The SDCs set no slew limit on clock paths alone, so no clock
+a bad input. The register copy check (`make check-clones`) stands in where
+the command's `rtl` check falls short: its random runs start the five
+unnamed copies that synthesis makes of `u_gram.issue_column` at other values
+than the original, and report differences that no port shows (see
+`signoff/pending`). The SDCs set no slew limit on clock paths alone, so no clock
 slew script is needed.
 
 A stage is redone only when the content of its inputs changes. `NUM_CORES`
