@@ -679,14 +679,21 @@ The tree is built in four steps by the clock tree stage:
    arrival of the registers that exchange data with that port.
 #. Ungated registers of the transmit, output and observation ports that lie
    more than 0.2 ns from the mean ``clk`` arrival are moved, in groups of up
-   to 12 neighbours, onto a ``clkbuf_8`` of their own, tapped in the same way.
-   Port budgets count from the mean arrival, and sign-off allows port
-   registers 0.5 ns from it.
+   to 12 neighbours that span at most 150 um, onto a ``clkbuf_8`` of their
+   own, tapped in the same way. Port budgets count from the mean arrival, and
+   sign-off allows port registers 0.5 ns from it.
 #. Two spare ``clkbuf_8`` leaves without sinks are placed by the rev B slot
    and tapped near the mean latency. The Gram engine's gated clock serves
    every other leaf there, and it is off during a capture, so a rev B flop on
    the observation path needs an ungated leaf. The spares give 32 sinks of
-   room at the fanout limit of 16.
+   room at the fanout limit of 16. Their supply pins are tied before they are
+   marked dont_touch, because the later supply connection skips such cells.
+
+Each of these drivers hangs on its tap through a ``clkbuf_16`` placed at the
+tap net's pin nearest the driver, so the long wire to the driver loads that
+buffer and not the tap net. A tap net serves at most three drivers. Hung on a
+first-level net directly, one transmit group's wire delayed half the tree by
+0.5 ns.
 
 
 Clock tree check

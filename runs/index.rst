@@ -116,3 +116,12 @@ the record says otherwise.
      - 80,050 router violations; 13,148 DRC markers; 4,477 LVS shorts
      - 660,606
      - full_pass_1.rst
+   * - detailed route 2
+     - buffered clock taps, detailed routing through its 21 iterations and into the antenna round (repair stage and sign-off not reached)
+     - +0.095 after the tree, +0.091 at global route (flow SDC)
+     - 0
+     - -0.470 (slow), -0.227 (fast) at global route
+     - 1,157
+     - 215 router violations after 21 iterations
+     - 678,454 after the tree
+     - detailed_route_2.rst

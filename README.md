@@ -45,9 +45,11 @@ covers 3.585 mm2. The specification gives the derivation.
 | outline (RTL freeze) | L from a 2:1 rectangle | 2,993.80 x 1,496.90 um, notch 1,197.52 x 748.45 um, L area 3.585 mm2 | floorplan of [Global route 3](runs/global_route_3.rst) |
 | placed setup slack, slow corner, `func` | within about 5% of 13.02 ns (-0.65 ns) | WNS +0.905 ns, TNS 0 (-0.762 ns in Placement 2) | [Placement 3](runs/placement_3.rst) |
 | placed setup slack, slow corner, `shift` | within about 5% of 40 ns | WNS +8.441 ns, TNS 0 | [Placement 3](runs/placement_3.rst) |
-| global route overflow | none before detailed routing | 1,178 (missed; 6,727 in Global route 3 with the 0.5 ns slew limit) | [Global route 5](runs/global_route_5.rst) |
-| setup and hold after the clock tree, flow SDC | no violation | setup +0.088 ns (slow), hold +0.050 ns (fast) | [Global route 5](runs/global_route_5.rst) |
-| port registers from the mean clock arrival | within 0.5 ns | transmit groups at -0.48, +1.06 and +1.16 ns after the tree (slow), missed | [Global route 5](runs/global_route_5.rst) |
+| global route overflow | none before detailed routing | 1,157 (missed; 1,178 in Global route 5, 6,727 in Global route 3 with the 0.5 ns slew limit) | [Detailed route 2](runs/detailed_route_2.rst) |
+| detailed router violations | none | 215 after the last of 21 iterations, 194 of them at the SRAM column (80,178 after the first) | [Detailed route 2](runs/detailed_route_2.rst) |
+| setup and hold after the clock tree, flow SDC | no violation | setup +0.095 ns (slow), hold +0.050 ns (fast), 770 hold buffers | [Detailed route 2](runs/detailed_route_2.rst) |
+| SRAM clock pins from the mean arrival of their registers | within 0.5 ns | -0.13 to +0.15 ns after the tree (slow) | [Detailed route 2](runs/detailed_route_2.rst) |
+| port registers from the mean clock arrival | within 0.5 ns | -0.11 to +0.22 ns after the tree (slow); 1.069 ns at sign-off in Full pass 1 | [Detailed route 2](runs/detailed_route_2.rst) |
 | scan | eight chains balanced within one flop | 820 to 821 flops, one lockup latch | `make scan-sim` |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors change no port (reasons in `signoff/pending`) | `make function` |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `make function` |
@@ -79,7 +81,8 @@ floorplan stages and global placement, the floorplan and scan target check,
 scan stitching with the shift simulation through every chain, the register
 copy check with its negative test on the stitched design, and
 `signoff --early` on it. It passed in a fresh clone with an
-empty HOME in 25 minutes on 4 threads, most of it global placement. Other targets:
+empty HOME in 23 minutes on 4 threads at commit ed0a509, most of it global
+placement. Other targets:
 
 | target | what it does |
 | --- | --- |
@@ -92,7 +95,7 @@ empty HOME in 25 minutes on 4 threads, most of it global placement. Other target
 | `make report-place` | placed timing in `func` and `shift` |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro slots and orientation, scan flops and layers |
 | `make early` | `signoff --early` on the placed database |
-| `make cts`, `route`, `final`, `gds`, `views` | the clock tree, global and detailed routing, the final database, the GDS and the hand-off views |
+| `make cts`, `route`, `eco`, `final`, `gds`, `views` | the clock tree, global and detailed routing, timing repair on the extracted routed wires with the touched nets routed again, the final database, the GDS and the hand-off views |
 | `make check-clock-tree` | SRAM clock balance, port-register arrivals and the free sink room by the rev B slot, in both modes at both corners |
 | `make check-clones`, `test-clones` | every register without an RTL name has the master class and input sources of a named register, and the check fails on a database with an inverted copy added |
 | `make picture PICTURE_DB=...` | a picture of any database |
@@ -100,7 +103,12 @@ empty HOME in 25 minutes on 4 threads, most of it global placement. Other target
 
 `make signoff` has not yet run in one go from a clean checkout, so its
 running time is not known. Full pass 1 was built stage by stage from an
-empty build folder; its whole `signoff` run took 26 minutes on 8 threads.
+empty build folder; its whole `signoff` run took 26 minutes on 8 threads. A
+one-go attempt for Detailed route 2 was stopped in detailed routing, because
+its antenna round would have stopped on a tool fault that is now worked
+around. On 8 threads synthesis to scan stitching took 20 minutes, the tree
+stage 22, global routing 18 and the router's 21 iterations 2 hours
+54 minutes (Detailed route 2).
 
 Sign-off itself is the machine's `signoff` command; the project writes no copy
 or wrapper of its checks. The project's own scripts cover only what the
