@@ -173,7 +173,9 @@ y 507 um)::
 
 The antenna check after the router found 763 nets over the limit. The
 antenna round inserted 3,214 diodes, and the router started on them without
-stopping on ``DRT-0352``.
+stopping on ``DRT-0352``, but the reroute around the diodes brought back
+41,297 violations in its first iteration, so the round would take about as
+long as the route itself.
 
 The repair stage on Full pass 1's database
 ------------------------------------------
@@ -193,9 +195,11 @@ Not done in this run
 --------------------
 
 When this record was written the route stage was still routing after its
-antenna round, so there is no routed database yet, and the repair stage, the
-GDS and the sign-off run have not run. Sign-off figures are still those of
-Full pass 1.
+antenna round. The stage wrote its database only at its end, so the route is
+lost when the run stops, and the repair stage, the GDS and the sign-off run
+have not run. Sign-off figures are still those of Full pass 1. The route
+stage now saves ``5_2_route_before_antennas.odb`` ahead of the antenna
+rounds.
 
 What comes next
 ---------------
@@ -203,5 +207,9 @@ What comes next
 * Keep nets off the SRAM column: place the transmit input pins by the sample
   registers, or keep those registers by their pins, and keep the capture
   logic that writes ``u_cap_obs0`` in the channel at its data face.
+* Repair antennas at global route instead
+  (``repair_antennas -iterations 5 -ratio_margin 30``), now that the flag
+  keeps the guides usable, so that the router sees the diodes from its
+  first iteration.
 * Run ``make signoff`` in one go from a clean checkout. At the times seen
   here, on 8 threads, it needs about six hours, most of it in the router.

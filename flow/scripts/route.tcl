@@ -98,6 +98,11 @@ detailed_route -output_drc $reports/detailed_route_drc.rpt \
   -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
   -drc_report_iter_step 5 -verbose 1
 
+# Save the route before antenna repair
+# The rounds below can take as long as the route itself, and a stopped stage
+# would otherwise leave nothing of it.
+write_db [file dirname $::env(OUTPUT_DB)]/5_2_route_before_antennas.odb
+
 # Repair the antennas that remain and route the changed nets again
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   puts "route: antenna repair round $round"
