@@ -127,6 +127,22 @@ A stage is redone only when the content of its inputs changes. `NUM_CORES`
 sets the thread count (4 by default); results repeat exactly only at a fixed
 count.
 
+## Known weaknesses
+
+* The Gram engine reads its term array past the last of its 21 entries.
+  `issue_row` passes the last term at the end of each row, and
+  `issue_column` is out of range from power-up until the first swap. The RTL
+  reads an unknown value there and the netlist some other entry. Neither is
+  used, since no product is valid then, but the read is why synthesis makes
+  five unnamed copies of `issue_column`. Selecting the terms with a default
+  of 0 past the end removes both; the change waits for a reason to reopen
+  the frozen RTL.
+* The register copy check knows a copy only by the automatic names that
+  synthesis gives (`_9174_`), and a match shows that the copy equals its
+  original from the first clock edge in functional mode, not in scan shift.
+* The repair stage after routing has not yet run to its end on a routed
+  database (see [Detailed route 2](runs/detailed_route_2.rst)).
+
 ## Documents
 
 * `doc/specification.rst`: the design, its numbers, pipeline, memories, clocks,
