@@ -40,12 +40,17 @@ export GLOBAL_ROUTE_ALLOW_CONGESTION ?= 1
 # still leaves a database to judge. Through the overflow of Global route 3 the
 # count fell by less than 1,000 an iteration after the eighth (Detailed route 1).
 export DETAIL_ROUTE_ITERATIONS ?= 20
-# Antenna repair at global route reroutes the whole design through its overflow
-# after each pass, and one pass took over 35 minutes, so the repair is left to
-# the round after detailed routing.
-export GLOBAL_ROUTE_ANTENNA_ITERATIONS ?= 0
+# Antennas are repaired on the global routes, where a jumper to a higher layer
+# needs no cell and the detailed router sees every diode from its start. After
+# detailed routing, the round of Detailed route 2 put 3,214 diodes on 763 nets
+# into full rows; their legalization moved neighbours off their wires, and the
+# reroute started again from 41,297 violations. One pass at global route took
+# over 35 minutes through the overflow of Full pass 1, so the passes are bounded.
+export GLOBAL_ROUTE_ANTENNA_ITERATIONS ?= 3
 export ANTENNA_DIODE ?= sky130_fd_sc_hd__diode_2
-export ANTENNA_ROUNDS ?= 1
+# The route stage adds no round of its own: the repair stage that follows
+# checks the antennas after its reroute and repairs what remains.
+export ANTENNA_ROUNDS ?= 0
 export DECAP_CELLS ?= sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
 export REPORTS_DIR = $(DESIGN_DIR)/reports

@@ -71,10 +71,12 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # Repair antennas on the global routes
   # The SRAM input pins carry a gate area in the run-time LEF, so nets into them are repaired too.
-  # A trial through overflow may leave this to the rounds after detailed routing,
-  # since each iteration reroutes the congested nets again.
+  # Jumpers come first and diodes only where a jumper does not serve. Each
+  # pass reroutes the changed nets through the overflow, so the passes are bounded.
   if {$::env(GLOBAL_ROUTE_ANTENNA_ITERATIONS) > 0} {
+    set start [clock seconds]
     repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(GLOBAL_ROUTE_ANTENNA_ITERATIONS) -ratio_margin 30 {*}$allow
+    puts "route: antenna repair at global route took [expr {([clock seconds] - $start) / 60}] minutes"
   }
   check_placement
   check_antennas -report_file $reports/global_route_antennas.rpt
