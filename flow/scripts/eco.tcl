@@ -123,6 +123,10 @@ if {$unwired > 0} {
   detailed_route -output_drc $reports/eco_route_drc.rpt \
     -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 
+  # Save the rerouted database before antenna repair
+  # A stopped stage would otherwise leave nothing of the reroute.
+  write_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_before_antennas.odb
+
   # Repair the antennas of the rerouted nets
   if {[check_antennas]} {
     repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30 {*}$allow
