@@ -1,7 +1,9 @@
 # Whole sign-off: the final layout, the signoff command and the project's own checks
 
 SIGNOFF_RUN_OUT ?= $(SIGNOFF_OUT)/$(DESIGN_NAME)
-SIGNOFF_FLAGS ?=
+# The run writes its figures to runs/signoff.csv, against which the record
+# check of later runs compares them; commit the file with the run record.
+SIGNOFF_FLAGS ?= --record
 OWN_CHECKS = model-test xcheck check-floorplan scan-sim check-clock-tree check-clones
 
 .PHONY: signoff signoff-run own-checks

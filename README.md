@@ -99,7 +99,7 @@ placement. Other targets:
 | `make check-clock-tree` | SRAM clock balance, port-register arrivals and the free sink room by the rev B slot, in both modes at both corners |
 | `make check-clones`, `test-clones` | every register without an RTL name has the master class and input sources of a named register, and the check fails on a database with an inverted copy added |
 | `make picture PICTURE_DB=...` | a picture of any database |
-| `make signoff` | rebuilds everything, runs `signoff` on the final layout, then the project's own checks (model, four-state reset check, floorplan check, shift simulation, clock-tree check and register copy check on the final database), and fails if either part failed |
+| `make signoff` | rebuilds everything, runs `signoff` on the final layout with `--record` (its figures go to `runs/signoff.csv`), then the project's own checks (model, four-state reset check, floorplan check, shift simulation, clock-tree check and register copy check on the final database), and fails if either part failed |
 
 `make signoff` has not yet run in one go from a clean checkout, so its
 running time is not known. Full pass 1 was built stage by stage from an
