@@ -125,3 +125,12 @@ the record says otherwise.
      - 215 router violations after 21 iterations
      - 678,454 after the tree
      - detailed_route_2.rst
+   * - global route 6
+     - u_cap_tx0 at the north edge, frozen outline; floorplan to global routing (rejected)
+     - +0.781 after the tree, -2.103 at global route (flow SDC)
+     - -41.693 at global route
+     - -0.302 (slow), -0.243 (fast) at global route
+     - 3,317
+     - not routed
+     - 672,811 after the tree
+     - global_route_6.rst
