@@ -134,3 +134,12 @@ the record says otherwise.
      - not routed
      - 672,811 after the tree
      - global_route_6.rst
+   * - global route 7
+     - soft blockage over the strip north of u_cap_tx0; placement to global routing (rejected)
+     - +1.238 after the tree, +0.724 at global route (flow SDC)
+     - 0
+     - -0.025 (slow), -0.130 (fast) at global route
+     - 2,374
+     - not routed
+     - 671,871 after the tree
+     - global_route_7.rst
