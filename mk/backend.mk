@@ -44,10 +44,14 @@ export DETAIL_ROUTE_ITERATIONS ?= 20
 # needs no cell and the detailed router sees every diode from its start. After
 # detailed routing, the round of Detailed route 2 put 3,214 diodes on 763 nets
 # into full rows; their legalization moved neighbours off their wires, and the
-# reroute started again from 41,297 violations. One pass at global route took
-# over 35 minutes through the overflow of Full pass 1, so the passes are bounded.
+# reroute started again from 41,297 violations. At global route, three passes
+# took 5 minutes and left 21 of 1,252 nets (Full pass 2).
 export GLOBAL_ROUTE_ANTENNA_ITERATIONS ?= 3
 export ANTENNA_DIODE ?= sky130_fd_sc_hd__diode_2
+# The repair stage's reroutes stop sooner than the route itself, so that the
+# stage keeps to about an hour: late router iterations took up to 42 minutes
+# each in the crowded corners (Full pass 2). What a reroute leaves, sign-off counts.
+export ECO_ROUTE_ITERATIONS ?= 5
 # The route stage adds no round of its own: the repair stage that follows
 # checks the antennas after its reroute and repairs what remains.
 export ANTENNA_ROUNDS ?= 0
@@ -80,7 +84,7 @@ CTS_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER M
 ROUTE_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   GLOBAL_ROUTE_ADJUSTMENTS GLOBAL_ROUTE_REPAIR GLOBAL_ROUTE_REPAIR_DESIGN GLOBAL_ROUTE_ALLOW_CONGESTION GLOBAL_ROUTE_ANTENNA_ITERATIONS DETAIL_ROUTE_ITERATIONS SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   ANTENNA_DIODE ANTENNA_ROUNDS
-ECO_SETTINGS = $(ROUTE_SETTINGS)
+ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS
 FINAL_SETTINGS = $(COMMON_SETTINGS) DECAP_CELLS FILL_CELLS
 GDS_SETTINGS = DESIGN_NAME KLAYOUT_VERSION
 VIEW_SETTINGS = $(COMMON_SETTINGS) VIEW_SDC OPENROAD_VERSION

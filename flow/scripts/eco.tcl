@@ -121,7 +121,7 @@ set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : "
 global_route -end_incremental {*}$allow -congestion_report_file $reports/congestion_eco.rpt
 if {$unwired > 0} {
   detailed_route -output_drc $reports/eco_route_drc.rpt \
-    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 
   # Save the rerouted database before antenna repair
   # A stopped stage would otherwise leave nothing of the reroute.
@@ -131,7 +131,7 @@ if {$unwired > 0} {
   if {[check_antennas]} {
     repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30 {*}$allow
     detailed_route -output_drc $reports/eco_route_drc.rpt \
-      -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+      -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
   }
 }
 check_antennas -report_file $reports/eco_antennas.rpt
