@@ -51,7 +51,7 @@ export ANTENNA_DIODE ?= sky130_fd_sc_hd__diode_2
 # The repair stage's reroutes stop sooner than the route itself, so that the
 # stage keeps to about an hour: late router iterations took up to 42 minutes
 # each in the crowded corners (Full pass 2). What a reroute leaves, sign-off counts.
-export ECO_ROUTE_ITERATIONS ?= 5
+export ECO_ROUTE_ITERATIONS ?= 3
 # The route stage adds no round of its own: the repair stage that follows
 # checks the antennas after its reroute and repairs what remains.
 export ANTENNA_ROUNDS ?= 0
