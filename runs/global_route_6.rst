@@ -58,7 +58,7 @@ placed databases.
      - 5,649 (3,795 of ``u_gram``, 1,658 of ``u_act``)
    * - setup / hold WNS after the tree, before repair, slow (ns)
      - +0.095 / -0.819 (Detailed route 2)
-     - +0.781 / -0.649 (534 hold buffers after)
+     - +0.781 / -0.649 (535 hold buffers after)
    * - global route overflow
      - 1,157
      - 3,317 (met2 2,122)
