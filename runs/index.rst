@@ -143,3 +143,12 @@ the record says otherwise.
      - not routed
      - 671,871 after the tree
      - global_route_7.rst
+   * - full pass 2
+     - antenna repair at global route, then the router (record written in its late iterations; repair stage and sign-off not yet reached)
+     - +0.091 at global route, -0.116 after antenna repair (flow SDC)
+     - -0.116 after antenna repair
+     - -0.158 (slow), -0.142 (fast) after antenna repair
+     - 1,157
+     - 1,172 router violations after 16 iterations
+     - 678,454 after the tree (Detailed route 2)
+     - full_pass_2.rst

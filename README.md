@@ -16,10 +16,17 @@ flow runs from synthesis to the GDS. The first routed GDS
 ([Full pass 1](runs/full_pass_1.rst)) was judged by a whole `signoff` run in
 `func` and `shift` at all three corners, with the verdict SIGNOFF FAIL. The
 design does not yet route cleanly: global routing after the clock tree ends
-at 1,178 overflow, most of it over SRAM edges and in the band between the
-south SRAM row and the notch, and that pass was routed with a single router
-iteration. Every open item is listed in `signoff/pending`, and the run
-records in `runs/` say what each run showed.
+at 1,157 overflow, most of it over SRAM edges, at the west SRAM column and in
+the band between the south SRAM row and the notch, and Full pass 1 was
+routed with a single router iteration. Since then the router has converged to 215
+violations in 21 iterations ([Detailed route 2](runs/detailed_route_2.rst)),
+and antennas are repaired on the global routes
+([Full pass 2](runs/full_pass_2.rst), whose route, repair stage and sign-off
+run had not ended when its record was written). Two floorplan changes for the
+column were tried at global route and rejected
+([Global route 6](runs/global_route_6.rst), [7](runs/global_route_7.rst)).
+Every open item is listed in `signoff/pending`, and the run records in
+`runs/` say what each run showed.
 
 ## RTL freeze
 
@@ -81,7 +88,7 @@ floorplan stages and global placement, the floorplan and scan target check,
 scan stitching with the shift simulation through every chain, the register
 copy check with its negative test on the stitched design, and
 `signoff --early` on it. It passed in a fresh clone with an
-empty HOME in 23 minutes on 4 threads at commit ed0a509, most of it global
+empty HOME in 22 minutes on 4 threads at commit e22ad56, most of it global
 placement. Other targets:
 
 | target | what it does |
@@ -108,7 +115,9 @@ one-go attempt for Detailed route 2 was stopped in detailed routing, because
 its antenna round would have stopped on a tool fault that is now worked
 around. On 8 threads synthesis to scan stitching took 20 minutes, the tree
 stage 22, global routing 18 and the router's 21 iterations 2 hours
-54 minutes (Detailed route 2).
+54 minutes (Detailed route 2). With antenna repair at global route (5 of the
+stage's 21 minutes), the router's first 16 iterations took 4 hours 0 minutes
+(Full pass 2), so a one-go run needs more than six hours on 8 threads.
 
 Sign-off itself is the machine's `signoff` command; the project writes no copy
 or wrapper of its checks. The project's own scripts cover only what the
@@ -141,7 +150,17 @@ count.
   synthesis gives (`_9174_`), and a match shows that the copy equals its
   original from the first clock edge in functional mode, not in scan shift.
 * The repair stage after routing has not yet run to its end on a routed
-  database (see [Detailed route 2](runs/detailed_route_2.rst)).
+  database (see [Detailed route 2](runs/detailed_route_2.rst) and
+  [Full pass 2](runs/full_pass_2.rst)).
+* Global placement fills every pocket of rows beside the west column with
+  Gram and actuator logic, whose nets then cross the column. Moving the
+  pocket (Global route 6) or blocking it (Global route 7) raised global-route
+  overflow from 1,157 to 3,317 and 2,374: the core has no room for those
+  cells at a placement density of 0.50.
+* Antenna repair at global route inserts 3,973 diodes; with them the router
+  carries 1.4 to 3.1 times the violations of a route without them from its
+  fifth iteration on, and its late iterations take 31 to 43 minutes each
+  (Full pass 2).
 
 ## Documents
 
