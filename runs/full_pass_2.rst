@@ -1,5 +1,5 @@
-Full pass 2: antenna repair at global route, then the router's 21 iterations
-============================================================================
+Full pass 2: antenna repair at global route, the full route and a whole sign-off run
+====================================================================================
 
 Detailed route 2 converged in the router for the first time, but its antenna
 round after routing put 3,214 diodes into full rows, the reroute started
@@ -9,9 +9,11 @@ router sees the diodes from its start, and is meant to go on through the
 repair stage on the extracted routed wires, the final database, the GDS, the
 hand-off views and a whole ``signoff`` run.
 
-This record was written while the router was still in its late iterations.
-The sections below say which stages had ended; those that had not are listed
-at the end.
+The router ended its 21 iterations with 864 violations. The repair stage had
+not ended when this record was written, so the routed database was also
+taken without it to the final database, the GDS, the views and a whole
+``signoff`` run, which judged it SIGNOFF FAIL. That run is the pass's
+sign-off run; its figures are in ``runs/signoff.csv``.
 
 How it was built
 ----------------
@@ -26,7 +28,17 @@ repair and the router's 21 iterations. The route script is the same in every
 later commit. This is therefore not the one-go run from a clean checkout that
 ``make signoff`` is meant for.
 
-The picture of Detailed route 2 shows the same placement.
+When the route stage had written its database, that make was stopped and
+two runs started from the routed database: ``make signoff NUM_CORES=6`` in
+the same clone at commit 56d765c, for the repair stage onward (its reroutes
+bounded to 3 router iterations each), and, in a second clean clone at the
+same commit with a copy of the build folder, the routed database copied as
+the repair stage's output and ``make signoff-run NUM_CORES=8`` (final
+database, GDS, views, then ``signoff run signoff/wompoo_dpd.toml -j 8
+--record``). The picture is of that final database.
+
+.. image:: full_pass_2.png
+   :width: 800
 
 Global routing and antenna repair
 ---------------------------------
@@ -164,20 +176,147 @@ Detailed route 2 (same placement, no diodes):
      - 373
      - 1,172
      - 18.8
+   * - 16
+     - 278
+     - 1,161
+     - 15.6
+   * - 17
+     - 316
+     - 2,407
+     - 4.7
+   * - 18
+     - 277
+     - 1,106
+     - 28.2
+   * - 19
+     - 224
+     - 905
+     - 31.4
+   * - 20
+     - 215
+     - 864
+     - 24.5
 
 With the diodes in place the router converges more slowly: from the fifth
-iteration on it carries 1.4 to 3.1 times the violations of Detailed route 2,
-and iterations 12 to 14 took 31 to 43 minutes each against 8 to 24. The
-first 16 iterations took 4 hours 0 minutes.
+iteration on it carries 1.4 to 7.6 times the violations of Detailed route 2,
+and its late iterations took up to 43 minutes each. The 21 iterations took
+5 hours 45 minutes on 8 threads, the route stage 5 hours 49 minutes
+(Detailed route 2: 2 hours 54 minutes for the iterations).
 
-Not yet reached
----------------
+Of the 864 violations, 810 lie in one 250 um square at the mouth of the
+transmit entry gap, between the north-east corner of ``u_cap_obs1`` and the
+north channel (x 700 to 740 um, y 920 to 1,000 um), on Gram former, capture
+and transmit nets; by type, 618 shorts and 244 spacing violations on met1 to
+met4. This is the corner where the logic that fills the pockets beside the
+column leaves them (Global routes 6 and 7). ``check_antennas`` on the routed
+wires found 178 nets (217 pins); the repair stage is there to repair them.
 
-When this record was written, the router was in its seventeenth iteration,
-and the repair stage, the final database, the GDS, the views and the
-sign-off run had not started. Once the route stage has written its database,
-the plan is to run the repair stage at commit e1f4a11 (its reroutes bounded
-to 3 router iterations each, ``ECO_ROUTE_ITERATIONS``), and to take the
-routed database also straight to the final database and a whole sign-off
-run, so that a sign-off verdict exists even if the repair stage does not end
-in time.
+Sign-off of the routed database, without the repair stage
+---------------------------------------------------------
+
+::
+
+   SIGNOFF FAIL wompoo_dpd (not signed off): 19 passed; failed: grid, ir;
+   open: rtl, routing, antenna, drc, lvs, slack, clocks, electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+``grid`` and ``ir`` failed only because nothing failed under their pending
+rows any more: the spare clock leaves' supply pins are now tied, and the
+drop was computed. Both rows are removed. The ``rtl`` check was tried again
+and gave the same 23 random-run differences in ``u_gram.operand_b_im`` as in
+Full pass 1 (the 'tool:' row stands). The run took 23 minutes on 8 threads.
+
+Timing, from the run's report (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS
+     - hold WNS
+   * - func
+     - ss_100C_1v60
+     - -1.604 (24 of 15,444 endpoints, TNS -3.517)
+     - -0.068 (19 endpoints)
+   * - func
+     - tt_025C_1v80
+     - +3.048
+     - -0.134 (77 endpoints)
+   * - func
+     - ff_n40C_1v95
+     - +3.936
+     - -0.070 (72 endpoints)
+   * - shift
+     - ss_100C_1v60
+     - +7.248
+     - -0.068
+   * - shift
+     - tt_025C_1v80
+     - +9.979
+     - -0.134
+   * - shift
+     - ff_n40C_1v95
+     - +11.059
+     - -0.070
+
+The worst setup path is ``u_apb/access_addr[3]`` to
+``u_regs/access_rdata[11]``, and the worst hold paths run into scan inputs
+(``u_coef/g_shadow[38].word[23]/SCD``, ``u_capture/gram_tx_word[26]/SCD``).
+No repair ran after the tree on these wires.
+
+Layout and other checks, from the run's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - Full pass 1
+     - Full pass 2
+   * - DRC markers (kit deck)
+     - 13,148 in 14 rules
+     - 167 in 6 rules: m1.2 92, m2.2 60, m3.2 6, m2.7 5, m1.7 3, ct.2 1
+   * - router violations counted by sign-off
+     - 80,050
+     - 822 (313 met1 and 214 met2 shorts)
+   * - LVS
+     - 4,477 shorts, 217 wires on an SRAM's inner met1
+     - 28 shorts, 108 wires on an SRAM's inner met1
+   * - antenna
+     - 800 nets, worst ratio 997.58
+     - 178 nets (``access_rdata[28]`` 751.60 against 400)
+   * - static IR drop
+     - not computed
+     - 0.07% (1.27 mV), with ideal supplies at the met5 pins
+   * - slew and capacitance misses, func, ss
+     - 1,211 and 60
+     - 1,994 and 44 (worst ``u_coef/_4280_/A`` 3.228 ns against 1.0)
+   * - port-register skew, func, ss
+     - 1.069 ns
+     - 0.516 ns against 0.5 (1 of 90 registers, ``u_act/sample[0]``)
+   * - clock-pin slew, tt
+     - 525 ps on 90 pins
+     - 519 ps on 51 of 6,559 pins against 150
+   * - power on the workload
+     - 122.88 mW
+     - 122.79 mW (56.50 mW SRAMs)
+   * - cells, standard-cell area, sign-off utilization
+     - 81,542 synthesized; 660,606 um2; 60.3%
+     - 81,542 synthesized, 92,847 placed; 667,730 um2; 60.5%
+
+Of the DRC report's 169 markers, 143 lie in the crowded corner named above
+(x 550 to 730 um, y 900 to 1,000 um), 23 more within 150 um of it over the
+top of ``u_cap_obs1``, and 3 at (1,444, 502 um) above the read face of
+``u_sum1``. The LVS report names each short by pins of the nets it joins;
+most of those it lists belong to nets of that corner, and one short joins
+VDD and VSS through ``u_act/_16945_``, which the router left shorted to VDD
+on met1 at (1,353.32, 949.28 um).
+
+The repair stage
+----------------
+
+The repair stage started on the routed database at 09:40 on 6 threads. On
+the extracted wires it found setup WNS -1.150 ns (TNS -1.387) and hold WNS
+-0.796 ns at the slow corner and -0.414 ns at the fast corner, and was still
+in its repair when this record was written; its reroutes, the final
+database after it and a sign-off run of it had not been reached.

@@ -144,11 +144,11 @@ the record says otherwise.
      - 671,871 after the tree
      - global_route_7.rst
    * - full pass 2
-     - antenna repair at global route, then the router (record written in its late iterations; repair stage and sign-off not yet reached)
-     - +0.091 at global route, -0.116 after antenna repair (flow SDC)
-     - -0.116 after antenna repair
-     - -0.158 (slow), -0.142 (fast) after antenna repair
+     - antenna repair at global route, 21 router iterations, GDS without the repair stage, whole sign-off run (SIGNOFF FAIL)
+     - -1.604 (func); +7.248 (shift)
+     - -3.517 (func)
+     - -0.068 (slow), -0.070 (fast), -0.134 (typical)
      - 1,157
-     - 1,172 router violations after 16 iterations
-     - 678,454 after the tree (Detailed route 2)
+     - 864 router violations; 167 DRC markers; 28 LVS shorts
+     - 667,730
      - full_pass_2.rst

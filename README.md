@@ -9,20 +9,22 @@ them into the 96-bit normal-equation sums that firmware solves for new
 coefficients. Control is a 32-bit APB3 port on its own 40 MHz clock. The block
 is one flat sky130hd hard macro with seven 512x32 SRAMs.
 
-![Routed layout of Full pass 1](runs/full_pass_1.png)
+![Routed layout of Full pass 2](runs/full_pass_2.png)
 
 The block is **not signed off**. The RTL is frozen (see below), and the
-flow runs from synthesis to the GDS. The first routed GDS
-([Full pass 1](runs/full_pass_1.rst)) was judged by a whole `signoff` run in
-`func` and `shift` at all three corners, with the verdict SIGNOFF FAIL. The
+flow runs from synthesis to the GDS. The latest routed GDS
+([Full pass 2](runs/full_pass_2.rst)), routed through all of the router's
+iterations but without the repair stage after routing, was judged by a whole
+`signoff` run in `func` and `shift` at all three corners, with the verdict
+SIGNOFF FAIL; [Full pass 1](runs/full_pass_1.rst) was the first. The
 design does not yet route cleanly: global routing after the clock tree ends
 at 1,157 overflow, most of it over SRAM edges, at the west SRAM column and in
 the band between the south SRAM row and the notch, and Full pass 1 was
 routed with a single router iteration. Since then the router has converged to 215
 violations in 21 iterations ([Detailed route 2](runs/detailed_route_2.rst)),
-and antennas are repaired on the global routes
-([Full pass 2](runs/full_pass_2.rst), whose route, repair stage and sign-off
-run had not ended when its record was written). Two floorplan changes for the
+and antennas are repaired on the global routes; with those diodes the router
+ended at 864 violations (Full pass 2, whose repair stage after routing had
+not ended when its record was written). Two floorplan changes for the
 column were tried at global route and rejected
 ([Global route 6](runs/global_route_6.rst), [7](runs/global_route_7.rst)).
 Every open item is listed in `signoff/pending`, and the run records in
@@ -53,22 +55,23 @@ covers 3.585 mm2. The specification gives the derivation.
 | placed setup slack, slow corner, `func` | within about 5% of 13.02 ns (-0.65 ns) | WNS +0.905 ns, TNS 0 (-0.762 ns in Placement 2) | [Placement 3](runs/placement_3.rst) |
 | placed setup slack, slow corner, `shift` | within about 5% of 40 ns | WNS +8.441 ns, TNS 0 | [Placement 3](runs/placement_3.rst) |
 | global route overflow | none before detailed routing | 1,157 (missed; 1,178 in Global route 5, 6,727 in Global route 3 with the 0.5 ns slew limit) | [Detailed route 2](runs/detailed_route_2.rst) |
-| detailed router violations | none | 215 after the last of 21 iterations, 194 of them at the SRAM column (80,178 after the first) | [Detailed route 2](runs/detailed_route_2.rst) |
+| detailed router violations | none | 864 after 21 iterations with the diodes of antenna repair at global route, 810 in one corner at the SRAM column (215 without them in Detailed route 2) | [Full pass 2](runs/full_pass_2.rst) |
 | setup and hold after the clock tree, flow SDC | no violation | setup +0.095 ns (slow), hold +0.050 ns (fast), 770 hold buffers | [Detailed route 2](runs/detailed_route_2.rst) |
 | SRAM clock pins from the mean arrival of their registers | within 0.5 ns | -0.13 to +0.15 ns after the tree (slow) | [Detailed route 2](runs/detailed_route_2.rst) |
-| port registers from the mean clock arrival | within 0.5 ns | -0.11 to +0.22 ns after the tree (slow); 1.069 ns at sign-off in Full pass 1 | [Detailed route 2](runs/detailed_route_2.rst) |
+| port registers from the mean clock arrival | within 0.5 ns | -0.11 to +0.22 ns after the tree (slow); 0.516 ns at sign-off (1 of 90 over, slow) | [Detailed route 2](runs/detailed_route_2.rst), [Full pass 2](runs/full_pass_2.rst) |
 | scan | eight chains balanced within one flop | 820 to 821 flops, one lockup latch | `make scan-sim` |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors change no port (reasons in `signoff/pending`) | `make function` |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `make function` |
-| setup slack, `func` (ss / tt / ff) | not negative | -1.253 / +2.935 / +3.860 ns, missed at ss (one endpoint) | [Full pass 1](runs/full_pass_1.rst) |
-| hold slack, `func` (ss / tt / ff) | not negative | -0.582 / -0.363 / -0.219 ns, missed (46 to 123 scan paths) | [Full pass 1](runs/full_pass_1.rst) |
-| setup slack, `shift` (ss / tt / ff) | not negative | +7.278 / +9.999 / +11.092 ns | [Full pass 1](runs/full_pass_1.rst) |
-| hold slack, `shift` (ss / tt / ff) | not negative | -0.582 / -0.363 / -0.219 ns, missed | [Full pass 1](runs/full_pass_1.rst) |
-| DRC, kit deck | no marker | 13,148 markers in 14 of 17 rules, missed (one router iteration) | [Full pass 1](runs/full_pass_1.rst) |
-| LVS | clean | 4,477 shorts, missed | [Full pass 1](runs/full_pass_1.rst) |
-| static IR drop | within 3% per rail | not computed: two spare clock leaves have untied supply pins | [Full pass 1](runs/full_pass_1.rst) |
-| power on the workload | figure only | 122.88 mW (estimate; 56.56 mW of it SRAMs) | [Full pass 1](runs/full_pass_1.rst) |
-| cells and area after routing | figure only | 81,542 synthesized cells, 660,606 um2 of standard cells, 60.3% by sign-off's own measure | [Full pass 1](runs/full_pass_1.rst) |
+| setup slack, `func` (ss / tt / ff) | not negative | -1.604 / +3.048 / +3.936 ns, missed at ss (24 endpoints), no repair after routing | [Full pass 2](runs/full_pass_2.rst) |
+| hold slack, `func` (ss / tt / ff) | not negative | -0.068 / -0.134 / -0.070 ns, missed (19 to 77 endpoints) | [Full pass 2](runs/full_pass_2.rst) |
+| setup slack, `shift` (ss / tt / ff) | not negative | +7.248 / +9.979 / +11.059 ns | [Full pass 2](runs/full_pass_2.rst) |
+| hold slack, `shift` (ss / tt / ff) | not negative | -0.068 / -0.134 / -0.070 ns, missed | [Full pass 2](runs/full_pass_2.rst) |
+| antenna | no net over the rule | 178 nets, worst 751.60 against 400, after repair at global route only (800 in Full pass 1) | [Full pass 2](runs/full_pass_2.rst) |
+| DRC, kit deck | no marker | 167 markers in 6 rules, missed (13,148 in Full pass 1) | [Full pass 2](runs/full_pass_2.rst) |
+| LVS | clean | 28 shorts and 108 wires on an SRAM's inner met1, missed | [Full pass 2](runs/full_pass_2.rst) |
+| static IR drop | within 3% per rail | 0.07% (1.27 mV), with ideal supplies at the met5 pins | [Full pass 2](runs/full_pass_2.rst) |
+| power on the workload | figure only | 122.79 mW (estimate; 56.50 mW of it SRAMs) | [Full pass 2](runs/full_pass_2.rst) |
+| cells and area after routing | figure only | 81,542 synthesized cells, 92,847 placed, 667,730 um2 of standard cells, 60.5% by sign-off's own measure | [Full pass 2](runs/full_pass_2.rst) |
 
 ## Using the repository
 
@@ -116,8 +119,10 @@ its antenna round would have stopped on a tool fault that is now worked
 around. On 8 threads synthesis to scan stitching took 20 minutes, the tree
 stage 22, global routing 18 and the router's 21 iterations 2 hours
 54 minutes (Detailed route 2). With antenna repair at global route (5 of the
-stage's 21 minutes), the router's first 16 iterations took 4 hours 0 minutes
-(Full pass 2), so a one-go run needs more than six hours on 8 threads.
+stage's 21 minutes), the router's 21 iterations took 5 hours 45 minutes, and
+the final database, GDS and views then took 3 minutes and the whole `signoff`
+run 23 (Full pass 2). With the repair stage, a one-go run therefore needs
+more than seven hours on 8 threads.
 
 Sign-off itself is the machine's `signoff` command; the project writes no copy
 or wrapper of its checks. The project's own scripts cover only what the
@@ -158,9 +163,9 @@ count.
   overflow from 1,157 to 3,317 and 2,374: the core has no room for those
   cells at a placement density of 0.50.
 * Antenna repair at global route inserts 3,973 diodes; with them the router
-  carries 1.4 to 3.1 times the violations of a route without them from its
-  fifth iteration on, and its late iterations take 31 to 43 minutes each
-  (Full pass 2).
+  carries 1.4 to 7.6 times the violations of a route without them from its
+  fifth iteration on, its late iterations take up to 43 minutes each, and it
+  ends at 864 violations against 215 (Full pass 2).
 
 ## Documents
 
