@@ -317,6 +317,8 @@ The repair stage
 
 The repair stage started on the routed database at 09:40 on 6 threads. On
 the extracted wires it found setup WNS -1.150 ns (TNS -1.387) and hold WNS
--0.796 ns at the slow corner and -0.414 ns at the fast corner, and was still
-in its repair when this record was written; its reroutes, the final
-database after it and a sign-off run of it had not been reached.
+-0.796 ns at the slow corner and -0.414 ns at the fast corner. Design repair
+found 1,146 slew misses, resized 987 cells and inserted 43 buffers on 462
+nets; hold repair found 319 endpoints and inserted 347 hold buffers. The
+stage was still running when this record was written; its reroutes, the
+final database after it and a sign-off run of it had not been reached.
