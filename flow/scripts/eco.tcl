@@ -55,11 +55,14 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Legalize the new and resized cells alone
-# Unchanged cells are locked, so that their wires stay valid.
+# Unchanged cells are locked, so that their wires stay valid. Tie cells stay
+# free: antenna diodes legalized at global route without their padding sit
+# beside 47 of them, and the placement check then failed (Full pass 2).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] \
+      && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1" \
       && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
