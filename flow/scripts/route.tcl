@@ -25,6 +25,11 @@ file mkdir $reports
 set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 
 if {$::env(ROUTE_STEP) eq "global"} {
+  # Keep a site free beside each tie cell in every legalization here
+  # Antenna repair legalizes its diodes, and without the padding it put them
+  # beside 47 tie cells (Full pass 2); conb_1 beside some cells breaks npc.2.
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
   # Derate the routing layers
   # The lower layers lose most to pin access and the met1 rails. These are set
   # here and not before placement, where the placer would read them as well.
@@ -61,7 +66,6 @@ if {$::env(ROUTE_STEP) eq "global"} {
     }
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
     check_placement
     global_route -end_incremental {*}$allow -congestion_report_file $reports/congestion_repair.rpt
