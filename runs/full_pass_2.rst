@@ -320,5 +320,13 @@ the extracted wires it found setup WNS -1.150 ns (TNS -1.387) and hold WNS
 -0.796 ns at the slow corner and -0.414 ns at the fast corner. Design repair
 found 1,146 slew misses, resized 987 cells and inserted 43 buffers on 462
 nets; hold repair found 319 endpoints and inserted 347 hold buffers. The
-stage was still running when this record was written; its reroutes, the
-final database after it and a sign-off run of it had not been reached.
+legalization of the new and resized cells then stopped at the placement
+check (``DPL-0033``, "Padding check failed (47)"): antenna repair at global
+route had legalized its diodes without the tie cells' one-site padding, and
+the repair stage had locked those 47 tie cells with every other unchanged
+cell, so they could not move. The repair stage now leaves tie cells free
+(commit a00eafa), and the route stage sets the padding before antenna repair
+(commit 9cef85b, not used by this pass). The stage was started again at
+commit a00eafa on 8 threads and was running when this record was written;
+its reroutes, the final database after it and a sign-off run of it had not
+been reached.
