@@ -327,6 +327,13 @@ the repair stage had locked those 47 tie cells with every other unchanged
 cell, so they could not move. The repair stage now leaves tie cells free
 (commit a00eafa), and the route stage sets the padding before antenna repair
 (commit 9cef85b, not used by this pass). The stage was started again at
-commit a00eafa on 8 threads and was running when this record was written;
-its reroutes, the final database after it and a sign-off run of it had not
-been reached.
+commit a00eafa on 8 threads. It repaired as before, and its legalization now
+passed the check: 390 cells added, none removed, 4,966 nets touched, of which
+4,480 had their wires taken off. The reroute's first router iteration then
+ended with 51,096 violations: rerouting those nets on top of the route
+disturbs it almost as widely as the antenna round of Detailed route 2 did
+(41,297), and three more iterations cannot bring that count down to the
+route's 864. The stage was still in that reroute when this record was
+written; the final database after it and a sign-off run of it had not been
+reached. The repair stage therefore needs another way to reroute, such as
+fewer touched nets or routing all wires again from the kept guides.

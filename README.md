@@ -156,7 +156,9 @@ count.
   original from the first clock edge in functional mode, not in scan shift.
 * The repair stage after routing has not yet run to its end on a routed
   database (see [Detailed route 2](runs/detailed_route_2.rst) and
-  [Full pass 2](runs/full_pass_2.rst)).
+  [Full pass 2](runs/full_pass_2.rst)). Its reroute of the 4,480 nets whose
+  cells it changed or moved left 51,096 router violations after the first
+  iteration, so the way it reroutes has to change.
 * Global placement fills every pocket of rows beside the west column with
   Gram and actuator logic, whose nets then cross the column. Moving the
   pocket (Global route 6) or blocking it (Global route 7) raised global-route
