@@ -48,10 +48,17 @@ export DETAIL_ROUTE_ITERATIONS ?= 20
 # took 5 minutes and left 21 of 1,252 nets (Full pass 2).
 export GLOBAL_ROUTE_ANTENNA_ITERATIONS ?= 3
 export ANTENNA_DIODE ?= sky130_fd_sc_hd__diode_2
-# The repair stage's reroutes stop sooner than the route itself, so that the
-# stage keeps to about an hour: late router iterations took up to 42 minutes
-# each in the crowded corners (Full pass 2). What a reroute leaves, sign-off counts.
-export ECO_ROUTE_ITERATIONS ?= 3
+# The repair stage's reroutes stop sooner than the route itself: late router
+# iterations took up to 42 minutes each in the crowded corners (Full pass 2).
+# The router's first three iterations on a routed database route only the nets
+# that lost their wires and rip up nothing else, so a reroute needs more than
+# three: at 3, the first ended at 51,096 violations and nothing could clear them.
+# What a reroute leaves, sign-off counts.
+export ECO_ROUTE_ITERATIONS ?= 10
+# The repair stage reads parasitics extracted from the routed wires, not
+# estimates, so its slew and capacitance margins are smaller than placement's.
+export ECO_SLEW_MARGIN ?= 10
+export ECO_CAP_MARGIN ?= 10
 # The route stage adds no round of its own: the repair stage that follows
 # checks the antennas after its reroute and repairs what remains.
 export ANTENNA_ROUNDS ?= 0
@@ -74,7 +81,15 @@ KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 # Hand-off views
 VIEW_DIR = $(DESIGN_DIR)/views
 VIEW_SDC ?= constraints/func.sdc
-export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+# Extraction rules of each timing corner: the kit's worst-case wires at the
+# slow corner and best-case wires at the fast one, as sign-off extracts them.
+# With the platform's single rule file at both corners, the repair stage read
+# -1.150 ns of setup at the slow corner on Full pass 2's routed database, where
+# sign-off's parasitics give -1.604 ns.
+RCX_RULE_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_RULES_SLOW ?= $(RCX_RULE_DIR)/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_FAST ?= $(RCX_RULE_DIR)/rules.openrcx.sky130A.min.calibre
+RCX_RULES = $(RCX_RULES_SLOW) $(RCX_RULES_FAST)
 
 CTS_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   PORT_BUFFER MAX_FANOUT SLEW_MARGIN CAP_MARGIN CTS_ROOT_BUFFER CTS_BUFFERS SRAM_CLOCK_BUFFER SRAM_CLOCK_DELAY \
@@ -84,7 +99,7 @@ CTS_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER M
 ROUTE_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   GLOBAL_ROUTE_ADJUSTMENTS GLOBAL_ROUTE_REPAIR GLOBAL_ROUTE_REPAIR_DESIGN GLOBAL_ROUTE_ALLOW_CONGESTION GLOBAL_ROUTE_ANTENNA_ITERATIONS DETAIL_ROUTE_ITERATIONS SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   ANTENNA_DIODE ANTENNA_ROUNDS
-ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS
+ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS ECO_SLEW_MARGIN ECO_CAP_MARGIN
 FINAL_SETTINGS = $(COMMON_SETTINGS) DECAP_CELLS FILL_CELLS
 GDS_SETTINGS = DESIGN_NAME KLAYOUT_VERSION
 VIEW_SETTINGS = $(COMMON_SETTINGS) VIEW_SDC OPENROAD_VERSION
@@ -168,7 +183,7 @@ $(DESIGN_DIR)/6_final.gds: $(KEY_DIR)/6_final_gds.key
 # ---------------------------------------------------------------------------
 
 $(KEY_DIR)/views.key: $(DESIGN_DIR)/6_final.odb FORCE
-	$(call write_key,flow/scripts/views.tcl flow/scripts/abstract.tcl $(COMMON_SCRIPTS) $(VIEW_SDC) $<,$(VIEW_SETTINGS))
+	$(call write_key,flow/scripts/views.tcl flow/scripts/abstract.tcl $(COMMON_SCRIPTS) $(VIEW_SDC) $(RCX_RULES) $<,$(VIEW_SETTINGS))
 
 $(VIEW_DIR)/$(DESIGN_NAME).lef: $(KEY_DIR)/views.key
 	@mkdir -p $(@D) $(LOG_DIR)

@@ -12,21 +12,30 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
-# Read the constraints against the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# Extract the routed parasitics
-# The extraction rules have one corner, so both timing corners read the same file.
-proc extract_routed {db spef} {
-  exec env INPUT_DB=$db OUTPUT_SPEF=$spef openroad -exit -no_init -threads $::env(NUM_CORES) \
-    -log $spef.log $::env(PROJECT_DIR)/flow/scripts/extract.tcl >@ stdout 2>@ stderr
+# Extract the routed parasitics, each corner with its own rules
+proc extract_routed {db prefix} {
   foreach corner $::env(CORNERS) {
+    set spef $prefix.$corner.spef
+    exec env INPUT_DB=$db OUTPUT_SPEF=$spef EXTRACT_CORNER=$corner \
+      openroad -exit -no_init -threads $::env(NUM_CORES) \
+      -log $spef.log $::env(PROJECT_DIR)/flow/scripts/extract.tcl >@ stdout 2>@ stderr
     read_spef -corner $corner $spef
   }
 }
-extract_routed $::env(INPUT_DB) $reports/eco_before.spef
+
+# Read the constraints against the built tree and the extracted wires
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC takes when it is read. Read before the parasitics, it took the tree's
+# estimated arrivals: on Full pass 2's routed database, read so with
+# sign-off's parasitics, the observation port's hold was -0.944 ns at the slow
+# corner, where sign-off read -0.049 ns.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+extract_routed $::env(INPUT_DB) $reports/eco_before
+read_constraints
 report_corner_slack eco "routed, extracted"
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.rpt
 
@@ -50,7 +59,7 @@ set before [cell_records $block]
 
 # Repair slew, capacitance, setup and hold with the routed parasitics
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
@@ -145,7 +154,8 @@ if {![design_is_routed]} {
 write_db $::env(OUTPUT_DB)
 
 # Report the repaired slack on extracted parasitics
-extract_routed $::env(OUTPUT_DB) $reports/eco_after.spef
+extract_routed $::env(OUTPUT_DB) $reports/eco_after
+read_constraints
 report_corner_slack eco "after the repair, extracted"
 report_checks -path_delay max -group_path_count 3 -format end -digits 3
 report_checks -path_delay min -group_path_count 3 -format end -digits 3

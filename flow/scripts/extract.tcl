@@ -9,5 +9,5 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # rejects some of them as non-orthogonal (DRT-1010), so a database that will be
 # routed again is never extracted in place.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES_[string toupper $::env(EXTRACT_CORNER)])
 write_spef $::env(OUTPUT_SPEF)

@@ -7,9 +7,9 @@ read_corner_libraries
 read_db $::env(INPUT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Extract the routed parasitics at this corner
+# Extract the routed parasitics with this corner's rules
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES_[string toupper $corner])
 write_spef $::env(VIEW_SPEF)
 read_spef $::env(VIEW_SPEF)
 
