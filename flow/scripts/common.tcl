@@ -47,3 +47,22 @@ proc report_corner_slack {prefix stage} {
     puts [format "%s: %-5s setup wns %8.3f tns %10.3f  hold wns %8.3f tns %10.3f" $prefix $corner {*}$figures]
   }
 }
+
+# Rename each net that shares its name with an instance
+# The clock tree stage names a new driver and its output net alike, which
+# Verilog does not allow in one module, and a SPEF reader then takes the net's
+# nodes for the instance's pins (STA-1652 on 26 clock nets of Full pass 2).
+proc rename_instance_named_nets {block} {
+  set instance_names [dict create]
+  foreach inst [$block getInsts] {
+    dict set instance_names [$inst getName] 1
+  }
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[dict exists $instance_names [$net getName]]} {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
+  }
+  return $renamed
+}

@@ -34,7 +34,11 @@ proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
 }
-extract_routed $::env(INPUT_DB) $reports/eco_before
+# The extraction reads a copy whose nets no longer share an instance's name
+puts "eco: renamed [rename_instance_named_nets $block] nets that shared an instance's name"
+set renamed_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_input.odb
+write_db $renamed_db
+extract_routed $renamed_db $reports/eco_before
 read_constraints
 report_corner_slack eco "routed, extracted"
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.rpt

@@ -17,19 +17,7 @@ check_placement
 global_connect
 
 # Rename each net that shares its name with an instance
-# The clock tree stage names a new driver and its output net alike, which
-# Verilog does not allow in one module.
-set instance_names [dict create]
-foreach inst [$block getInsts] {
-  dict set instance_names [$inst getName] 1
-}
-set renamed 0
-foreach net [$block getNets] {
-  if {[dict exists $instance_names [$net getName]]} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
+set renamed [rename_instance_named_nets $block]
 puts "final: renamed $renamed nets that shared an instance's name"
 
 write_db $::env(OUTPUT_DB)
