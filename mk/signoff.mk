@@ -14,12 +14,14 @@ signoff-run: $(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/6_final.gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_RUN_OUT) $(SIGNOFF_FLAGS)
 
 # Run every own check, and fail at the end if one failed
+# Each check keeps going past a failed part (-k), so that the clock-tree
+# check reports every mode and corner.
 # The shift simulation and the clock-tree check read the final database here.
 own-checks: $(DESIGN_DIR)/6_final.odb
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "own-checks: $$check"; \
-	  $(MAKE) --no-print-directory $$check SCAN_SIM_DB=$(DESIGN_DIR)/6_final.odb \
+	  $(MAKE) --no-print-directory -k $$check SCAN_SIM_DB=$(DESIGN_DIR)/6_final.odb \
 	    CLOCK_CHECK_DB=$(DESIGN_DIR)/6_final.odb CLONE_CHECK_DB=$(DESIGN_DIR)/6_final.odb || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
