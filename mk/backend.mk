@@ -55,14 +55,18 @@ export ANTENNA_DIODE ?= sky130_fd_sc_hd__diode_2
 # three: at 3, the first ended at 51,096 violations and nothing could clear them.
 # What a reroute leaves, sign-off counts.
 export ECO_ROUTE_ITERATIONS ?= 10
-# Slew and capacitance repair resizes cells and so touches every net on them:
-# 567 resized cells took the reroute to 2,898 nets (Full pass 3). Set
-# ECO_REPAIR_DESIGN to 0 to repair setup and hold alone.
-export ECO_REPAIR_DESIGN ?= 1
+# Slew and capacitance repair is left out after routing. It resizes cells and
+# so touches every net on them: on Full pass 2's routed database, 567 resized
+# cells took the reroute to 2,898 nets and it ended its 11 iterations at 3,501
+# violations, where setup and hold repair alone touched 999 nets and ended at
+# 768 (Full pass 3, runs A and B). Set ECO_REPAIR_DESIGN to 1 to include it.
+export ECO_REPAIR_DESIGN ?= 0
 # The repair stage reads parasitics extracted from the routed wires, not
 # estimates, so its slew and capacitance margins are smaller than placement's.
 export ECO_SLEW_MARGIN ?= 10
 export ECO_CAP_MARGIN ?= 10
+# The repair stage's antenna round after its reroute (0 leaves it out)
+export ECO_ANTENNA_REPAIR ?= 1
 # The route stage adds no round of its own: the repair stage that follows
 # checks the antennas after its reroute and repairs what remains.
 export ANTENNA_ROUNDS ?= 0
@@ -103,7 +107,7 @@ CTS_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER M
 ROUTE_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   GLOBAL_ROUTE_ADJUSTMENTS GLOBAL_ROUTE_REPAIR GLOBAL_ROUTE_REPAIR_DESIGN GLOBAL_ROUTE_ALLOW_CONGESTION GLOBAL_ROUTE_ANTENNA_ITERATIONS DETAIL_ROUTE_ITERATIONS SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   ANTENNA_DIODE ANTENNA_ROUNDS
-ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS ECO_REPAIR_DESIGN ECO_SLEW_MARGIN ECO_CAP_MARGIN
+ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS ECO_ANTENNA_REPAIR ECO_REPAIR_DESIGN ECO_SLEW_MARGIN ECO_CAP_MARGIN
 FINAL_SETTINGS = $(COMMON_SETTINGS) DECAP_CELLS FILL_CELLS
 GDS_SETTINGS = DESIGN_NAME KLAYOUT_VERSION
 VIEW_SETTINGS = $(COMMON_SETTINGS) VIEW_SDC OPENROAD_VERSION

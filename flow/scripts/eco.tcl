@@ -146,8 +146,32 @@ if {$unwired > 0} {
   write_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_before_antennas.odb
 
   # Repair the antennas of the rerouted nets
-  if {[check_antennas]} {
+  # Every placed cell is locked, so that legalization moves only the new
+  # diodes: left free, their neighbours moved off their wires, and the reroute
+  # after 987 diodes began at 24,579 violations (Full pass 3, run A).
+  if {$::env(ECO_ANTENNA_REPAIR) && [check_antennas]} {
+    set before_antennas [cell_records $block]
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
     repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30 {*}$allow
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set moved 0
+    dict for {name record} [cell_records $block] {
+      if {[dict exists $before_antennas $name] && [lrange [dict get $before_antennas $name] 0 2] ne [lrange $record 0 2]} {
+        incr moved
+      }
+    }
+    puts "eco: antenna repair moved $moved cells that were there before it"
+    if {$moved > 0} {
+      error "eco: antenna repair moved $moved locked cells"
+    }
     detailed_route -output_drc $reports/eco_route_drc.rpt \
       -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
   }
