@@ -148,9 +148,9 @@ if {$unwired > 0} {
   # Repair the antennas of the rerouted nets
   # Every placed cell is locked, so that legalization can move only the new
   # diodes, and the stage fails if a cell that was there before has moved.
-  # The round's reroute is costly: after 987 diodes on 231 nets it began at
-  # 24,579 violations (Full pass 3, run A), though a probe of the round on
-  # run B's reroute moved no cell that was there before.
+  # The round's reroute is costly: after 987 diodes on 231 nets its first
+  # iteration ended at 45,263 violations (Full pass 3, run A), though a probe
+  # of the round on run B's reroute moved no cell that was there before.
   if {$::env(ECO_ANTENNA_REPAIR) && [check_antennas]} {
     set before_antennas [cell_records $block]
     set locked {}
