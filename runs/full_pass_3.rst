@@ -81,3 +81,131 @@ Slack as the stage read it before repair, extracted wires, flow SDC (ns):
 
 Sign-off read -1.604 ns setup and -0.068 / -0.070 ns hold (ss / ff) on the
 same wires.
+
+The repairs
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run A (slew, capacitance, setup, hold)
+     - run B (setup and hold)
+   * - slew / fanout / capacitance misses found
+     - 710 / 1 / 33
+     - not repaired
+   * - slew repair
+     - 567 cells resized, 16 buffers on 452 nets
+     - none
+   * - setup repair
+     - none left after slew repair
+     - 19 endpoints, 6 cells resized, 1 buffer (-1.584 to +0.009 ns)
+   * - hold repair (0.05 ns margin)
+     - 193 endpoints, -0.098 to +0.050 ns
+     - 193 endpoints, -0.098 to +0.050 ns
+   * - cells added / legalization's largest move
+     - 209 / 121.9 um
+     - 192 / 48.3 um
+   * - nets touched / wires taken off
+     - 2,898 / 2,625
+     - 999 / 599
+
+Router violations after each iteration of the reroute (time in minutes;
+run A on 8 threads, run B on 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - run A
+     - time
+     - run B
+     - time
+   * - 0
+     - 32,931
+     - 5.8
+     - 8,442
+     - 2.9
+   * - 1
+     - 12,903
+     - 3.5
+     - 2,924
+     - 2.4
+   * - 2
+     - 11,812
+     - 3.0
+     - 2,593
+     - 0.9
+   * - 3
+     - 7,210
+     - 5.7
+     - 1,556
+     - 3.2
+   * - 4
+     - 5,723
+     - 4.4
+     - 1,228
+     - 3.6
+   * - 5
+     - 5,143
+     - 5.6
+     - 1,034
+     - 3.5
+   * - 6
+     - 4,708
+     - 6.0
+     - 971
+     - 4.8
+   * - 7
+     - 4,328
+     - 7.4
+     - 955
+     - 5.7
+   * - 8
+     - 4,146
+     - 9.7
+     - 941
+     - 5.8
+   * - 9
+     - 3,885
+     - 7.6
+     - 909
+     - 5.5
+   * - 10
+     - 3,501
+     - 15.2
+     - 768
+     - 19.6
+
+The first three iterations route only the nets that lost their wires; from
+the fourth on, the router also rips up old wires next to a violation. Run B
+ended below the route stage's own 864, run A four times above it: its 567
+resized cells were legalized up to 121.9 um from where they stood, and every
+net on them was routed again.
+
+Antenna round: ``check_antennas`` after run A's reroute found 231 nets (275
+pins) and ``repair_antennas`` inserted 987 diodes; the reroute that followed
+ended its first three iterations at 45,263, 24,579 and 22,714 violations,
+and run A was stopped there. After run B's reroute the check found 189 nets
+(227 pins) and the repair inserted 1,060 diodes; run B was stopped in its
+antenna reroute's first iteration, at 28,457 violations with 80% of it done. A probe session of the same round on run
+B's rerouted database (``repair_antennas`` with its neighbours free) inserted
+the 1,060 diodes and moved none of the cells that were there before, so the
+violations do not come from moved cells; most are shorts on met1 and met2
+(11,942 and 5,336 after the second iteration of run A's round).
+
+Where the slew misses come from
+-------------------------------
+
+A probe session on Full pass 2's final database with sign-off's slow-corner
+SPEF grouped the input pins over 1.0 ns by net: 384 nets with 1,675 pins
+(sign-off counted 1,994 pins there, SRAM pins with the kit view's own limits
+among them). Their median half-perimeter is 215 um and the longest 1,304 um;
+the longest are driven by the input-port buffers (``input12393``, a
+``buf_4`` driving 1,017 um with 31 antenna diodes) and by the buffers that
+repair before routing put on long nets (``wire*``, ``fanout*``). 98 of the
+384 nets carry diodes from antenna repair at global route, whose pins count
+among the misses. Repair at global route is off in the route stage
+(``GLOBAL_ROUTE_REPAIR_DESIGN = 0``), so no repair has seen these nets'
+routed lengths before the repair stage, and there, slew repair moves too
+many cells for the reroute (run A).

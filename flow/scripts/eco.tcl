@@ -66,8 +66,8 @@ global_route -start_incremental
 if {$::env(ECO_REPAIR_DESIGN)} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 }
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Legalize the new and resized cells alone
 # Unchanged cells are locked, so that their wires stay valid. Tie cells stay
