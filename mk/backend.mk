@@ -71,6 +71,12 @@ export ECO_HOLD_MARGIN ?= 0.1
 # estimates, so its slew and capacitance margins are smaller than placement's.
 export ECO_SLEW_MARGIN ?= 10
 export ECO_CAP_MARGIN ?= 10
+# SRAM clock pins that arrive more than ECO_SRAM_CLOCK_TARGET ns ahead of
+# their registers at the slow corner get up to ECO_SRAM_CLOCK_STAGES clock
+# buffers in front of them (flow/scripts/sram_clock_delay.tcl; 0 leaves it out).
+export ECO_SRAM_CLOCK_BUFFER ?= sky130_fd_sc_hd__clkbuf_2
+export ECO_SRAM_CLOCK_TARGET ?= 0.25
+export ECO_SRAM_CLOCK_STAGES ?= 4
 # The repair stage's antenna round after its reroute (0 leaves it out)
 export ECO_ANTENNA_REPAIR ?= 1
 # The route stage adds no round of its own: the repair stage that follows
@@ -113,7 +119,8 @@ CTS_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER M
 ROUTE_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   GLOBAL_ROUTE_ADJUSTMENTS GLOBAL_ROUTE_REPAIR GLOBAL_ROUTE_REPAIR_DESIGN GLOBAL_ROUTE_ALLOW_CONGESTION GLOBAL_ROUTE_ANTENNA_ITERATIONS DETAIL_ROUTE_ITERATIONS SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   ANTENNA_DIODE ANTENNA_ROUNDS
-ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS ECO_ANTENNA_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_DESIGN ECO_SLEW_MARGIN ECO_CAP_MARGIN
+ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS ECO_ANTENNA_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_DESIGN \
+  ECO_SRAM_CLOCK_BUFFER ECO_SRAM_CLOCK_TARGET ECO_SRAM_CLOCK_STAGES ECO_SLEW_MARGIN ECO_CAP_MARGIN
 FINAL_SETTINGS = $(COMMON_SETTINGS) DECAP_CELLS FILL_CELLS
 GDS_SETTINGS = DESIGN_NAME KLAYOUT_VERSION
 VIEW_SETTINGS = $(COMMON_SETTINGS) VIEW_SDC OPENROAD_VERSION
@@ -157,7 +164,7 @@ $(DESIGN_DIR)/5_2_route.odb: $(KEY_DIR)/5_2_route.key
 # ---------------------------------------------------------------------------
 
 $(KEY_DIR)/5_3_eco.key: $(DESIGN_DIR)/5_2_route.odb FORCE
-	$(call write_key,flow/scripts/eco.tcl flow/scripts/extract.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $(RCX_RULES) $<,$(ECO_SETTINGS))
+	$(call write_key,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/sram_clock_delay.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $(RCX_RULES) $<,$(ECO_SETTINGS))
 $(DESIGN_DIR)/5_3_eco.odb: $(KEY_DIR)/5_3_eco.key
 	$(call run_stage,flow/scripts/eco.tcl,$(DESIGN_DIR)/5_2_route.odb)
 

@@ -63,6 +63,11 @@ set before [cell_records $block]
 
 # Repair slew, capacitance, setup and hold with the routed parasitics
 global_route -start_incremental
+
+# Delay the SRAM clock pins that arrive early against their registers
+if {$::env(ECO_SRAM_CLOCK_STAGES) > 0} {
+  source $::env(PROJECT_DIR)/flow/scripts/sram_clock_delay.tcl
+}
 if {$::env(ECO_REPAIR_DESIGN)} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 }
