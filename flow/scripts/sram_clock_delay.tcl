@@ -14,6 +14,8 @@
 # Offset of one SRAM clock pin from the mean arrival of its port's registers
 # Returns {} for a port without a clock or without registers.
 proc sram_clock_offset {name port corner register_arrival} {
+  # Bring the arrivals up to date after the last inserted buffer
+  sta::worst_slack_cmd max
   set clock_pin [get_pins $name/clk$port]
   set vertex [lindex [$clock_pin vertices] 0]
   set edge [::clock_arrival::active_edge $vertex]
