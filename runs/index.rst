@@ -152,3 +152,12 @@ the record says otherwise.
      - 864 router violations; 167 DRC markers; 28 LVS shorts
      - 667,730
      - full_pass_2.rst
+   * - full pass 3
+     - repair stage on Full pass 2's routed database (setup and hold repair, reroute of 599 nets), GDS, whole sign-off run (SIGNOFF OPEN); run B of five
+     - -0.056 (func); +7.254 (shift)
+     - -0.129 (func)
+     - +0.168 (slow), +0.009 (fast), -0.006 (typical)
+     - 1,157
+     - 768 router violations; 137 DRC markers; 33 LVS shorts
+     - 669,677
+     - full_pass_3.rst

@@ -9,26 +9,27 @@ them into the 96-bit normal-equation sums that firmware solves for new
 coefficients. Control is a 32-bit APB3 port on its own 40 MHz clock. The block
 is one flat sky130hd hard macro with seven 512x32 SRAMs.
 
-![Routed layout of Full pass 2](runs/full_pass_2.png)
+![Routed layout of Full pass 3, run B](runs/full_pass_3.png)
 
 The block is **not signed off**. The RTL is frozen (see below), and the
 flow runs from synthesis to the GDS. The latest routed GDS
-([Full pass 2](runs/full_pass_2.rst)), routed through all of the router's
-iterations but without the repair stage after routing, was judged by a whole
-`signoff` run in `func` and `shift` at all three corners, with the verdict
-SIGNOFF FAIL; [Full pass 1](runs/full_pass_1.rst) was the first. The
-design does not yet route cleanly: global routing after the clock tree ends
-at 1,157 overflow, most of it over SRAM edges, at the west SRAM column and in
-the band between the south SRAM row and the notch, and Full pass 1 was
-routed with a single router iteration. Since then the router has converged to 215
-violations in 21 iterations ([Detailed route 2](runs/detailed_route_2.rst)),
-and antennas are repaired on the global routes; with those diodes the router
-ended at 864 violations (Full pass 2, whose repair stage after routing had
-not ended when its record was written). Two floorplan changes for the
-column were tried at global route and rejected
+([Full pass 3](runs/full_pass_3.rst), run B) went through the repair stage
+after routing, which repaired setup and hold on the extracted wires and
+routed the 599 nets that it touched again, and was judged by a whole
+`signoff` run in `func` and `shift` at all three corners: SIGNOFF OPEN, 21
+checks passed, with every miss listed in `signoff/pending`. Its slack misses
+are small (setup -0.056 ns on 4 endpoints at the slow corner, hold -0.006 ns
+on 5 at the typical corner); routing, DRC, LVS and antennas still fail,
+nearly all of it in one crowded corner. The design does not yet route
+cleanly: global routing after the clock tree ends at 1,157 overflow, most of
+it over SRAM edges, at the west SRAM column and in the band between the
+south SRAM row and the notch. The router has converged to 215 violations in
+21 iterations ([Detailed route 2](runs/detailed_route_2.rst)), and to 864
+with the diodes of antenna repair at global route
+([Full pass 2](runs/full_pass_2.rst)). Two floorplan changes for the column
+were tried at global route and rejected
 ([Global route 6](runs/global_route_6.rst), [7](runs/global_route_7.rst)).
-Every open item is listed in `signoff/pending`, and the run records in
-`runs/` say what each run showed.
+The run records in `runs/` say what each run showed.
 
 ## RTL freeze
 
@@ -55,23 +56,23 @@ covers 3.585 mm2. The specification gives the derivation.
 | placed setup slack, slow corner, `func` | within about 5% of 13.02 ns (-0.65 ns) | WNS +0.905 ns, TNS 0 (-0.762 ns in Placement 2) | [Placement 3](runs/placement_3.rst) |
 | placed setup slack, slow corner, `shift` | within about 5% of 40 ns | WNS +8.441 ns, TNS 0 | [Placement 3](runs/placement_3.rst) |
 | global route overflow | none before detailed routing | 1,157 (missed; 1,178 in Global route 5, 6,727 in Global route 3 with the 0.5 ns slew limit) | [Detailed route 2](runs/detailed_route_2.rst) |
-| detailed router violations | none | 864 after 21 iterations with the diodes of antenna repair at global route, 810 in one corner at the SRAM column (215 without them in Detailed route 2) | [Full pass 2](runs/full_pass_2.rst) |
+| detailed router violations | none | 768 after the repair stage's reroute of 599 nets (run B), 864 after the route stage's 21 iterations with the diodes of antenna repair at global route (Full pass 2), 215 without them (Detailed route 2); nearly all in one corner at the SRAM column | [Full pass 3](runs/full_pass_3.rst) |
 | setup and hold after the clock tree, flow SDC | no violation | setup +0.095 ns (slow), hold +0.050 ns (fast), 770 hold buffers | [Detailed route 2](runs/detailed_route_2.rst) |
-| SRAM clock pins from the mean arrival of their registers | within 0.5 ns | -0.13 to +0.15 ns after the tree (slow) | [Detailed route 2](runs/detailed_route_2.rst) |
-| port registers from the mean clock arrival | within 0.5 ns | -0.11 to +0.22 ns after the tree (slow); 0.516 ns at sign-off (1 of 90 over, slow) | [Detailed route 2](runs/detailed_route_2.rst), [Full pass 2](runs/full_pass_2.rst) |
+| SRAM clock pins from the mean arrival of their registers | within 0.5 ns | -0.13 to +0.15 ns after the tree (slow, estimates); -0.878 to -0.388 ns on run B's final database (slow), 8 of 10 pins over, missed; -0.195 to +0.202 ns on run E's, whose repair stage delays the SRAM clock pins | [Detailed route 2](runs/detailed_route_2.rst), [Full pass 3](runs/full_pass_3.rst) |
+| port registers from the mean clock arrival | within 0.5 ns | -0.11 to +0.22 ns after the tree (slow); 0.516 ns at sign-off (1 of 90 over, slow), missed | [Detailed route 2](runs/detailed_route_2.rst), [Full pass 3](runs/full_pass_3.rst) |
 | scan | eight chains balanced within one flop | 820 to 821 flops, one lockup latch | `make scan-sim` |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors change no port (reasons in `signoff/pending`) | `make function` |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `make function` |
-| setup slack, `func` (ss / tt / ff) | not negative | -1.604 / +3.048 / +3.936 ns, missed at ss (24 endpoints), no repair after routing | [Full pass 2](runs/full_pass_2.rst) |
-| hold slack, `func` (ss / tt / ff) | not negative | -0.068 / -0.134 / -0.070 ns, missed (19 to 77 endpoints) | [Full pass 2](runs/full_pass_2.rst) |
-| setup slack, `shift` (ss / tt / ff) | not negative | +7.248 / +9.979 / +11.059 ns | [Full pass 2](runs/full_pass_2.rst) |
-| hold slack, `shift` (ss / tt / ff) | not negative | -0.068 / -0.134 / -0.070 ns, missed | [Full pass 2](runs/full_pass_2.rst) |
-| antenna | no net over the rule | 178 nets, worst 751.60 against 400, after repair at global route only (800 in Full pass 1) | [Full pass 2](runs/full_pass_2.rst) |
-| DRC, kit deck | no marker | 167 markers in 6 rules, missed (13,148 in Full pass 1) | [Full pass 2](runs/full_pass_2.rst) |
-| LVS | clean | 28 shorts and 108 wires on an SRAM's inner met1, missed | [Full pass 2](runs/full_pass_2.rst) |
-| static IR drop | within 3% per rail | 0.07% (1.27 mV), with ideal supplies at the met5 pins | [Full pass 2](runs/full_pass_2.rst) |
-| power on the workload | figure only | 122.79 mW (estimate; 56.50 mW of it SRAMs) | [Full pass 2](runs/full_pass_2.rst) |
-| cells and area after routing | figure only | 81,542 synthesized cells, 92,847 placed, 667,730 um2 of standard cells, 60.5% by sign-off's own measure | [Full pass 2](runs/full_pass_2.rst) |
+| setup slack, `func` (ss / tt / ff) | not negative | -0.056 / +3.047 / +3.935 ns, missed at ss (4 endpoints; -1.604 without the repair stage in Full pass 2) | [Full pass 3](runs/full_pass_3.rst) |
+| hold slack, `func` (ss / tt / ff) | not negative | +0.168 / -0.006 / +0.009 ns, missed at tt (5 endpoints) | [Full pass 3](runs/full_pass_3.rst) |
+| setup slack, `shift` (ss / tt / ff) | not negative | +7.254 / +9.981 / +11.060 ns | [Full pass 3](runs/full_pass_3.rst) |
+| hold slack, `shift` (ss / tt / ff) | not negative | +0.168 / -0.006 / +0.009 ns, missed at tt | [Full pass 3](runs/full_pass_3.rst) |
+| antenna | no net over the rule | 189 nets, worst 751.60 against 400, after repair at global route only (800 in Full pass 1) | [Full pass 3](runs/full_pass_3.rst) |
+| DRC, kit deck | no marker | 137 markers in 6 rules, missed (13,148 in Full pass 1, 167 in Full pass 2) | [Full pass 3](runs/full_pass_3.rst) |
+| LVS | clean | 33 shorts (one VDD to VSS) and 11 wires on an SRAM's inner met1 or met2, missed | [Full pass 3](runs/full_pass_3.rst) |
+| static IR drop | within 3% per rail | 0.07% (1.27 mV), with ideal supplies at the met5 pins | [Full pass 3](runs/full_pass_3.rst) |
+| power on the workload | figure only | 122.87 mW (estimate; 56.50 mW of it SRAMs) | [Full pass 3](runs/full_pass_3.rst) |
+| cells and area after routing | figure only | 81,542 synthesized cells, 93,039 placed, 669,677 um2 of standard cells, 60.55% by sign-off's own measure | [Full pass 3](runs/full_pass_3.rst) |
 
 ## Using the repository
 
@@ -105,7 +106,7 @@ placement. Other targets:
 | `make report-place` | placed timing in `func` and `shift` |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro slots and orientation, scan flops and layers |
 | `make early` | `signoff --early` on the placed database |
-| `make cts`, `route`, `eco`, `final`, `gds`, `views` | the clock tree, global and detailed routing, timing repair on the extracted routed wires with the touched nets routed again, the final database, the GDS and the hand-off views |
+| `make cts`, `route`, `eco`, `final`, `gds`, `views` | the clock tree, global and detailed routing, the repair stage (extraction at each corner's rules, SRAM clock delay, setup and hold repair, the touched nets routed again), the final database, the GDS and the hand-off views |
 | `make check-clock-tree` | SRAM clock balance, port-register arrivals and the free sink room by the rev B slot, in both modes at both corners |
 | `make check-clones`, `test-clones` | every register without an RTL name has the master class and input sources of a named register, and the check fails on a database with an inverted copy added |
 | `make picture PICTURE_DB=...` | a picture of any database |
@@ -113,16 +114,17 @@ placement. Other targets:
 
 `make signoff` has not yet run in one go from a clean checkout, so its
 running time is not known. Full pass 1 was built stage by stage from an
-empty build folder; its whole `signoff` run took 26 minutes on 8 threads. A
-one-go attempt for Detailed route 2 was stopped in detailed routing, because
-its antenna round would have stopped on a tool fault that is now worked
-around. On 8 threads synthesis to scan stitching took 20 minutes, the tree
-stage 22, global routing 18 and the router's 21 iterations 2 hours
-54 minutes (Detailed route 2). With antenna repair at global route (5 of the
-stage's 21 minutes), the router's 21 iterations took 5 hours 45 minutes, and
-the final database, GDS and views then took 3 minutes and the whole `signoff`
-run 23 (Full pass 2). With the repair stage, a one-go run therefore needs
-more than seven hours on 8 threads.
+empty build folder, and Full passes 2 and 3 reused earlier databases. On 8
+threads synthesis to scan stitching took 20 minutes, the tree stage 22,
+global routing 18 and the router's 21 iterations 2 hours 54 minutes
+(Detailed route 2). With antenna repair at global route (5 of the stage's 21
+minutes), the router's 21 iterations took 5 hours 45 minutes (Full pass 2).
+The repair stage took about 70 minutes on 4 threads to the end of its
+reroute (Full pass 3, run B), the final database, GDS and views a few
+minutes, the whole `signoff` run 23 minutes on 8 threads (Full pass 2) and
+24 on 4 (Full pass 3). A one-go run therefore needs more than seven hours on
+8 threads. The project's own checks, run one by one on run B's final
+database, took about 10 minutes on 2 threads.
 
 Sign-off itself is the machine's `signoff` command; the project writes no copy
 or wrapper of its checks. The project's own scripts cover only what the
@@ -154,11 +156,26 @@ count.
 * The register copy check knows a copy only by the automatic names that
   synthesis gives (`_9174_`), and a match shows that the copy equals its
   original from the first clock edge in functional mode, not in scan shift.
-* The repair stage after routing has not yet run to its end on a routed
-  database (see [Detailed route 2](runs/detailed_route_2.rst) and
-  [Full pass 2](runs/full_pass_2.rst)). Its reroute of the 4,480 nets whose
-  cells it changed or moved left 51,096 router violations after the first
-  iteration, so the way it reroutes has to change.
+* The repair stage after routing leaves slew repair out (set
+  `ECO_REPAIR_DESIGN = 1` to include it): it resized 567 cells, moved
+  them up to 121.9 um, and its reroute of 2,625 nets ended at 3,501
+  violations against 768 without it (Full pass 3, runs A and B). The slew
+  misses, on long nets that input-port and repair buffers drive, stay
+  until repair sees routed lengths before the router.
+* The repair stage repairs on estimates of the wires that it changes: the
+  resizer has no parasitics for them (EST-0027) and takes wire-load
+  models. Run B read +0.009 ns setup after repair and sign-off -0.056 ns;
+  with 0.1 ns margins and the SRAM clock step (the defaults now), hold
+  buffers loaded nets of the APB read path and sign-off read -0.677 ns
+  (Full pass 3, run E). A second round on the rerouted database has not
+  been tried.
+* The repair stage's antenna round routes the nets that get diodes among
+  the wires that stay, and its reroute began at 28,000 to 45,000 violations
+  (Full pass 3, runs A to C).
+* `repair_timing` in the repair stage stopped once with RSZ-0074 (it could
+  not rebuild a net's tree from the global routes) on the same database on
+  which two other runs passed (Full pass 3, run D); the stage does not
+  catch it.
 * Global placement fills every pocket of rows beside the west column with
   Gram and actuator logic, whose nets then cross the column. Moving the
   pocket (Global route 6) or blocking it (Global route 7) raised global-route
