@@ -35,7 +35,7 @@ SCAN_BENCH = tests/scan/scan_shift_tb.sv
 .PHONY: scan-sim
 
 # Write the netlist of the stitched database
-$(SCAN_SIM_DIR)/wompoo_dpd_scan.v: $(SCAN_SIM_DB) tests/scan/write_netlist.tcl
+$(SCAN_SIM_DIR)/wompoo_dpd_scan.v: $(SCAN_SIM_DB) tests/scan/write_netlist.tcl flow/scripts/common.tcl
 	@mkdir -p $(@D)
 	SCAN_SIM_DB=$< SCAN_NETLIST=$@ $(OPENROAD) tests/scan/write_netlist.tcl
 

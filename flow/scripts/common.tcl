@@ -66,3 +66,17 @@ proc rename_instance_named_nets {block} {
   }
   return $renamed
 }
+
+# Masters of the physical-only cells (fill, taps, decap), which a netlist
+# for simulation or hand-off leaves out
+proc physical_only_masters {} {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match *__decap_* [$master getName]]} {
+        lappend masters [$master getName]
+      }
+    }
+  }
+  return $masters
+}

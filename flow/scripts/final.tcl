@@ -30,12 +30,5 @@ foreach obstruction [$block getObstructions] {
 write_def $::env(FINAL_DEF)
 
 # Write the netlist without physical-only cells
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match *__decap_* [$master getName]]} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
+set physical_only [physical_only_masters]
 write_verilog -remove_cells $physical_only $::env(FINAL_NETLIST)

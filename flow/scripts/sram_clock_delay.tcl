@@ -12,7 +12,10 @@
 # stage extracts them again, so the step's own figures are estimates.
 
 # Offset of one SRAM clock pin from the mean arrival of its port's registers
-# Returns {} for a port without a clock or without registers.
+# Returns {} for a port without a clock or without registers. The tree stage
+# selects a port's registers in the same way (port_registers in cts.tcl),
+# left as it is so that the tree stage's inputs do not change, and the
+# clock-tree check keeps a copy of its own, apart from the flow it judges.
 proc sram_clock_offset {name port corner register_arrival} {
   # Bring the arrivals up to date after the last inserted buffer
   sta::worst_slack_cmd max
