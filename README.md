@@ -19,8 +19,11 @@ routed the 599 nets that it touched again, and was judged by a whole
 `signoff` run in `func` and `shift` at all three corners: SIGNOFF OPEN, 21
 checks passed, with every miss listed in `signoff/pending`. Its slack misses
 are small (setup -0.056 ns on 4 endpoints at the slow corner, hold -0.006 ns
-on 5 at the typical corner); routing, DRC, LVS and antennas still fail,
-nearly all of it in one crowded corner. The design does not yet route
+on 5 at the typical corner). Routing, DRC and LVS still fail, nearly all
+of it in one crowded corner, and so do antennas, slew on long nets and
+clock-pin slew. The repair stage's defaults are now those of run E, which
+also balances the SRAM clock pins and passes every own check and hold, but
+misses setup by 0.677 ns (see Known weaknesses). The design does not yet route
 cleanly: global routing after the clock tree ends at 1,157 overflow, most of
 it over SRAM edges, at the west SRAM column and in the band between the
 south SRAM row and the notch. The router has converged to 215 violations in
