@@ -235,8 +235,8 @@ Where the slew misses come from
 
 A probe session on Full pass 2's final database with sign-off's slow-corner
 SPEF grouped the input pins over 1.0 ns by net: 384 nets with 1,675 pins
-(sign-off counted 1,994 pins there, SRAM pins with the kit view's own limits
-among them). Their median half-perimeter is 215 um and the longest 1,304 um;
+(sign-off counted 1,994 pins; the probe read input pins alone, with the
+flow's SRAM view). Their median half-perimeter is 215 um and the longest 1,304 um;
 the longest are driven by the input-port buffers (``input12393``, a
 ``buf_4`` driving 1,017 um with 31 antenna diodes) and by the buffers that
 repair before routing put on long nets (``wire*``, ``fanout*``). 98 of the
