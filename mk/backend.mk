@@ -80,8 +80,8 @@ export ECO_SRAM_CLOCK_STAGES ?= 4
 # The repair stage's antenna round after its reroute (1 runs it). It is left
 # out: the nets that get diodes are routed again among wires that stay, and
 # after 1,060 diodes on 189 nets the round's reroute began at 37,841
-# violations and stood at 3,717 after ten iterations, against 768 before it
-# (Full pass 3, run C). Antennas stay a listed miss.
+# violations and ended at 2,824, against 768 before it, leaving 47 nets over
+# the rule (Full pass 3, run C). Antennas stay a listed miss.
 export ECO_ANTENNA_REPAIR ?= 0
 # The route stage adds no round of its own: the repair stage that follows
 # checks the antennas after its reroute and repairs what remains.

@@ -337,7 +337,10 @@ on 8 threads, gave run B's counts at every iteration (8,442 to 768). The
 round then found the same 189 nets, inserted the same 1,060 diodes and moved
 no cell that was there before (the stage's own check). Its reroute, by
 iteration: 37,841, 18,739, 16,764, 10,220, 6,603, 5,274, 4,427, 4,198,
-3,935, 3,717 after the tenth of its 11 iterations. Locking changes nothing
+3,935, 3,717 and 2,824 (against 768 before the round). ``check_antennas``
+then found 47 nets (59 pins), against 189 before the round, and the stage,
+extracted afterwards, read setup -0.018 ns (slow) and hold +0.046 ns
+(fast). Locking changes nothing
 here: the cost of the round is in routing the nets that get diodes among
 wires that stay, most of them long nets through the crowded corners. The
 round is now left out by default (``ECO_ANTENNA_REPAIR = 0``), and antennas

@@ -173,8 +173,9 @@ count.
   (Full pass 3, run E). A second round on the rerouted database has not
   been tried.
 * The repair stage's antenna round routes the nets that get diodes among
-  the wires that stay, and its reroute began at 28,000 to 45,000 violations
-  (Full pass 3, runs A to C).
+  the wires that stay: it took the antenna misses from 189 nets to 47, but
+  its reroute began at 37,841 violations and ended at 2,824 against 768
+  (Full pass 3, run C), so it is left out (`ECO_ANTENNA_REPAIR = 0`).
 * `repair_timing` in the repair stage stopped once with RSZ-0074 (it could
   not rebuild a net's tree from the global routes) on the same database on
   which two other runs passed (Full pass 3, run D); the stage does not
