@@ -340,7 +340,14 @@ iteration: 37,841, 18,739, 16,764, 10,220, 6,603, 5,274, 4,427, 4,198,
 3,935, 3,717 and 2,824 (against 768 before the round). ``check_antennas``
 then found 47 nets (59 pins), against 189 before the round, and the stage,
 extracted afterwards, read setup -0.018 ns (slow) and hold +0.046 ns
-(fast). Locking changes nothing
+(fast). Its ``signoff run --record`` (8 threads, 20 minutes): SIGNOFF OPEN,
+21 checks passed, the same eight open; setup -0.100 / +3.081 / +3.953 ns
+(ss / tt / ff; 15 endpoints at ss, 0.554 ns in all), hold +0.180 / -0.0003 /
++0.019 ns (1 endpoint at tt), 1,979 router violations, 364 DRC markers, 67
+LVS shorts and 57 faults at an SRAM's edge, 47 antenna nets (worst ratio
+439.02), 94,099 placed cells, 122.82 mW. Against run B it trades 142
+antenna nets for 1,255 more router violations, 227 more DRC markers and 34
+more shorts. Locking changes nothing
 here: the cost of the round is in routing the nets that get diodes among
 wires that stay, most of them long nets through the crowded corners. The
 round is now left out by default (``ECO_ANTENNA_REPAIR = 0``), and antennas
