@@ -95,8 +95,8 @@ floorplan stages and global placement, the floorplan and scan target check,
 scan stitching with the shift simulation through every chain, the register
 copy check with its negative test on the stitched design, and
 `signoff --early` on it. It passed in a fresh clone with an
-empty HOME in 22 minutes on 4 threads at commit e22ad56, most of it global
-placement. Other targets:
+empty HOME in 23 minutes on 8 threads at commit dfab59a (25 minutes on 4
+threads at 1a746d5), most of it global placement. Other targets:
 
 | target | what it does |
 | --- | --- |
