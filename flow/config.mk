@@ -97,3 +97,8 @@ export PLACE_DENSITY = 0.50
 export BAND_SCREEN_PITCH ?= 0
 export BAND_SCREEN_WIDTH ?= 20
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+# Channel mouths: cells capped at 60% of the sites within 60 um of each open
+# end of a channel between SRAMs and 20 um to either side (flow/scripts/place.tcl)
+export MOUTH_SCREEN_DEPTH ?= 60
+export MOUTH_SCREEN_MARGIN ?= 20
+export MOUTH_SCREEN_DENSITY ?= 60

@@ -72,6 +72,7 @@ proc away_from_pins {block box margin} {
 set reach [to_dbu $block [expr {2 * $::env(MACRO_CHANNEL)}]]
 set pin_margin [to_dbu $block $::env(MACRO_CHANNEL)]
 set macros [dict values [sram_instances $block]]
+set mouths {}
 foreach first $macros {
   foreach second $macros {
     if {[$first getName] >= [$second getName]} {
@@ -94,6 +95,7 @@ foreach first $macros {
     if {$channel eq "" || ![has_rows $block $channel]} {
       continue
     }
+    lappend mouths $channel
     set channel [away_from_pins $block $channel $pin_margin]
     if {$channel eq ""} {
       continue
@@ -103,6 +105,52 @@ foreach first $macros {
     puts [format "place: soft blockage between %s and %s: %s" [$first getName] [$second getName] \
       [lmap value $channel {format %.2f [to_um $block $value]}]]
   }
+}
+
+# Thin out the cells at each channel's mouth
+# The wires of a channel leave it at its open ends and turn there among the
+# cells. At the transmit entry gap's east end, where the term former packed
+# the rows right up to the SRAM edges, 760 of the route stage's 864 router
+# violations lay in one 80 um square (Full pass 3). A partial blockage over
+# each mouth that opens onto rows caps the cells that global placement puts
+# there at MOUTH_SCREEN_DENSITY percent of the sites (before the placement
+# density applies); legalization ignores it, as it ignores the channels'.
+proc box_inside {block box} {
+  lassign $box x0 y0 x1 y1
+  set core [$block getCoreArea]
+  set x0 [expr {max($x0, [$core xMin])}]
+  set y0 [expr {max($y0, [$core yMin])}]
+  set x1 [expr {min($x1, [$core xMax])}]
+  set y1 [expr {min($y1, [$core yMax])}]
+  return [expr {$x1 > $x0 && $y1 > $y0 ? [list $x0 $y0 $x1 $y1] : {}}]
+}
+if {$::env(MOUTH_SCREEN_DEPTH) > 0} {
+  set depth [to_dbu $block $::env(MOUTH_SCREEN_DEPTH)]
+  set margin [to_dbu $block $::env(MOUTH_SCREEN_MARGIN)]
+  set screens 0
+  foreach channel $mouths {
+    lassign $channel x0 y0 x1 y1
+    if {$x1 - $x0 > $y1 - $y0} {
+      set ends [list [list [expr {$x0 - $depth}] [expr {$y0 - $margin}] $x0 [expr {$y1 + $margin}]] \
+        [list $x1 [expr {$y0 - $margin}] [expr {$x1 + $depth}] [expr {$y1 + $margin}]]]
+    } else {
+      set ends [list [list [expr {$x0 - $margin}] [expr {$y0 - $depth}] [expr {$x1 + $margin}] $y0] \
+        [list [expr {$x0 - $margin}] $y1 [expr {$x1 + $margin}] [expr {$y1 + $depth}]]]
+    }
+    foreach end $ends {
+      set end [box_inside $block $end]
+      if {$end eq "" || ![has_rows $block $end]} {
+        continue
+      }
+      set blockage [odb::dbBlockage_create $block {*}$end]
+      $blockage setSoft
+      $blockage setMaxDensity $::env(MOUTH_SCREEN_DENSITY)
+      incr screens
+      puts [format "place: %s%% screen at a channel mouth: %s" $::env(MOUTH_SCREEN_DENSITY) \
+        [lmap value $end {format %.2f [to_um $block $value]}]]
+    }
+  }
+  puts "place: $screens channel mouths screened"
 }
 
 # Screen the band between the south row and the notch
