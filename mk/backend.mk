@@ -4,8 +4,13 @@
 CTS_INPUT_DB ?= $(DESIGN_DIR)/3_place.odb
 export PORT_BUFFER ?= sky130_fd_sc_hd__buf_4
 export MAX_FANOUT ?= 16
-export SLEW_MARGIN ?= 20
-export CAP_MARGIN ?= 20
+# Design repair before routing aims at half the slew and capacitance limits.
+# At 20%, sign-off found 1,957 slew and 43 capacitance misses at the slow
+# corner, on long nets from input-port and repair buffers, 98 of the 384
+# worst with antenna diodes that global route added after the repair
+# (Full pass 3, run B).
+export SLEW_MARGIN ?= 50
+export CAP_MARGIN ?= 50
 export CTS_ROOT_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export SRAM_CLOCK_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
