@@ -59,129 +59,177 @@ proc cell_records {block} {
   }
   return $records
 }
-set before [cell_records $block]
 
-# Repair slew, capacitance, setup and hold with the routed parasitics
-global_route -start_incremental
-
-# Delay the SRAM clock pins that arrive early against their registers
-if {$::env(ECO_SRAM_CLOCK_STAGES) > 0} {
-  source $::env(PROJECT_DIR)/flow/scripts/sram_clock_delay.tcl
+# Let the resizer keep the extracted parasitics of the nets that it leaves
+# alone and estimate the ones that it changes from their incremental global
+# routes. Without a parasitics source it timed every changed and new net by
+# wire-load models (EST-0027), which have no wire here: hold buffers loaded
+# nets of the APB read path, and the stage, extracted afterwards, read
+# -0.655 ns of setup where it had repaired to +0.110 ns (Full pass 3, run E).
+proc use_routed_parasitics {} {
+  est::set_parasitics_src detailed_routing
 }
-if {$::env(ECO_REPAIR_DESIGN)} {
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-}
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Legalize the new and resized cells alone
-# Unchanged cells are locked, so that their wires stay valid. Tie cells stay
-# free: antenna diodes legalized at global route without their padding sit
-# beside 47 of them, and the placement check then failed (Full pass 2).
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] \
-      && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1" \
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# One round of repair: repair, legalize the new and resized cells alone, take
+# the wires off every net whose pins changed or moved, and route those again.
+# Returns the number of nets taken off.
+proc repair_round {block round} {
+  global reports
+  set before [cell_records $block]
+  global_route -start_incremental
+  use_routed_parasitics
+
+  # Delay the SRAM clock pins that arrive early against their registers
+  if {$round == 1 && $::env(ECO_SRAM_CLOCK_STAGES) > 0} {
+    source $::env(PROJECT_DIR)/flow/scripts/sram_clock_delay.tcl
   }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+  if {$::env(ECO_REPAIR_DESIGN)} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  }
+  # Setup repair can stop on a net whose global route it cannot rebuild
+  # (RSZ-0074 on u_coef/_0003_, Full pass 3, run D). The stage then goes on to
+  # hold repair with what setup repair had done, and says so.
+  if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100} message]} {
+    puts "eco: round $round: setup repair stopped: $message"
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Take the wires off every net whose pins changed or moved
-set after [cell_records $block]
-set touched [dict create]
-dict for {name record} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $record} {
-    continue
-  }
-  foreach net_name [lindex $record 3] {
-    dict set touched $net_name 1
-  }
-  if {[dict exists $before $name]} {
-    foreach net_name [lindex [dict get $before $name] 3] {
-      dict set touched $net_name 1
+  # Legalize the new and resized cells alone
+  # Unchanged cells are locked, so that their wires stay valid. Tie cells stay
+  # free: antenna diodes legalized at global route without their padding sit
+  # beside 47 of them, and the placement check then failed (Full pass 2).
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] \
+        && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1" \
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-dict for {name record} $before {
-  if {![dict exists $after $name]} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # Take the wires off every net whose pins changed or moved
+  set after [cell_records $block]
+  set touched [dict create]
+  dict for {name record} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $record} {
+      continue
+    }
     foreach net_name [lindex $record 3] {
       dict set touched $net_name 1
     }
-  }
-}
-set unwired 0
-foreach net_name [dict keys $touched] {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unwired
-  }
-}
-set added 0
-dict for {name record} $after {
-  if {![dict exists $before $name]} {
-    incr added
-  }
-}
-set removed [expr {[dict size $before] + $added - [dict size $after]}]
-puts "eco: $added cells added, $removed removed, [dict size $touched] nets touched, $unwired unwired"
-
-# Route the touched nets again
-set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
-global_route -end_incremental {*}$allow -congestion_report_file $reports/congestion_eco.rpt
-if {$unwired > 0} {
-  detailed_route -output_drc $reports/eco_route_drc.rpt \
-    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
-
-  # Save the rerouted database before antenna repair
-  # A stopped stage would otherwise leave nothing of the reroute.
-  write_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_before_antennas.odb
-
-  # Repair the antennas of the rerouted nets
-  # Every placed cell is locked, so that legalization can move only the new
-  # diodes, and the stage fails if a cell that was there before has moved.
-  # The round's reroute is costly: after 987 diodes on 231 nets its first
-  # iteration ended at 45,263 violations (Full pass 3, run A), though a probe
-  # of the round on run B's reroute moved no cell that was there before.
-  if {$::env(ECO_ANTENNA_REPAIR) && [check_antennas]} {
-    set before_antennas [cell_records $block]
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {[dict exists $before $name]} {
+      foreach net_name [lindex [dict get $before $name] 3] {
+        dict set touched $net_name 1
       }
     }
-    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30 {*}$allow
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    set moved 0
-    dict for {name record} [cell_records $block] {
-      if {[dict exists $before_antennas $name] && [lrange [dict get $before_antennas $name] 0 2] ne [lrange $record 0 2]} {
-        incr moved
+  }
+  dict for {name record} $before {
+    if {![dict exists $after $name]} {
+      foreach net_name [lindex $record 3] {
+        dict set touched $net_name 1
       }
     }
-    puts "eco: antenna repair moved $moved cells that were there before it"
-    if {$moved > 0} {
-      error "eco: antenna repair moved $moved locked cells"
+  }
+  set unwired 0
+  foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      continue
     }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
+  }
+  set added 0
+  dict for {name record} $after {
+    if {![dict exists $before $name]} {
+      incr added
+    }
+  }
+  set removed [expr {[dict size $before] + $added - [dict size $after]}]
+  puts "eco: round $round: $added cells added, $removed removed, [dict size $touched] nets touched, $unwired unwired"
+
+  # Route the touched nets again
+  set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+  global_route -end_incremental {*}$allow -congestion_report_file $reports/congestion_eco_$round.rpt
+  if {$unwired > 0} {
     detailed_route -output_drc $reports/eco_route_drc.rpt \
       -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
   }
+  return $unwired
+}
+
+# Tell whether the extracted database still misses setup at the slow corner
+# or hold at the fast one
+proc misses_timing {} {
+  set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+  set hold [sta::worst_slack_scene [sta::find_scene fast] min]
+  return [expr {$setup < 0 || $hold < 0}]
+}
+
+# Repair in rounds
+# The first round repairs on the route stage's wires. A round after it starts
+# from the wires of the round before, extracted again, so that it sees the
+# cells and wires that the round before added.
+set unwired [repair_round $block 1]
+for {set round 2} {$round <= $::env(ECO_ROUNDS) && $unwired > 0} {incr round} {
+  set round_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_round_[expr {$round - 1}].odb
+  write_db $round_db
+  extract_routed $round_db $reports/eco_round_[expr {$round - 1}]
+  read_constraints
+  report_corner_slack eco "after round [expr {$round - 1}], extracted"
+  if {![misses_timing]} {
+    break
+  }
+  set unwired [repair_round $block $round]
+}
+
+# Save the rerouted database before antenna repair
+# A stopped stage would otherwise leave nothing of the reroute.
+write_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_before_antennas.odb
+
+# Repair the antennas of the rerouted nets
+# Every placed cell is locked, so that legalization can move only the new
+# diodes, and the stage fails if a cell that was there before has moved.
+# The round's reroute is costly: after 987 diodes on 231 nets its first
+# iteration ended at 45,263 violations (Full pass 3, run A), though a probe
+# of the round on run B's reroute moved no cell that was there before.
+set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+if {$::env(ECO_ANTENNA_REPAIR) && [check_antennas]} {
+  set before_antennas [cell_records $block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30 {*}$allow
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moved 0
+  dict for {name record} [cell_records $block] {
+    if {[dict exists $before_antennas $name] && [lrange [dict get $before_antennas $name] 0 2] ne [lrange $record 0 2]} {
+      incr moved
+    }
+  }
+  puts "eco: antenna repair moved $moved cells that were there before it"
+  if {$moved > 0} {
+    error "eco: antenna repair moved $moved locked cells"
+  }
+  detailed_route -output_drc $reports/eco_route_drc.rpt \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 }
 check_antennas -report_file $reports/eco_antennas.rpt
 if {![design_is_routed]} {
