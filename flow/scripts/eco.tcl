@@ -77,12 +77,15 @@ proc repair_round {block round} {
   global reports
   set before [cell_records $block]
   global_route -start_incremental
-  use_routed_parasitics
 
   # Delay the SRAM clock pins that arrive early against their registers
+  # This comes before the routed source is set: with it, insert_buffer
+  # legalizes each buffer at once, without the legalizer's grid, and the
+  # session stopped on a floating-point exception.
   if {$round == 1 && $::env(ECO_SRAM_CLOCK_STAGES) > 0} {
     source $::env(PROJECT_DIR)/flow/scripts/sram_clock_delay.tcl
   }
+  use_routed_parasitics
   if {$::env(ECO_REPAIR_DESIGN)} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   }
