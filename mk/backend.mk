@@ -82,6 +82,12 @@ export ECO_CAP_MARGIN ?= 10
 export ECO_SRAM_CLOCK_BUFFER ?= sky130_fd_sc_hd__clkbuf_2
 export ECO_SRAM_CLOCK_TARGET ?= 0.25
 export ECO_SRAM_CLOCK_STAGES ?= 4
+# Clock pins slower than ECO_CLOCK_PIN_SLEW ns at the slow corner get a clock
+# buffer of their own, one for each net (flow/scripts/clock_pin_slew.tcl; 0
+# leaves it out). Sign-off allows 150 ps at the typical corner, where the
+# pins over it read 1.55 to 1.62 times less than at the slow one (Full pass 3).
+export ECO_CLOCK_PIN_SLEW ?= 0.23
+export ECO_CLOCK_PIN_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
 # The repair stage's antenna round after its reroute (1 runs it). It is left
 # out: the nets that get diodes are routed again among wires that stay, and
 # after 1,060 diodes on 189 nets the round's reroute began at 37,841
@@ -133,7 +139,7 @@ ROUTE_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
   GLOBAL_ROUTE_ADJUSTMENTS GLOBAL_ROUTE_REPAIR GLOBAL_ROUTE_REPAIR_DESIGN GLOBAL_ROUTE_ALLOW_CONGESTION GLOBAL_ROUTE_ANTENNA_ITERATIONS DETAIL_ROUTE_ITERATIONS SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   ANTENNA_DIODE ANTENNA_ROUNDS
 ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS ECO_ROUNDS ECO_ANTENNA_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_DESIGN \
-  ECO_SRAM_CLOCK_BUFFER ECO_SRAM_CLOCK_TARGET ECO_SRAM_CLOCK_STAGES ECO_SLEW_MARGIN ECO_CAP_MARGIN
+  ECO_SRAM_CLOCK_BUFFER ECO_SRAM_CLOCK_TARGET ECO_SRAM_CLOCK_STAGES ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_BUFFER ECO_SLEW_MARGIN ECO_CAP_MARGIN
 FINAL_SETTINGS = $(COMMON_SETTINGS) DECAP_CELLS FILL_CELLS
 GDS_SETTINGS = DESIGN_NAME KLAYOUT_VERSION
 VIEW_SETTINGS = $(COMMON_SETTINGS) VIEW_SDC OPENROAD_VERSION
@@ -177,7 +183,7 @@ $(DESIGN_DIR)/5_2_route.odb: $(KEY_DIR)/5_2_route.key
 # ---------------------------------------------------------------------------
 
 $(KEY_DIR)/5_3_eco.key: $(DESIGN_DIR)/5_2_route.odb FORCE
-	$(call write_key,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/sram_clock_delay.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $(RCX_RULES) $<,$(ECO_SETTINGS))
+	$(call write_key,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/sram_clock_delay.tcl flow/scripts/clock_pin_slew.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $(RCX_RULES) $<,$(ECO_SETTINGS))
 $(DESIGN_DIR)/5_3_eco.odb: $(KEY_DIR)/5_3_eco.key
 	$(call run_stage,flow/scripts/eco.tcl,$(DESIGN_DIR)/5_2_route.odb)
 

@@ -79,21 +79,30 @@ proc repair_round {block round} {
   global_route -start_incremental
 
   # Delay the SRAM clock pins that arrive early against their registers
-  # This comes before the routed source is set: with it, insert_buffer
+  # This and the clock-pin step come before the routed source is set: with it, insert_buffer
   # legalizes each buffer at once, without the legalizer's grid, and the
   # session stopped on a floating-point exception.
   if {$round == 1 && $::env(ECO_SRAM_CLOCK_STAGES) > 0} {
     source $::env(PROJECT_DIR)/flow/scripts/sram_clock_delay.tcl
+  }
+  # Buffer the clock pins that the tree reaches with too slow an edge
+  if {$round == 1 && $::env(ECO_CLOCK_PIN_SLEW) > 0} {
+    source $::env(PROJECT_DIR)/flow/scripts/clock_pin_slew.tcl
   }
   use_routed_parasitics
   if {$::env(ECO_REPAIR_DESIGN)} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   }
   # Setup repair can stop on a net whose global route it cannot rebuild
-  # (RSZ-0074 on u_coef/_0003_, Full pass 3, run D). The stage then goes on to
-  # hold repair with what setup repair had done, and says so.
+  # (RSZ-0074 on u_coef/_0003_, Full pass 3, run D; with the routed source it
+  # stopped so on its first pass). It then runs again without buffering, which
+  # is what builds those trees, and a second stop is reported and passed over.
   if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100} message]} {
-    puts "eco: round $round: setup repair stopped: $message"
+    puts "eco: round $round: setup repair stopped: $message; again without buffering"
+    if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+                  -skip_buffering} message]} {
+      puts "eco: round $round: setup repair without buffering stopped: $message"
+    }
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
