@@ -69,6 +69,37 @@ proc register_clock_arrivals {corner} {
   return $arrivals
 }
 
+# Where a delay buffer goes in front of an SRAM clock pin
+# The tree stage drives each SRAM clock pin through a buffer of its own at the
+# pin's tap. Two of those pins (u_sum1 and u_sum2 clk0) sit low on an edge
+# that faces a channel without rows, so a buffer inserted at the pin itself
+# was legalized 415 um away and drove that whole wire, and the SRAM read 0.755
+# ns of hold at the slow corner after the repair stage's first round, where
+# the step had estimated the pin on time (Full pass 3's database, run F). The
+# buffers go at the input of the pin's own driver when that driver is a
+# buffer that drives this pin alone (antenna diodes aside), and at the pin
+# otherwise.
+proc sram_delay_pin {name port} {
+  set pin [get_pins $name/clk$port]
+  set net [get_nets -of_objects $pin]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set loads {}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {![string match *diode* [get_property [get_lib_cells -of_objects [get_cells -of_objects $load]] name]]} {
+      lappend loads $load
+    }
+  }
+  if {[llength $drivers] == 1 && [llength $loads] == 1} {
+    set driver [get_cells -of_objects $drivers]
+    set cell [get_lib_cells -of_objects $driver]
+    set inputs [get_pins -quiet -of_objects $driver -filter "direction == input"]
+    if {[get_property $cell is_buffer] && [llength $inputs] == 1} {
+      return $inputs
+    }
+  }
+  return $pin
+}
+
 set sram_corner slow
 if {$sram_corner ni $::env(CORNERS)} {
   error "eco: no $sram_corner corner to balance the SRAM clock pins at"
@@ -89,7 +120,7 @@ foreach inst [$block getInsts] {
     set stages 0
     while {$offset < -$::env(ECO_SRAM_CLOCK_TARGET) && $stages < $::env(ECO_SRAM_CLOCK_STAGES)} {
       set label "[string map {/ _} $name]_clk${port}_delay$stages"
-      insert_buffer -buffer_cell $::env(ECO_SRAM_CLOCK_BUFFER) -load_pins [get_pins $name/clk$port] \
+      insert_buffer -buffer_cell $::env(ECO_SRAM_CLOCK_BUFFER) -load_pins [sram_delay_pin $name $port] \
         -buffer_name $label -net_name ${label}_net
       incr stages
       incr sram_delays
