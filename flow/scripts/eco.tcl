@@ -61,13 +61,18 @@ proc cell_records {block} {
 }
 
 # Let the resizer keep the extracted parasitics of the nets that it leaves
-# alone and estimate the ones that it changes from their incremental global
-# routes. Without a parasitics source it timed every changed and new net by
-# wire-load models (EST-0027), which have no wire here: hold buffers loaded
-# nets of the APB read path, and the stage, extracted afterwards, read
-# -0.655 ns of setup where it had repaired to +0.110 ns (Full pass 3, run E).
-proc use_routed_parasitics {} {
-  est::set_parasitics_src detailed_routing
+# alone and estimate the ones that it changes from their placement. Without a
+# parasitics source it timed every changed and new net by wire-load models
+# (EST-0027), which have no wire here: hold buffers loaded nets of the APB
+# read path, and the stage, extracted afterwards, read -0.655 ns of setup
+# where it had repaired to +0.110 ns (Full pass 3, run E). With the global
+# routes as the source, setup repair stopped on its first pass (RSZ-0074) and
+# the SRAM clock step's insert_buffer on a floating-point exception (run G).
+# A probe session with the placement source on Full pass 3's routed database
+# kept the extracted slack (-1.584 ns setup at the slow corner before repair),
+# repaired setup to +0.103 ns and kept it there through 308 hold buffers.
+proc use_estimated_changes {} {
+  est::set_parasitics_src placement
 }
 
 # One round of repair: repair, legalize the new and resized cells alone, take
@@ -77,11 +82,9 @@ proc repair_round {block round} {
   global reports
   set before [cell_records $block]
   global_route -start_incremental
+  use_estimated_changes
 
   # Delay the SRAM clock pins that arrive early against their registers
-  # This and the clock-pin step come before the routed source is set: with it, insert_buffer
-  # legalizes each buffer at once, without the legalizer's grid, and the
-  # session stopped on a floating-point exception.
   if {$round == 1 && $::env(ECO_SRAM_CLOCK_STAGES) > 0} {
     source $::env(PROJECT_DIR)/flow/scripts/sram_clock_delay.tcl
   }
@@ -89,21 +92,35 @@ proc repair_round {block round} {
   if {$round == 1 && $::env(ECO_CLOCK_PIN_SLEW) > 0} {
     source $::env(PROJECT_DIR)/flow/scripts/clock_pin_slew.tcl
   }
-  use_routed_parasitics
   if {$::env(ECO_REPAIR_DESIGN)} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   }
   # Setup repair can stop on a net whose global route it cannot rebuild
-  # (RSZ-0074 on u_coef/_0003_, Full pass 3, run D; with the routed source it
-  # stopped so on its first pass). It then runs again without buffering, which
-  # is what builds those trees, and a second stop is reported and passed over.
-  if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100} message]} {
-    puts "eco: round $round: setup repair stopped: $message; again without buffering"
-    if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-                  -skip_buffering} message]} {
-      puts "eco: round $round: setup repair without buffering stopped: $message"
+  # (RSZ-0074 on u_coef/_0003_, Full pass 3, run D): the net is then read from
+  # the stage's log, kept as it is, and the repair run again, up to five times.
+  set log [file dirname $::env(OUTPUT_DB)]/logs/5_3_eco.log
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {![catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100} message]} {
+      break
     }
+    set net_name ""
+    if {[file readable $log]} {
+      set handle [open $log]
+      foreach line [split [read $handle] "\n"] {
+        if {[regexp {RSZ-0074\].* net '([^']+)'} $line -> name]} {
+          set net_name $name
+        }
+      }
+      close $handle
+    }
+    if {$net_name eq "" || [get_nets -quiet $net_name] eq ""} {
+      puts "eco: round $round: setup repair stopped: $message, and the log names no net to keep"
+      break
+    }
+    puts "eco: round $round: setup repair stopped: $message on $net_name, which is kept as it is"
+    set_dont_touch [get_nets $net_name]
   }
+
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
   # Legalize the new and resized cells alone
