@@ -4,13 +4,15 @@
 CTS_INPUT_DB ?= $(DESIGN_DIR)/3_place.odb
 export PORT_BUFFER ?= sky130_fd_sc_hd__buf_4
 export MAX_FANOUT ?= 16
-# Design repair before routing aims at half the slew and capacitance limits.
-# At 20%, sign-off found 1,957 slew and 43 capacitance misses at the slow
-# corner, on long nets from input-port and repair buffers, 98 of the 384
-# worst with antenna diodes that global route added after the repair
-# (Full pass 3, run B).
-export SLEW_MARGIN ?= 50
-export CAP_MARGIN ?= 50
+# Design repair before routing keeps 20% below the slew and capacitance
+# limits. At 50% the tree stage added 2,028 more long-wire buffers, the band
+# between the south SRAM row and the notch rose from 71% to 75% cell density,
+# its global-route overflow from about 400 to about 1,000, and after five
+# router iterations 7,000 of the 12,613 violations lay there (Full pass 4,
+# run P1). Sign-off finds the slew misses that 20% leaves on long nets
+# (1,957 pins at the slow corner, Full pass 3, run B).
+export SLEW_MARGIN ?= 20
+export CAP_MARGIN ?= 20
 export CTS_ROOT_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export SRAM_CLOCK_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
