@@ -96,25 +96,20 @@ proc repair_round {block round} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   }
   # Setup repair can stop on a net whose global route it cannot rebuild
-  # (RSZ-0074 on u_coef/_0003_, Full pass 3, run D): the net is then read from
-  # the stage's log, kept as it is, and the repair run again, up to five times.
-  set log [file dirname $::env(OUTPUT_DB)]/logs/5_3_eco.log
+  # (RSZ-0074 on u_coef/_0003_, Full pass 3, runs D and G). The net is then
+  # read from the repair's own messages, kept as it is, and the repair run
+  # again, up to five times.
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    if {![catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100} message]} {
+    utl::teeStringBegin
+    set failed [catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
       break
     }
     set net_name ""
-    if {[file readable $log]} {
-      set handle [open $log]
-      foreach line [split [read $handle] "\n"] {
-        if {[regexp {RSZ-0074\].* net '([^']+)'} $line -> name]} {
-          set net_name $name
-        }
-      }
-      close $handle
-    }
+    regexp {RSZ-0074\][^\n]* net '([^']+)'} $text -> net_name
     if {$net_name eq "" || [get_nets -quiet $net_name] eq ""} {
-      puts "eco: round $round: setup repair stopped: $message, and the log names no net to keep"
+      puts "eco: round $round: setup repair stopped: $message, and names no net to keep"
       break
     }
     puts "eco: round $round: setup repair stopped: $message on $net_name, which is kept as it is"
