@@ -8,7 +8,7 @@ export MAX_FANOUT ?= 16
 # limits. At 50% the tree stage added 2,028 more long-wire buffers, the band
 # between the south SRAM row and the notch rose from 71% to 75% cell density,
 # its global-route overflow from about 400 to about 1,000, and after five
-# router iterations 7,000 of the 12,613 violations lay there (Full pass 4,
+# router iterations 10,738 of the 12,613 violations lay there (Full pass 4,
 # run P1). Sign-off finds the slew misses that 20% leaves on long nets
 # (1,957 pins at the slow corner, Full pass 3, run B).
 export SLEW_MARGIN ?= 20

@@ -161,3 +161,30 @@ the record says otherwise.
      - 768 router violations; 137 DRC markers; 33 LVS shorts
      - 669,677
      - full_pass_3.rst
+   * - full pass 4, P1
+     - router stopped in its sixth iteration (screens, margins 50%)
+     - -0.096 after the tree (flow SDC)
+     - -0.096
+     - +0.050 (fast)
+     - 1,923
+     - 12,613 router violations after 5 iterations
+     - not measured
+     - full_pass_4.rst
+   * - full pass 4, P2
+     - global route; router not ended (screens, margins 20%)
+     - +0.007 after the tree (flow SDC)
+     - 0
+     - +0.050 (fast)
+     - 1,405
+     - not routed to its end
+     - not measured
+     - full_pass_4.rst
+   * - full pass 4, G
+     - repair stage on Full pass 2's route, final database, GDS, whole sign-off
+     - -0.432 (func, ss)
+     - -2.023
+     - +0.050 (tt)
+     - n/a
+     - 259 markers, 1,363 router violations
+     - 672,985
+     - full_pass_4.rst

@@ -11,6 +11,9 @@ is one flat sky130hd hard macro with seven 512x32 SRAMs.
 
 ![Routed layout of Full pass 3, run B](runs/full_pass_3.png)
 
+The latest routed database, run G of [Full pass 4](runs/full_pass_4.rst), is
+pictured in its record.
+
 The block is **not signed off**. The RTL is frozen (see below), and the
 flow runs from synthesis to the GDS. The latest routed GDS
 ([Full pass 3](runs/full_pass_3.rst), run B) went through the repair stage
@@ -21,17 +24,19 @@ checks passed, with every miss listed in `signoff/pending`. Its slack misses
 are small (setup -0.056 ns on 4 endpoints at the slow corner, hold -0.006 ns
 on 5 at the typical corner). Routing, DRC and LVS still fail, nearly all
 of it in one crowded corner, and so do antennas, slew on long nets and
-clock-pin slew. The repair stage's defaults are now those of run E, which
-also balances the SRAM clock pins and passes every own check and hold, but
-misses setup by 0.677 ns (see Known weaknesses). The design does not yet route
-cleanly: global routing after the clock tree ends at 1,157 overflow, most of
-it over SRAM edges, at the west SRAM column and in the band between the
-south SRAM row and the notch. The router has converged to 215 violations in
-21 iterations ([Detailed route 2](runs/detailed_route_2.rst)), and to 864
-with the diodes of antenna repair at global route
-([Full pass 2](runs/full_pass_2.rst)). Two floorplan changes for the column
-were tried at global route and rejected
-([Global route 6](runs/global_route_6.rst), [7](runs/global_route_7.rst)).
+clock-pin slew. [Full pass 4](runs/full_pass_4.rst) thins the cells at the channel mouths
+in placement, which took the router's violations at the gap's mouth from
+1,575 to 64 after five iterations (run P1), and reworks the repair stage
+(placement estimates for the nets that it changes, a clock-pin slew step,
+SRAM clock delay at the pin's driver, two rounds). On Full pass 2's routed
+database it gave the first sign-off run in which hold passes at every corner
+and no clock pin is over the slew limit (run G), but setup missed by 0.432 ns
+and the router left 1,363 violations, so the table below stays on run B.
+The routing
+of P2, the screens without P1's wider slew margins, had not ended when this
+was written. The design does not yet route cleanly: global routing after the
+clock tree ends at 1,157 overflow in Full pass 2 and 1,405 in P2, most of it
+over SRAM edges and in the band between the south SRAM row and the notch.
 The run records in `runs/` say what each run showed.
 
 ## RTL freeze
@@ -58,16 +63,17 @@ covers 3.585 mm2. The specification gives the derivation.
 | outline (RTL freeze) | L from a 2:1 rectangle | 2,993.80 x 1,496.90 um, notch 1,197.52 x 748.45 um, L area 3.585 mm2 | floorplan of [Global route 3](runs/global_route_3.rst) |
 | placed setup slack, slow corner, `func` | within about 5% of 13.02 ns (-0.65 ns) | WNS +0.905 ns, TNS 0 (-0.762 ns in Placement 2) | [Placement 3](runs/placement_3.rst) |
 | placed setup slack, slow corner, `shift` | within about 5% of 40 ns | WNS +8.441 ns, TNS 0 | [Placement 3](runs/placement_3.rst) |
-| global route overflow | none before detailed routing | 1,157 (missed; 1,178 in Global route 5, 6,727 in Global route 3 with the 0.5 ns slew limit) | [Detailed route 2](runs/detailed_route_2.rst) |
+| global route overflow | none before detailed routing | 1,157 (missed; 1,178 in Global route 5, 6,727 in Global route 3 with the 0.5 ns slew limit; 1,405 with the mouth screens, Full pass 4, P2) | [Detailed route 2](runs/detailed_route_2.rst), [Full pass 4](runs/full_pass_4.rst) |
 | detailed router violations | none | 768 after the repair stage's reroute of 599 nets (run B), 864 after the route stage's 21 iterations with the diodes of antenna repair at global route (Full pass 2), 215 without them (Detailed route 2); nearly all in one corner at the SRAM column | [Full pass 3](runs/full_pass_3.rst) |
 | setup and hold after the clock tree, flow SDC | no violation | setup +0.095 ns (slow), hold +0.050 ns (fast), 770 hold buffers | [Detailed route 2](runs/detailed_route_2.rst) |
 | SRAM clock pins from the mean arrival of their registers | within 0.5 ns | -0.13 to +0.15 ns after the tree (slow, estimates); -0.878 to -0.388 ns on run B's final database (slow), 8 of 10 pins over, missed; -0.195 to +0.202 ns on run E's, whose repair stage delays the SRAM clock pins | [Detailed route 2](runs/detailed_route_2.rst), [Full pass 3](runs/full_pass_3.rst) |
+| clock-pin slew at the typical corner | at most 150 ps | 520 ps, 52 of 6,559 pins over (run B); 144.3 ps, none over (Full pass 4, run G) | [Full pass 3](runs/full_pass_3.rst), [Full pass 4](runs/full_pass_4.rst) |
 | port registers from the mean clock arrival | within 0.5 ns | -0.11 to +0.22 ns after the tree (slow); 0.516 ns at sign-off (1 of 90 over, slow), missed | [Detailed route 2](runs/detailed_route_2.rst), [Full pass 3](runs/full_pass_3.rst) |
 | scan | eight chains balanced within one flop | 820 to 821 flops, one lockup latch | `make scan-sim` |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors change no port (reasons in `signoff/pending`) | `make function` |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `make function` |
 | setup slack, `func` (ss / tt / ff) | not negative | -0.056 / +3.047 / +3.935 ns, missed at ss (4 endpoints; -1.604 without the repair stage in Full pass 2) | [Full pass 3](runs/full_pass_3.rst) |
-| hold slack, `func` (ss / tt / ff) | not negative | +0.168 / -0.006 / +0.009 ns, missed at tt (5 endpoints) | [Full pass 3](runs/full_pass_3.rst) |
+| hold slack, `func` (ss / tt / ff) | not negative | +0.168 / -0.006 / +0.009 ns, missed at tt (5 endpoints); +0.287 / +0.050 / +0.060 ns in Full pass 4, run G, whose setup missed by 0.432 ns | [Full pass 3](runs/full_pass_3.rst), [Full pass 4](runs/full_pass_4.rst) |
 | setup slack, `shift` (ss / tt / ff) | not negative | +7.254 / +9.981 / +11.060 ns | [Full pass 3](runs/full_pass_3.rst) |
 | hold slack, `shift` (ss / tt / ff) | not negative | +0.168 / -0.006 / +0.009 ns, missed at tt | [Full pass 3](runs/full_pass_3.rst) |
 | antenna | no net over the rule | 189 nets, worst 751.60 against 400, after repair at global route only (800 in Full pass 1) | [Full pass 3](runs/full_pass_3.rst) |
@@ -109,7 +115,7 @@ threads at 1a746d5), most of it global placement. Other targets:
 | `make report-place` | placed timing in `func` and `shift` |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro slots and orientation, scan flops and layers |
 | `make early` | `signoff --early` on the placed database |
-| `make cts`, `route`, `eco`, `final`, `gds`, `views` | the clock tree, global and detailed routing, the repair stage (extraction at each corner's rules, SRAM clock delay, setup and hold repair, the touched nets routed again), the final database, the GDS and the hand-off views |
+| `make cts`, `route`, `eco`, `final`, `gds`, `views` | the clock tree, global and detailed routing, the repair stage (extraction at each corner's rules, SRAM clock delay, clock-pin slew buffers, setup and hold repair, the touched nets routed again, in up to two rounds), the final database, the GDS and the hand-off views |
 | `make check-clock-tree` | SRAM clock balance, port-register arrivals and the free sink room by the rev B slot, in both modes at both corners |
 | `make check-clones`, `test-clones` | every register without an RTL name has the master class and input sources of a named register, and the check fails on a database with an inverted copy added |
 | `make picture PICTURE_DB=...` | a picture of any database |
@@ -125,8 +131,10 @@ minutes), the router's 21 iterations took 5 hours 45 minutes (Full pass 2).
 The repair stage took about 70 minutes on 4 threads to the end of its
 reroute (Full pass 3, run B), the final database, GDS and views a few
 minutes, the whole `signoff` run 23 minutes on 8 threads (Full pass 2) and
-24 on 4 (Full pass 3). A one-go run therefore needs more than seven hours on
-8 threads. The project's own checks, run one by one on run B's final
+24 on 4 (Full pass 3). In Full pass 4 (8 threads) placement took 16
+minutes, the tree stage 25 and global routing 22. A one-go run therefore
+needs more than seven hours on 8 threads as long as the router needs its
+21 iterations. The project's own checks, run one by one on run B's final
 database, took about 10 minutes on 2 threads.
 
 Sign-off itself is the machine's `signoff` command; the project writes no copy
@@ -165,21 +173,31 @@ count.
   violations against 768 without it (Full pass 3, runs A and B). The slew
   misses, on long nets that input-port and repair buffers drive, stay
   until repair sees routed lengths before the router.
-* The repair stage repairs on estimates of the wires that it changes: the
-  resizer has no parasitics for them (EST-0027) and takes wire-load
-  models. Run B read +0.009 ns setup after repair and sign-off -0.056 ns;
-  with 0.1 ns margins and the SRAM clock step (the defaults now), hold
-  buffers loaded nets of the APB read path and sign-off read -0.677 ns
-  (Full pass 3, run E). A second round on the rerouted database has not
-  been tried.
+* Wider slew and capacitance margins before routing (50% in place of 20%)
+  added 2,028 long-wire buffers and made the band between the south SRAM
+  row and the notch unroutable in practice: after five router iterations
+  10,738 violations lay there against 2,480 (Full pass 4, run P1).
+* The placement screen over a channel mouth also lies over a 14.5 um strip
+  at the transmit entry gap's west end beside the ports, where the input
+  registers sit; it was not meant there (Full pass 4).
+* The repair stage's figures are estimates for the wires that it changes.
+  With no parasitics source the resizer took wire-load models for them
+  (EST-0027), and sign-off read -0.677 ns of setup where the stage had
+  repaired to +0.110 ns (Full pass 3, run E). It now estimates them from
+  their placement; run G still read -0.401 ns of setup at the slow corner
+  after its first round, extracted, where its repair had reached +0.1 ns
+  on estimates (Full pass 4).
 * The repair stage's antenna round routes the nets that get diodes among
   the wires that stay: it took the antenna misses from 189 nets to 47, but
   its reroute began at 37,841 violations and ended at 2,824 against 768
   (Full pass 3, run C), so it is left out (`ECO_ANTENNA_REPAIR = 0`).
-* `repair_timing` in the repair stage stopped once with RSZ-0074 (it could
-  not rebuild a net's tree from the global routes) on the same database on
-  which two other runs passed (Full pass 3, run D); the stage does not
-  catch it.
+* `repair_timing -setup` in the repair stage stops with RSZ-0074 on
+  `u_coef/_0003_`, whose route it cannot rebuild from the global routes,
+  on Full pass 2's routed database (runs D, F and G). The stage now reads
+  the net from the message, marks it `dont_touch` and runs the repair
+  again; that did not stop the error in a trial on run G's first round, so
+  setup repair there did nothing, and the net lies on the path that misses
+  setup (Full pass 4).
 * Global placement fills every pocket of rows beside the west column with
   Gram and actuator logic, whose nets then cross the column. Moving the
   pocket (Global route 6) or blocking it (Global route 7) raised global-route
