@@ -96,9 +96,15 @@ proc repair_round {block round} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   }
   # Setup repair can stop on a net whose global route it cannot rebuild
-  # (RSZ-0074 on u_coef/_0003_, Full pass 3, runs D and G). The net is then
-  # read from the repair's own messages, kept as it is, and the repair run
-  # again, up to five times.
+  # (RSZ-0074 on u_coef/_0003_, found route to 1 of its 6 pins, Full pass 3,
+  # run D; Full pass 4, run G). Marked dont_touch, the net stopped it again
+  # each time. The net is read from the repair's own messages, its wire is
+  # taken off between two incremental global routes, so that the global
+  # router routes it afresh, and the repair runs again, up to five times. A
+  # probe session on run G's first-round database repaired setup so on its
+  # second attempt (-0.401 to +0.130 ns on the stage's estimates).
+  set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+  set rebuilt {}
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100} message]
@@ -108,12 +114,19 @@ proc repair_round {block round} {
     }
     set net_name ""
     regexp {RSZ-0074\][^\n]* net '([^']+)'} $text -> net_name
-    if {$net_name eq "" || [get_nets -quiet $net_name] eq ""} {
-      puts "eco: round $round: setup repair stopped: $message, and names no net to keep"
+    set net [expr {$net_name eq "" ? "NULL" : [$block findNet $net_name]}]
+    if {$net eq "NULL" || $net_name in $rebuilt} {
+      puts "eco: round $round: setup repair stopped: $message, and names no net to route afresh"
       break
     }
-    puts "eco: round $round: setup repair stopped: $message on $net_name, which is kept as it is"
-    set_dont_touch [get_nets $net_name]
+    puts "eco: round $round: setup repair stopped: $message on $net_name, whose wire is taken off and routed afresh"
+    global_route -end_incremental {*}$allow
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rebuilt $net_name
+    global_route -start_incremental
+    use_estimated_changes
   }
 
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -162,7 +175,10 @@ proc repair_round {block round} {
       }
     }
   }
-  set unwired 0
+  set unwired [llength $rebuilt]
+  foreach net_name $rebuilt {
+    dict unset touched $net_name
+  }
   foreach net_name [dict keys $touched] {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
