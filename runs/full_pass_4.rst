@@ -237,7 +237,11 @@ not been written yet; the stage now takes the net from the repair's own
 messages (9ce2426). A trial of that on run G's first-round database (3
 threads, stopped after its reroute began) marked ``u_coef/_0003_``
 ``dont_touch`` and ran the repair five times; RSZ-0074 came every time on the
-same net, so the setup repair there did nothing. The path that misses setup
+same net, so the setup repair there did nothing. A probe session on the
+same database that took the net's wire off between two incremental global
+routes repaired setup on its second attempt (8 cells resized, -0.401 to
++0.130 ns on the stage's estimates); the stage does that now (cca16cf), but
+has not run to its end with it. The path that misses setup
 runs through that net: ``u_apb/access_addr[3]`` to
 ``u_regs/access_rdata[11]`` through ``u_coef/_2779_`` and a ``buf_2``
 driving 14 loads at 1.445 ns slew, with the capture clock 1.254 ns earlier
@@ -310,7 +314,8 @@ Not done here
 
 * P2 has not been routed to its end, so the screens' effect on a finished
   route, and on the repair stage after it, is not known.
-* The repair stage's setup repair cannot get past RSZ-0074 on Full pass 2's
-  routed database.
+* The repair stage with the RSZ-0074 change (cca16cf) has not run to its
+  end; a run of it on Full pass 2's routed database was still going when
+  this record was written.
 * ``make signoff`` has not run in one go from a clean checkout.
 * The own checks were not run on run G's final database.

@@ -84,13 +84,18 @@ proc repair_round {block round} {
   global_route -start_incremental
   use_estimated_changes
 
+  # Buffer the clock pins that the tree reaches with too slow an edge
+  # This comes before the SRAM clock step, which measures each SRAM pin
+  # against the mean arrival of its registers. Run after it, it put a buffer
+  # in front of the capture unit's clock gate, which delayed the registers of
+  # the capture SRAMs, and three of those SRAM pins ended 0.509 to 0.649 ns
+  # ahead of their registers at the slow corner (Full pass 4, run G).
+  if {$round == 1 && $::env(ECO_CLOCK_PIN_SLEW) > 0} {
+    source $::env(PROJECT_DIR)/flow/scripts/clock_pin_slew.tcl
+  }
   # Delay the SRAM clock pins that arrive early against their registers
   if {$round == 1 && $::env(ECO_SRAM_CLOCK_STAGES) > 0} {
     source $::env(PROJECT_DIR)/flow/scripts/sram_clock_delay.tcl
-  }
-  # Buffer the clock pins that the tree reaches with too slow an edge
-  if {$round == 1 && $::env(ECO_CLOCK_PIN_SLEW) > 0} {
-    source $::env(PROJECT_DIR)/flow/scripts/clock_pin_slew.tcl
   }
   if {$::env(ECO_REPAIR_DESIGN)} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)

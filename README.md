@@ -193,11 +193,12 @@ count.
   (Full pass 3, run C), so it is left out (`ECO_ANTENNA_REPAIR = 0`).
 * `repair_timing -setup` in the repair stage stops with RSZ-0074 on
   `u_coef/_0003_`, whose route it cannot rebuild from the global routes,
-  on Full pass 2's routed database (runs D, F and G). The stage now reads
-  the net from the message, marks it `dont_touch` and runs the repair
-  again; that did not stop the error in a trial on run G's first round, so
-  setup repair there did nothing, and the net lies on the path that misses
-  setup (Full pass 4).
+  on Full pass 2's routed database (runs D, F and G); marked `dont_touch`,
+  the net stopped it again each time, so run G's second round repaired no
+  setup. The stage now takes that net's wire off between two incremental
+  global routes and repairs again, which worked in a probe session on run
+  G's first-round database; the stage with this change has not yet run to
+  its end (Full pass 4).
 * Global placement fills every pocket of rows beside the west column with
   Gram and actuator logic, whose nets then cross the column. Moving the
   pocket (Global route 6) or blocking it (Global route 7) raised global-route
