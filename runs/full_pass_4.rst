@@ -309,6 +309,20 @@ setup on the APB read path and 639 more router violations; 1,271 of its
 
 Run G's final database (met1 to met4, no power nets).
 
+Own checks on run G's final database
+------------------------------------
+
+Each own check was run with every built file named old (as in Full pass 3),
+on 3 threads: the model tests, the four-state reset check, the floorplan
+check, the shift simulation through all eight chains and the register copy
+check passed. The clock-tree check failed at the slow corner in ``func`` and
+``shift``: u_cap_obs0, u_cap_obs1 and u_cap_tx1 ``clk0`` arrive 0.649, 0.517
+and 0.509 ns ahead of the mean of their registers (limit 0.5); the fast
+corner passed. The clock-pin step had put a ``clkbuf_8`` in front of the
+capture unit's clock gate (``u_capture/u_clock_gate/u_cell``), which
+delayed the capture SRAMs' registers after the SRAM clock step had measured
+them. The clock-pin step now runs first (a78d30b); that has not run yet.
+
 Not done here
 -------------
 
@@ -318,4 +332,3 @@ Not done here
   end; a run of it on Full pass 2's routed database was still going when
   this record was written.
 * ``make signoff`` has not run in one go from a clean checkout.
-* The own checks were not run on run G's final database.

@@ -129,7 +129,8 @@ global routing 18 and the router's 21 iterations 2 hours 54 minutes
 (Detailed route 2). With antenna repair at global route (5 of the stage's 21
 minutes), the router's 21 iterations took 5 hours 45 minutes (Full pass 2).
 The repair stage took about 70 minutes on 4 threads to the end of its
-reroute (Full pass 3, run B), the final database, GDS and views a few
+reroute (Full pass 3, run B) and 111 minutes with two rounds (Full pass 4,
+run G), the final database, GDS and views a few
 minutes, the whole `signoff` run 23 minutes on 8 threads (Full pass 2) and
 24 on 4 (Full pass 3). In Full pass 4 (8 threads) placement took 16
 minutes, the tree stage 25 and global routing 22. A one-go run therefore
