@@ -11,12 +11,9 @@ is one flat sky130hd hard macro with seven 512x32 SRAMs.
 
 ![Routed layout of Full pass 3, run B](runs/full_pass_3.png)
 
-The latest routed database, run G of [Full pass 4](runs/full_pass_4.rst), is
-pictured in its record.
-
 The block is **not signed off**. The RTL is frozen (see below), and the
-flow runs from synthesis to the GDS. The latest routed GDS
-([Full pass 3](runs/full_pass_3.rst), run B) went through the repair stage
+flow runs from synthesis to the GDS. The routed GDS that the table below
+follows ([Full pass 3](runs/full_pass_3.rst), run B, pictured) went through the repair stage
 after routing, which repaired setup and hold on the extracted wires and
 routed the 599 nets that it touched again, and was judged by a whole
 `signoff` run in `func` and `shift` at all three corners: SIGNOFF OPEN, 21
@@ -24,17 +21,16 @@ checks passed, with every miss listed in `signoff/pending`. Its slack misses
 are small (setup -0.056 ns on 4 endpoints at the slow corner, hold -0.006 ns
 on 5 at the typical corner). Routing, DRC and LVS still fail, nearly all
 of it in one crowded corner, and so do antennas, slew on long nets and
-clock-pin slew. [Full pass 4](runs/full_pass_4.rst) thins the cells at the channel mouths
-in placement, which took the router's violations at the gap's mouth from
+clock-pin slew. [Full pass 4](runs/full_pass_4.rst) thins the cells at
+the channel mouths in placement, which took the router's violations at the gap's mouth from
 1,575 to 64 after five iterations (run P1), and reworks the repair stage
 (placement estimates for the nets that it changes, a clock-pin slew step,
 SRAM clock delay at the pin's driver, two rounds). On Full pass 2's routed
 database it gave the first sign-off run in which hold passes at every corner
 and no clock pin is over the slew limit (run G), but setup missed by 0.432 ns
-and the router left 1,363 violations, so the table below stays on run B.
-The routing
-of P2, the screens without P1's wider slew margins, had not ended when this
-was written. The design does not yet route cleanly: global routing after the
+and the router left 1,363 violations, so the table stays on run B; run G
+is pictured in its record. The routing of P2, the screens without P1's
+wider slew margins, had not ended when this was written. The design does not yet route cleanly: global routing after the
 clock tree ends at 1,157 overflow in Full pass 2 and 1,405 in P2, most of it
 over SRAM edges and in the band between the south SRAM row and the notch.
 The run records in `runs/` say what each run showed.
