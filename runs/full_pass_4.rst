@@ -148,9 +148,12 @@ the u_cap_tx0 SRAM (0 to 400 um by 1,000 to 1,400 um), where Full pass 2 had
 global-route parasitics read setup -1.410 ns at the slow corner after it
 (+0.203 ns before it).
 
-The router's first iterations (8 threads): 86,125, 63,237, 59,777 and
-22,307 violations (Full pass 2: 84,618, 60,914, 57,571 and 22,083). The
-router had not ended when this record was written; P2 has no routed
+The router's first iterations (8 threads): 86,125, 63,237, 59,777,
+22,307, 8,455 and 4,577 violations (Full pass 2: 84,618, 60,914, 57,571,
+22,083, 8,984 and 5,034). After the fifth, the tiles at the gap's mouth (600
+to 800 um by 800 to 1,200 um) held 291 (Full pass 2: 1,575; P1: 64) and the
+band 3,042 (2,480; P1: 10,738). The router had not ended when this record
+was written; P2 has no routed
 database yet, and its global-route database is the start for the next
 attempt.
 
