@@ -67,8 +67,9 @@ proc cell_records {block} {
 # read path, and the stage, extracted afterwards, read -0.655 ns of setup
 # where it had repaired to +0.110 ns (Full pass 3, run E). With the global
 # routes as the source, setup repair stopped on its first pass (RSZ-0074) and
-# the SRAM clock step's insert_buffer on a floating-point exception (run G).
-# A probe session with the placement source on Full pass 3's routed database
+# the SRAM clock step's insert_buffer on a floating-point exception (Full pass
+# 4, run F). A probe session with the placement source on Full pass 2's routed
+# database
 # kept the extracted slack (-1.584 ns setup at the slow corner before repair),
 # repaired setup to +0.103 ns and kept it there through 308 hold buffers.
 proc use_estimated_changes {} {
@@ -102,7 +103,7 @@ proc repair_round {block round} {
   }
   # Setup repair can stop on a net whose global route it cannot rebuild
   # (RSZ-0074 on u_coef/_0003_, found route to 1 of its 6 pins, Full pass 3,
-  # run D; Full pass 4, run G). Marked dont_touch, the net stopped it again
+  # run D; Full pass 4, runs F and G). Marked dont_touch, the net stopped it again
   # each time. The net is read from the repair's own messages, its wire is
   # taken off between two incremental global routes, so that the global
   # router routes it afresh, and the repair runs again, up to five times. A

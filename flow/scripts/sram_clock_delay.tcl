@@ -75,7 +75,7 @@ proc register_clock_arrivals {corner} {
 # that faces a channel without rows, so a buffer inserted at the pin itself
 # was legalized 415 um away and drove that whole wire, and the SRAM read 0.755
 # ns of hold at the slow corner after the repair stage's first round, where
-# the step had estimated the pin on time (Full pass 3's database, run F). The
+# the step had estimated the pin on time (Full pass 4, run F). The
 # buffers go at the input of the pin's own driver when that driver is a
 # buffer that drives this pin alone (antenna diodes aside), and at the pin
 # otherwise.
