@@ -69,9 +69,8 @@ proc cell_records {block} {
 # routes as the source, setup repair stopped on its first pass (RSZ-0074) and
 # the SRAM clock step's insert_buffer on a floating-point exception (Full pass
 # 4, run F). A probe session with the placement source on Full pass 2's routed
-# database
-# kept the extracted slack (-1.584 ns setup at the slow corner before repair),
-# repaired setup to +0.103 ns and kept it there through 308 hold buffers.
+# database kept the extracted slack (-1.584 ns setup at the slow corner before
+# repair), repaired setup to +0.103 ns and kept it there through 308 hold buffers.
 proc use_estimated_changes {} {
   est::set_parasitics_src placement
 }
