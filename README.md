@@ -97,8 +97,9 @@ floorplan stages and global placement, the floorplan and scan target check,
 scan stitching with the shift simulation through every chain, the register
 copy check with its negative test on the stitched design, and
 `signoff --early` on it. It passed in a fresh clone with an
-empty HOME in 23 minutes on 8 threads at commit dfab59a (25 minutes on 4
-threads at 1a746d5), most of it global placement. Other targets:
+empty HOME in 21 minutes on 3 threads at commit e3a2c36 (23 minutes on 8
+threads at dfab59a), most of it global placement; the commits after e3a2c36
+change only documents and comments. Other targets:
 
 | target | what it does |
 | --- | --- |
