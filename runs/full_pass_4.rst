@@ -152,9 +152,9 @@ The router's first iterations (8 threads): 86,125, 63,237, 59,777,
 22,307, 8,455 and 4,577 violations (Full pass 2: 84,618, 60,914, 57,571,
 22,083, 8,984 and 5,034). After the fifth, the tiles at the gap's mouth (600
 to 800 um by 800 to 1,200 um) held 291 (Full pass 2: 1,575; P1: 64) and the
-band 3,042 (2,480; P1: 10,738). Iterations 6 to 9 left 3,286, 2,471,
-2,042 and 1,772 (Full pass 2: 3,598, 2,921, 2,454 and 2,248), about 5
-minutes each. The router had not ended when this record was written; P2 has no routed
+band 3,042 (2,480; P1: 10,738). Iterations 6 to 11 left 3,286, 2,471,
+2,042, 1,772, 1,127 and 930 (Full pass 2: 3,598, 2,921, 2,454, 2,248,
+1,737 and 1,555), about 5 minutes each to the ninth. The router had not ended when this record was written; P2 has no routed
 database yet, and its global-route database is the start for the next
 attempt.
 
