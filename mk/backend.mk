@@ -71,8 +71,14 @@ export ECO_REPAIR_DESIGN ?= 0
 # Setup and hold margins of the repair stage. With none for setup and 0.05 ns
 # for hold, sign-off read the repaired database at -0.056 ns setup (slow) and
 # -0.006 ns hold at the typical corner, which the stage does not time, where
-# the stage had read +0.009 and +0.050 ns (Full pass 3, run B).
-export ECO_SETUP_MARGIN ?= 0.1
+# the stage had read +0.009 and +0.050 ns (Full pass 3, run B). The stage
+# estimates the nets that it changes from their placement, and the router
+# takes them round SRAMs and through crowded rows: with a setup margin of
+# 0.1 ns the first round read +0.111 ns at the slow corner on its estimates
+# and -0.449 ns once rerouted and extracted (Full pass 5, run H), so the
+# margin covers that gap. A probe of that round at 0.5 ns resized 64 cells
+# where 0.1 ns resized 6, and reached +0.260 ns on its estimates.
+export ECO_SETUP_MARGIN ?= 0.5
 export ECO_HOLD_MARGIN ?= 0.1
 # The repair stage reads parasitics extracted from the routed wires, not
 # estimates, so its slew and capacitance margins are smaller than placement's.
@@ -99,6 +105,9 @@ export ECO_CLOCK_PIN_REACH ?= 40
 # violations and ended at 2,824, against 768 before it, leaving 47 nets over
 # the rule (Full pass 3, run C). Antennas stay a listed miss.
 export ECO_ANTENNA_REPAIR ?= 0
+# New cells that the repair puts inside an SRAM widened by ECO_MACRO_HALO um
+# go just outside it, on their driver's side (flow/scripts/macro_pull_out.tcl).
+export ECO_MACRO_HALO ?= 2
 # Rounds of repair in the repair stage. A round after the first starts from
 # the wires of the round before, extracted again, and runs only while setup
 # at the slow corner or hold at the fast one still misses there.
@@ -144,7 +153,7 @@ ROUTE_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
   GLOBAL_ROUTE_ADJUSTMENTS GLOBAL_ROUTE_REPAIR GLOBAL_ROUTE_REPAIR_DESIGN GLOBAL_ROUTE_ALLOW_CONGESTION GLOBAL_ROUTE_ANTENNA_ITERATIONS DETAIL_ROUTE_ITERATIONS SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   ANTENNA_DIODE ANTENNA_ROUNDS
 ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS ECO_ROUNDS ECO_ANTENNA_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_DESIGN \
-  ECO_SRAM_CLOCK_BUFFER ECO_SRAM_CLOCK_TARGET ECO_SRAM_CLOCK_STAGES ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_BUFFER ECO_CLOCK_PIN_DRIVER ECO_CLOCK_PIN_GROUP ECO_CLOCK_PIN_REACH ECO_SLEW_MARGIN ECO_CAP_MARGIN
+  ECO_SRAM_CLOCK_BUFFER ECO_SRAM_CLOCK_TARGET ECO_SRAM_CLOCK_STAGES ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_BUFFER ECO_CLOCK_PIN_DRIVER ECO_CLOCK_PIN_GROUP ECO_CLOCK_PIN_REACH ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MACRO_HALO
 FINAL_SETTINGS = $(COMMON_SETTINGS) DECAP_CELLS FILL_CELLS
 GDS_SETTINGS = DESIGN_NAME KLAYOUT_VERSION
 VIEW_SETTINGS = $(COMMON_SETTINGS) VIEW_SDC OPENROAD_VERSION
@@ -188,7 +197,7 @@ $(DESIGN_DIR)/5_2_route.odb: $(KEY_DIR)/5_2_route.key
 # ---------------------------------------------------------------------------
 
 $(KEY_DIR)/5_3_eco.key: $(DESIGN_DIR)/5_2_route.odb FORCE
-	$(call write_key,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/sram_clock_delay.tcl flow/scripts/clock_pin_slew.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $(RCX_RULES) $<,$(ECO_SETTINGS))
+	$(call write_key,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/sram_clock_delay.tcl flow/scripts/clock_pin_slew.tcl flow/scripts/macro_pull_out.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $(RCX_RULES) $<,$(ECO_SETTINGS))
 $(DESIGN_DIR)/5_3_eco.odb: $(KEY_DIR)/5_3_eco.key
 	$(call run_stage,flow/scripts/eco.tcl,$(DESIGN_DIR)/5_2_route.odb)
 

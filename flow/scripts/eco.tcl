@@ -1,6 +1,7 @@
 # Timing repair on the routed database
 
 source $::env(PROJECT_DIR)/flow/scripts/common.tcl
+source $::env(PROJECT_DIR)/flow/scripts/macro_pull_out.tcl
 read_corner_libraries
 read_db $::env(INPUT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -135,6 +136,10 @@ proc repair_round {block round} {
   }
 
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+  # Take the new cells that the repair put inside an SRAM out to their
+  # driver's side of it
+  puts "eco: round $round: [macro_pull_out $block $before $::env(ECO_MACRO_HALO)] new cells moved out of the SRAMs"
 
   # Legalize the new and resized cells alone
   # Unchanged cells are locked, so that their wires stay valid. Tie cells stay
