@@ -66,7 +66,8 @@ export ECO_ROUTE_ITERATIONS ?= 10
 # so touches every net on them: on Full pass 2's routed database, 567 resized
 # cells took the reroute to 2,898 nets and it ended its 11 iterations at 3,501
 # violations, where setup and hold repair alone touched 999 nets and ended at
-# 768 (Full pass 3, runs A and B). Set ECO_REPAIR_DESIGN to 1 to include it.
+# 768 (Full pass 3, runs A and B). Set ECO_REPAIR_DESIGN to 1 to include it,
+# or to 2 to repair only the nets over a limit on the extracted parasitics.
 export ECO_REPAIR_DESIGN ?= 0
 # Setup and hold margins of the repair stage. With none for setup and 0.05 ns
 # for hold, sign-off read the repaired database at -0.056 ns setup (slow) and
