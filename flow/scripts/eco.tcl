@@ -151,6 +151,10 @@ proc repair_round {block round} {
   if {$round == 1 && $::env(ECO_SRAM_CLOCK_STAGES) > 0} {
     source $::env(PROJECT_DIR)/flow/scripts/sram_clock_delay.tcl
   }
+  # Delay the port registers that arrive early against their clock's mean
+  if {$round == 1 && $::env(ECO_PORT_CLOCK_STAGES) > 0} {
+    source $::env(PROJECT_DIR)/flow/scripts/port_clock_delay.tcl
+  }
   if {$::env(ECO_REPAIR_DESIGN) == 1} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   } elseif {$::env(ECO_REPAIR_DESIGN) == 2} {
