@@ -113,6 +113,15 @@ export ECO_ANTENNA_REPAIR ?= 0
 export ECO_PORT_CLOCK_BUFFER ?= sky130_fd_sc_hd__clkbuf_2
 export ECO_PORT_CLOCK_TARGET ?= 0.4
 export ECO_PORT_CLOCK_STAGES ?= 3
+# Registers that still miss setup after setup repair, by less than
+# ECO_CAPTURE_CLOCK_LIMIT ns, get up to ECO_CAPTURE_CLOCK_STAGES buffers in
+# front of their clock pin while the paths that they launch keep
+# ECO_CAPTURE_CLOCK_MARGIN ns of setup (flow/scripts/capture_clock_delay.tcl;
+# 0 leaves it out).
+export ECO_CAPTURE_CLOCK_BUFFER ?= sky130_fd_sc_hd__clkbuf_2
+export ECO_CAPTURE_CLOCK_LIMIT ?= 1.0
+export ECO_CAPTURE_CLOCK_MARGIN ?= 0.3
+export ECO_CAPTURE_CLOCK_STAGES ?= 4
 # New cells that the repair puts inside an SRAM widened by ECO_MACRO_HALO um
 # go just outside it, on their driver's side (flow/scripts/macro_pull_out.tcl).
 export ECO_MACRO_HALO ?= 2
@@ -161,7 +170,7 @@ ROUTE_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
   GLOBAL_ROUTE_ADJUSTMENTS GLOBAL_ROUTE_REPAIR GLOBAL_ROUTE_REPAIR_DESIGN GLOBAL_ROUTE_ALLOW_CONGESTION GLOBAL_ROUTE_ANTENNA_ITERATIONS DETAIL_ROUTE_ITERATIONS SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   ANTENNA_DIODE ANTENNA_ROUNDS
 ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS ECO_ROUNDS ECO_ANTENNA_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_DESIGN \
-  ECO_SRAM_CLOCK_BUFFER ECO_SRAM_CLOCK_TARGET ECO_SRAM_CLOCK_STAGES ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_BUFFER ECO_CLOCK_PIN_DRIVER ECO_CLOCK_PIN_GROUP ECO_CLOCK_PIN_REACH ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MACRO_HALO ECO_PORT_CLOCK_BUFFER ECO_PORT_CLOCK_TARGET ECO_PORT_CLOCK_STAGES PORT_BALANCE_PORTS
+  ECO_SRAM_CLOCK_BUFFER ECO_SRAM_CLOCK_TARGET ECO_SRAM_CLOCK_STAGES ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_BUFFER ECO_CLOCK_PIN_DRIVER ECO_CLOCK_PIN_GROUP ECO_CLOCK_PIN_REACH ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MACRO_HALO ECO_PORT_CLOCK_BUFFER ECO_PORT_CLOCK_TARGET ECO_PORT_CLOCK_STAGES PORT_BALANCE_PORTS ECO_CAPTURE_CLOCK_BUFFER ECO_CAPTURE_CLOCK_LIMIT ECO_CAPTURE_CLOCK_MARGIN ECO_CAPTURE_CLOCK_STAGES
 FINAL_SETTINGS = $(COMMON_SETTINGS) DECAP_CELLS FILL_CELLS
 GDS_SETTINGS = DESIGN_NAME KLAYOUT_VERSION
 VIEW_SETTINGS = $(COMMON_SETTINGS) VIEW_SDC OPENROAD_VERSION
@@ -205,7 +214,7 @@ $(DESIGN_DIR)/5_2_route.odb: $(KEY_DIR)/5_2_route.key
 # ---------------------------------------------------------------------------
 
 $(KEY_DIR)/5_3_eco.key: $(DESIGN_DIR)/5_2_route.odb FORCE
-	$(call write_key,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/sram_clock_delay.tcl flow/scripts/clock_pin_slew.tcl flow/scripts/macro_pull_out.tcl flow/scripts/port_clock_delay.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $(RCX_RULES) $<,$(ECO_SETTINGS))
+	$(call write_key,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/sram_clock_delay.tcl flow/scripts/clock_pin_slew.tcl flow/scripts/macro_pull_out.tcl flow/scripts/port_clock_delay.tcl flow/scripts/capture_clock_delay.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $(RCX_RULES) $<,$(ECO_SETTINGS))
 $(DESIGN_DIR)/5_3_eco.odb: $(KEY_DIR)/5_3_eco.key
 	$(call run_stage,flow/scripts/eco.tcl,$(DESIGN_DIR)/5_2_route.odb)
 

@@ -2,6 +2,7 @@
 
 source $::env(PROJECT_DIR)/flow/scripts/common.tcl
 source $::env(PROJECT_DIR)/flow/scripts/macro_pull_out.tcl
+source $::env(PROJECT_DIR)/flow/scripts/capture_clock_delay.tcl
 read_corner_libraries
 read_db $::env(INPUT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -192,6 +193,12 @@ proc repair_round {block round} {
     lappend rebuilt $net_name
     global_route -start_incremental
     use_estimated_changes
+  }
+
+  # Delay the clock of registers that still miss setup, where they launch
+  # with room
+  if {$::env(ECO_CAPTURE_CLOCK_STAGES) > 0} {
+    capture_clock_delay $round
   }
 
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
