@@ -161,6 +161,9 @@ proc repair_round {block round} {
   } elseif {$::env(ECO_REPAIR_DESIGN) == 2} {
     repair_limit_violators $round
   }
+  # Buffer removal is left out: in run J's second round its slack estimate
+  # (estimateSlewsAfterBufferRemoval) stopped the session with a
+  # segmentation fault (Full pass 5).
   # Setup repair can stop on a net whose global route it cannot rebuild
   # (RSZ-0074 on u_coef/_0003_, found route to 1 of its 6 pins, Full pass 3,
   # run D; Full pass 4, runs F and G). Marked dont_touch, the net stopped it again
@@ -173,7 +176,8 @@ proc repair_round {block round} {
   set rebuilt {}
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100} message]
+    set failed [catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+      -skip_buffer_removal} message]
     set text [utl::teeStringEnd]
     if {!$failed} {
       break
