@@ -188,3 +188,30 @@ the record says otherwise.
      - 259 markers, 1,363 router violations
      - 672,985
      - full_pass_4.rst
+   * - full pass 5, P2 route
+     - P2's 20 router iterations to its routed database
+     - -1.921 (slow, extracted by the repair stage)
+     - -3.334
+     - +0.054 (slow), -0.018 (fast)
+     - 1,405
+     - 351 router violations
+     - not measured
+     - full_pass_5.rst
+   * - full pass 5, J2
+     - repair stage (125fcdc) on Full pass 2's route, two rounds
+     - +0.017 (slow, the stage's extraction)
+     - 0
+     - +0.100 (fast)
+     - n/a
+     - 2,128 router violations
+     - not measured
+     - full_pass_5.rst
+   * - full pass 5, K
+     - repair stage on P2's route, final database, GDS, whole sign-off (SIGNOFF FAIL on a stale pending row; slack passes)
+     - +0.088 (func, ss); +6.361 (shift)
+     - 0
+     - +0.070 (ff), +0.094 (tt), +0.313 (ss)
+     - 1,405
+     - 829 router violations; 248 DRC markers; 24 LVS shorts
+     - 673,368
+     - full_pass_5.rst

@@ -9,31 +9,26 @@ them into the 96-bit normal-equation sums that firmware solves for new
 coefficients. Control is a 32-bit APB3 port on its own 40 MHz clock. The block
 is one flat sky130hd hard macro with seven 512x32 SRAMs.
 
-![Routed layout of Full pass 3, run B](runs/full_pass_3.png)
+![Routed layout of Full pass 5, run K](runs/full_pass_5.png)
 
 The block is **not signed off**. The RTL is frozen (see below), and the
 flow runs from synthesis to the GDS. The routed GDS that the table below
-follows ([Full pass 3](runs/full_pass_3.rst), run B, pictured) went through the repair stage
-after routing, which repaired setup and hold on the extracted wires and
-routed the 599 nets that it touched again, and was judged by a whole
-`signoff` run in `func` and `shift` at all three corners: SIGNOFF OPEN, 21
-checks passed, with every miss listed in `signoff/pending`. Its slack misses
-are small (setup -0.056 ns on 4 endpoints at the slow corner, hold -0.006 ns
-on 5 at the typical corner). Routing, DRC and LVS still fail, nearly all
-of it in one crowded corner, and so do antennas, slew on long nets and
-clock-pin slew. [Full pass 4](runs/full_pass_4.rst) thins the cells at
-the channel mouths in placement, which took the router's violations at the gap's mouth from
-1,575 to 64 after five iterations (run P1), and reworks the repair stage
-(placement estimates for the nets that it changes, a clock-pin slew step,
-SRAM clock delay at the pin's driver, two rounds). On Full pass 2's routed
-database it gave the first sign-off run in which hold passes at every corner
-and no clock pin is over the slew limit (run G), but setup missed by 0.432 ns
-and the router left 1,363 violations, so the table stays on run B; run G
-is pictured in its record. The routing of P2, the screens without P1's
-wider slew margins, had not ended when this was written. The design does not yet route cleanly: global routing after the
-clock tree ends at 1,157 overflow in Full pass 2 and 1,405 in P2, most of it
-over SRAM edges and in the band between the south SRAM row and the notch.
-The run records in `runs/` say what each run showed.
+follows ([Full pass 5](runs/full_pass_5.rst), run K, pictured) was placed
+with thinned channel mouths (Full pass 4, P2), routed in 20 router
+iterations, and went through the repair stage after routing, which repaired
+setup and hold on the extracted wires in two rounds and routed the nets
+that it touched again. A whole `signoff` run in `func` and `shift` at all
+three corners judged it: 21 checks passed, and for the first time setup and
+hold pass at every corner in both modes (setup +0.088 ns at the slow
+corner, hold +0.070 ns at the fast one); the run's verdict is SIGNOFF FAIL
+only because the slack row of `signoff/pending` had nothing left to cover,
+and that row is removed. Routing, DRC and LVS still fail, most of it at the
+north end of the strip between u_sum2 and the east edge, where the APB
+port's nets from the south edge fan into the rows, and in the band between
+the south SRAM row and the notch; so do antennas, slew on long nets and one
+APB port registers' clock arrival (3 of 86). Every miss is listed in
+`signoff/pending` with its figure. The run records in `runs/` say what each
+run showed.
 
 ## RTL freeze
 
@@ -59,25 +54,25 @@ covers 3.585 mm2. The specification gives the derivation.
 | outline (RTL freeze) | L from a 2:1 rectangle | 2,993.80 x 1,496.90 um, notch 1,197.52 x 748.45 um, L area 3.585 mm2 | floorplan of [Global route 3](runs/global_route_3.rst) |
 | placed setup slack, slow corner, `func` | within about 5% of 13.02 ns (-0.65 ns) | WNS +0.905 ns, TNS 0 (-0.762 ns in Placement 2) | [Placement 3](runs/placement_3.rst) |
 | placed setup slack, slow corner, `shift` | within about 5% of 40 ns | WNS +8.441 ns, TNS 0 | [Placement 3](runs/placement_3.rst) |
-| global route overflow | none before detailed routing | 1,157 (missed; 1,178 in Global route 5, 6,727 in Global route 3 with the 0.5 ns slew limit; 1,405 with the mouth screens, Full pass 4, P2) | [Detailed route 2](runs/detailed_route_2.rst), [Full pass 4](runs/full_pass_4.rst) |
-| detailed router violations | none | 768 after the repair stage's reroute of 599 nets (run B), 864 after the route stage's 21 iterations with the diodes of antenna repair at global route (Full pass 2), 215 without them (Detailed route 2); nearly all in one corner at the SRAM column | [Full pass 3](runs/full_pass_3.rst) |
+| global route overflow | none before detailed routing | 1,405 with the mouth screens (Full pass 4, P2, which run K follows), missed; 1,157 in Full pass 2, 1,178 in Global route 5, 6,727 in Global route 3 with the 0.5 ns slew limit | [Full pass 4](runs/full_pass_4.rst), [Detailed route 2](runs/detailed_route_2.rst) |
+| detailed router violations | none | 829 after the repair stage's two reroutes (run K; 351 after P2's 20 router iterations, 1,708 by the repair stage's own count), most of them where the APB port's nets fan out beside u_sum2; 724 in Full pass 3, run B | [Full pass 5](runs/full_pass_5.rst) |
 | setup and hold after the clock tree, flow SDC | no violation | setup +0.095 ns (slow), hold +0.050 ns (fast), 770 hold buffers | [Detailed route 2](runs/detailed_route_2.rst) |
-| SRAM clock pins from the mean arrival of their registers | within 0.5 ns | -0.13 to +0.15 ns after the tree (slow, estimates); -0.878 to -0.388 ns on run B's final database (slow), 8 of 10 pins over, missed; -0.195 to +0.202 ns on run E's, whose repair stage delays the SRAM clock pins | [Detailed route 2](runs/detailed_route_2.rst), [Full pass 3](runs/full_pass_3.rst) |
-| clock-pin slew at the typical corner | at most 150 ps | 520 ps, 52 of 6,559 pins over (run B); 144.3 ps, none over (Full pass 4, run G) | [Full pass 3](runs/full_pass_3.rst), [Full pass 4](runs/full_pass_4.rst) |
-| port registers from the mean clock arrival | within 0.5 ns | -0.11 to +0.22 ns after the tree (slow); 0.516 ns at sign-off (1 of 90 over, slow), missed | [Detailed route 2](runs/detailed_route_2.rst), [Full pass 3](runs/full_pass_3.rst) |
+| SRAM clock pins from the mean arrival of their registers | within 0.5 ns | u_sum1 `clk0` +0.598 ns on run K's final database (slow), 1 of 10 pins over, missed; -0.195 to +0.202 ns on Full pass 3, run E's; -0.13 to +0.15 ns after the tree (slow, estimates) | [Full pass 5](runs/full_pass_5.rst), [Full pass 3](runs/full_pass_3.rst) |
+| clock-pin slew at the typical corner | at most 150 ps | 145.07 ps, none over (run K); 520 ps, 52 of 6,559 pins over in Full pass 3, run B | [Full pass 5](runs/full_pass_5.rst) |
+| port registers from the mean clock arrival | within 0.5 ns (core_clk), 0.75 ns (apb_clk) | core_clk passes; apb_clk 1.033 ns at the slow corner on `u_apb/u_irq_sync/out`, 3 of 86 over, missed (run K); -0.11 to +0.22 ns after the tree (slow) | [Full pass 5](runs/full_pass_5.rst), [Detailed route 2](runs/detailed_route_2.rst) |
 | scan | eight chains balanced within one flop | 820 to 821 flops, one lockup latch | `make scan-sim` |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors change no port (reasons in `signoff/pending`) | `make function` |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `make function` |
-| setup slack, `func` (ss / tt / ff) | not negative | -0.056 / +3.047 / +3.935 ns, missed at ss (4 endpoints; -1.604 without the repair stage in Full pass 2) | [Full pass 3](runs/full_pass_3.rst) |
-| hold slack, `func` (ss / tt / ff) | not negative | +0.168 / -0.006 / +0.009 ns, missed at tt (5 endpoints); +0.287 / +0.050 / +0.060 ns in Full pass 4, run G, whose setup missed by 0.432 ns | [Full pass 3](runs/full_pass_3.rst), [Full pass 4](runs/full_pass_4.rst) |
-| setup slack, `shift` (ss / tt / ff) | not negative | +7.254 / +9.981 / +11.060 ns | [Full pass 3](runs/full_pass_3.rst) |
-| hold slack, `shift` (ss / tt / ff) | not negative | +0.168 / -0.006 / +0.009 ns, missed at tt | [Full pass 3](runs/full_pass_3.rst) |
-| antenna | no net over the rule | 189 nets, worst 751.60 against 400, after repair at global route only (800 in Full pass 1) | [Full pass 3](runs/full_pass_3.rst) |
-| DRC, kit deck | no marker | 137 markers in 6 rules, missed (13,148 in Full pass 1, 167 in Full pass 2) | [Full pass 3](runs/full_pass_3.rst) |
-| LVS | clean | 33 shorts (one VDD to VSS) and 11 wires on an SRAM's inner met1 or met2, missed | [Full pass 3](runs/full_pass_3.rst) |
-| static IR drop | within 3% per rail | 0.07% (1.27 mV), with ideal supplies at the met5 pins | [Full pass 3](runs/full_pass_3.rst) |
-| power on the workload | figure only | 122.87 mW (estimate; 56.50 mW of it SRAMs) | [Full pass 3](runs/full_pass_3.rst) |
-| cells and area after routing | figure only | 81,542 synthesized cells, 93,039 placed, 669,677 um2 of standard cells, 60.55% by sign-off's own measure | [Full pass 3](runs/full_pass_3.rst) |
+| setup slack, `func` (ss / tt / ff) | not negative | +0.088 / +2.861 / +3.755 ns (run K; -0.056 at ss in Full pass 3, run B) | [Full pass 5](runs/full_pass_5.rst) |
+| hold slack, `func` (ss / tt / ff) | not negative | +0.313 / +0.094 / +0.070 ns (run K) | [Full pass 5](runs/full_pass_5.rst) |
+| setup slack, `shift` (ss / tt / ff) | not negative | +6.361 / +9.441 / +10.737 ns (run K) | [Full pass 5](runs/full_pass_5.rst) |
+| hold slack, `shift` (ss / tt / ff) | not negative | +0.313 / +0.094 / +0.070 ns (run K) | [Full pass 5](runs/full_pass_5.rst) |
+| antenna | no net over the rule | 187 nets, worst 2,676.13 against 400, after repair at global route only (run K; 189 in Full pass 3, 800 in Full pass 1) | [Full pass 5](runs/full_pass_5.rst) |
+| DRC, kit deck | no marker | 248 markers in 7 rules, missed (run K; 137 in Full pass 3, run B; 13,148 in Full pass 1) | [Full pass 5](runs/full_pass_5.rst) |
+| LVS | clean | 24 shorts (one VDD to VSS) and 487 wires on an SRAM's inner met1 or met2, missed (run K; 33 and 11 in Full pass 3, run B) | [Full pass 5](runs/full_pass_5.rst) |
+| static IR drop | within 3% per rail | 0.07% (1.27 mV), with ideal supplies at the met5 pins | [Full pass 5](runs/full_pass_5.rst) |
+| power on the workload | figure only | 123.00 mW (estimate; 56.51 mW of it SRAMs) | [Full pass 5](runs/full_pass_5.rst) |
+| cells and area after routing | figure only | 81,542 synthesized cells, 93,313 placed, 673,368 um2 of standard cells, 60.63% by sign-off's own measure | [Full pass 5](runs/full_pass_5.rst) |
 
 ## Using the repository
 
@@ -97,9 +92,9 @@ floorplan stages and global placement, the floorplan and scan target check,
 scan stitching with the shift simulation through every chain, the register
 copy check with its negative test on the stitched design, and
 `signoff --early` on it. It passed in a fresh clone with an
-empty HOME in 21 minutes on 3 threads at commit e3a2c36 (23 minutes on 8
-threads at dfab59a), most of it global placement; the commits after e3a2c36
-change only documents and comments. Other targets:
+empty HOME in 24 minutes on 3 threads at commit 125fcdc, the last commit
+that changes the flow (21 minutes at e3a2c36); the commits after it change
+only documents and run records. Other targets:
 
 | target | what it does |
 | --- | --- |
@@ -112,7 +107,7 @@ change only documents and comments. Other targets:
 | `make report-place` | placed timing in `func` and `shift` |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro slots and orientation, scan flops and layers |
 | `make early` | `signoff --early` on the placed database |
-| `make cts`, `route`, `eco`, `final`, `gds`, `views` | the clock tree, global and detailed routing, the repair stage (extraction at each corner's rules, SRAM clock delay, clock-pin slew buffers, setup and hold repair, the touched nets routed again, in up to two rounds), the final database, the GDS and the hand-off views |
+| `make cts`, `route`, `eco`, `final`, `gds`, `views` | the clock tree, global and detailed routing, the repair stage (extraction at each corner's rules, clock-pin slew buffers, SRAM and port-register clock delay, setup repair, clock delay for registers that still miss setup, hold repair, new cells moved out of the SRAMs, the touched nets routed again, in up to two rounds; `ECO_REPAIR_DESIGN = 2` adds slew and capacitance repair on the nets over a limit), the final database, the GDS and the hand-off views |
 | `make check-clock-tree` | SRAM clock balance, port-register arrivals and the free sink room by the rev B slot, in both modes at both corners |
 | `make check-clones`, `test-clones` | every register without an RTL name has the master class and input sources of a named register, and the check fails on a database with an inverted copy added |
 | `make picture PICTURE_DB=...` | a picture of any database |
@@ -130,10 +125,13 @@ reroute (Full pass 3, run B) and 111 minutes with two rounds (Full pass 4,
 run G), the final database, GDS and views a few
 minutes, the whole `signoff` run 23 minutes on 8 threads (Full pass 2) and
 24 on 4 (Full pass 3). In Full pass 4 (8 threads) placement took 16
-minutes, the tree stage 25 and global routing 22. A one-go run therefore
-needs more than seven hours on 8 threads as long as the router needs its
-21 iterations. The project's own checks, run one by one on run B's final
-database, took about 10 minutes on 2 threads.
+minutes, the tree stage 25 and global routing 22. In Full pass 5 (8
+threads) P2's router took 3 hours 4 minutes for its 20 iterations, the
+repair stage 82 minutes with two rounds (run K; 128 minutes on 4 threads in
+run J2), and the final database, GDS, views and the whole `signoff` run 25
+minutes. Summed, a one-go run would take about six hours on 8
+threads; it has not been run. The project's own checks, run one by one on
+run B's final database, took about 10 minutes on 2 threads.
 
 Sign-off itself is the machine's `signoff` command; the project writes no copy
 or wrapper of its checks. The project's own scripts cover only what the
@@ -165,12 +163,24 @@ count.
 * The register copy check knows a copy only by the automatic names that
   synthesis gives (`_9174_`), and a match shows that the copy equals its
   original from the first clock edge in functional mode, not in scan shift.
-* The repair stage after routing leaves slew repair out (set
-  `ECO_REPAIR_DESIGN = 1` to include it): it resized 567 cells, moved
-  them up to 121.9 um, and its reroute of 2,625 nets ended at 3,501
-  violations against 768 without it (Full pass 3, runs A and B). The slew
-  misses, on long nets that input-port and repair buffers drive, stay
-  until repair sees routed lengths before the router.
+* The repair stage after routing leaves slew repair out by default. On the
+  whole design it resized 567 cells, moved them up to 121.9 um, and its
+  reroute of 2,625 nets ended at 3,501 violations against 768 without it
+  (Full pass 3, runs A and B). On the nets over a limit alone
+  (`ECO_REPAIR_DESIGN = 2`) it took the misses from 1,842 pins to 801 on
+  the stage's extraction, but setup fell to -3.160 ns after the first round
+  and the reroute ended at 2,328 violations against 853 (Full pass 5, run
+  K2). The slew misses, on long nets that input-port and repair buffers
+  drive, stay until repair sees routed lengths before the router.
+* The repair stage's reroute sends a changed net round crowded rows: after
+  run K's first round a net whose driver setup repair had sized up and
+  legalization had moved 23 um took 3,450 um of wire where it had taken
+  1,153 (-2.269 ns of setup, repaired in the second round), and the second
+  round's reroute of 231 nets took the router's violations from 853 to
+  1,708 (Full pass 5).
+* The clock step for registers that still miss setup after setup repair
+  (`flow/scripts/capture_clock_delay.tcl`) found nothing to do in runs J2
+  and K; it has run only in a probe session (Full pass 5).
 * Wider slew and capacitance margins before routing (50% in place of 20%)
   added 2,028 long-wire buffers and made the band between the south SRAM
   row and the notch unroutable in practice: after five router iterations
@@ -182,21 +192,30 @@ count.
   With no parasitics source the resizer took wire-load models for them
   (EST-0027), and sign-off read -0.677 ns of setup where the stage had
   repaired to +0.110 ns (Full pass 3, run E). It now estimates them from
-  their placement; run G still read -0.401 ns of setup at the slow corner
-  after its first round, extracted, where its repair had reached +0.1 ns
-  on estimates (Full pass 4).
+  their placement, which sees no detour round an SRAM or through crowded
+  rows: run H read -0.449 ns of setup at the slow corner after its first
+  round, extracted, where its repair had reached +0.111 ns on estimates,
+  on a net that a hold buffer placed inside u_cap_tx0 sent round the macro
+  (Full pass 5). New cells inside an SRAM now go to their driver's side,
+  and the setup margin is 0.5 ns, but the estimates stay blind to detours.
+* Setup repair in the repair stage runs without buffer removal: the
+  resizer's slack estimate for a removal stopped run J's second round with a
+  segmentation fault (Full pass 5).
+* The APB port's pins stand on the south edge under u_sum2, so its nets
+  run up the 61 um strip between that SRAM and the east edge; P2's router
+  left 202 of its 351 violations at the strip's north end (Full pass 5).
 * The repair stage's antenna round routes the nets that get diodes among
   the wires that stay: it took the antenna misses from 189 nets to 47, but
   its reroute began at 37,841 violations and ended at 2,824 against 768
   (Full pass 3, run C), so it is left out (`ECO_ANTENNA_REPAIR = 0`).
-* `repair_timing -setup` in the repair stage stops with RSZ-0074 on
-  `u_coef/_0003_`, whose route it cannot rebuild from the global routes,
+* `repair_timing -setup` in the repair stage stopped with RSZ-0074 on
+  `u_coef/_0003_`, whose route it could not rebuild from the global routes,
   on Full pass 2's routed database (runs D, F and G); marked `dont_touch`,
-  the net stopped it again each time, so run G's second round repaired no
-  setup. The stage now takes that net's wire off between two incremental
-  global routes and repairs again, which worked in a probe session on run
-  G's first-round database; the stage with this change has not yet run to
-  its end (Full pass 4).
+  the net stopped it again each time. The stage now takes the named net's
+  wire off between two incremental global routes and repairs again, which
+  worked in a probe session on run G's first-round database; in the runs
+  of Full pass 5 RSZ-0074 did not come, so that handling has not run in the
+  stage itself.
 * Global placement fills every pocket of rows beside the west column with
   Gram and actuator logic, whose nets then cross the column. Moving the
   pocket (Global route 6) or blocking it (Global route 7) raised global-route
