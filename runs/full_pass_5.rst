@@ -200,7 +200,7 @@ P2's router ran again from its global-route database (Full pass 4) on 8
 threads and took 3 hours 4 minutes for its 20 iterations: 86,125, 63,237,
 59,777, 22,307, 8,455, 4,577, 3,286, 2,471, 2,042, 1,772, 1,127, 930, 741,
 646, 579, 567, 493, 1,261, 463 and 351 violations (Full pass 2: 864 after
-21 iterations, with a route stage that also repaired antennas). Of the 351,
+21 iterations). Of the 351,
 261 are shorts (met1 123, met2 85, met3 46, met4 7, vias 2), 64 spacing
 faults and 2 cut shorts; the router's antenna check found 187 nets. The
 gap's mouth is quiet now (at most 6 in any 200 um tile there). 202 of the
