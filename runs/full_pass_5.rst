@@ -264,8 +264,13 @@ Run K2 (the same commit with ``ECO_REPAIR_DESIGN = 2``, 4 threads) found
 for them before setup repair; its first round added 712 cells, took the
 wires off 3,439 nets, and its reroute ended at 2,328 violations. Extracted,
 it read setup -3.160 ns (TNS -7.784) at the slow corner and 801 limit
-violations on 203 nets. Its second round had not ended when this record
-was written; slew repair stays out of the stage's default.
+violations on 203 nets. Its second round repaired 200 of those nets
+again (55 cells resized, 3 buffers), added 72 cells and took the wires off
+628 nets; the stage ended after 139 minutes at setup -1.024 ns (TNS -2.755)
+and hold +0.384 ns at the slow corner, hold +0.099 ns at the fast one, with
+571 lines in its limit report, 4,038 router violations and 190 nets over an
+antenna rule. Its database was not judged by sign-off. Slew repair stays
+out of the stage's default.
 
 Run K's sign-off run
 --------------------
@@ -371,6 +376,6 @@ left clocks open on the apb_clk port register.
 Not done here
 -------------
 
-* Run K2 had not ended, and its database was not judged.
+* Run K2's database was not judged by sign-off.
 * The capture clock step has run only in a probe session.
 * ``make signoff`` has not run in one go from a clean checkout.

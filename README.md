@@ -169,8 +169,8 @@ count.
   (Full pass 3, runs A and B). On the nets over a limit alone
   (`ECO_REPAIR_DESIGN = 2`) it took the misses from 1,842 pins to 801 on
   the stage's extraction, but setup fell to -3.160 ns after the first round
-  and the reroute ended at 2,328 violations against 853 (Full pass 5, run
-  K2). The slew misses, on long nets that input-port and repair buffers
+  and -1.024 ns after the second, and the reroutes ended at 4,038
+  violations against run K's 1,708 (Full pass 5, run K2). The slew misses, on long nets that input-port and repair buffers
   drive, stay until repair sees routed lengths before the router.
 * The repair stage's reroute sends a changed net round crowded rows: after
   run K's first round a net whose driver setup repair had sized up and
