@@ -215,3 +215,12 @@ the record says otherwise.
      - 829 router violations; 248 DRC markers; 24 LVS shorts
      - 673,368
      - full_pass_5.rst
+   * - full pass 6, K3
+     - router run after run K's repair stage, final database, GDS, whole sign-off (SIGNOFF OPEN)
+     - +0.088 (func, ss); +6.383 (shift)
+     - 0
+     - +0.069 (ff), +0.094 (tt), +0.313 (ss)
+     - 1,405
+     - 350 router violations; 68 DRC markers; 7 LVS shorts
+     - 673,368
+     - full_pass_6.rst

@@ -351,6 +351,17 @@ if {$::env(ECO_ANTENNA_REPAIR) && [check_antennas]} {
   detailed_route -output_drc $reports/eco_route_drc.rpt \
     -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 }
+
+# Route on where the reroutes left violations
+# A reroute stops after ECO_ROUTE_ITERATIONS, before the router's later
+# iterations, which rip up more. On run K's repaired database a further
+# router run took the count from 855 to 356 in 83 minutes on 4 threads
+# (Full pass 6, run K3).
+if {$::env(ECO_CLEANUP_ITERATIONS) > 0} {
+  write_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_before_cleanup.odb
+  detailed_route -output_drc $reports/eco_cleanup_drc.rpt \
+    -droute_end_iter $::env(ECO_CLEANUP_ITERATIONS) -verbose 1
+}
 check_antennas -report_file $reports/eco_antennas.rpt
 if {![design_is_routed]} {
   error "eco: unrouted nets remain"

@@ -1,0 +1,180 @@
+Full pass 6: a last router run in the repair stage, and the one-go run
+=====================================================================
+
+Run K (Full pass 5) left 829 router violations, most of them at the north
+end of the APB strip beside u_sum2, and its repair stage had stopped its
+second reroute after 11 iterations while the count was still falling. This
+pass routes on from run K's repaired database, traces the two clock misses
+of run K, and runs ``make signoff`` in one go from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - from
+     - what it changes
+     - how it ended
+   * - K3
+     - e8adc27, with a probe script
+     - run K's repaired database (``5_3_eco.odb``), 4 threads
+     - ``detailed_route -droute_end_iter 20`` on the whole database
+     - see below
+
+Run K3: routing on after the repair stage
+-----------------------------------------
+
+A probe session read run K's ``5_3_eco.odb`` (its guides were stored with
+it, 89,120 nets) and ran the router once more with 20 as the last
+iteration, the same command that the repair stage now runs at its end
+(``ECO_CLEANUP_ITERATIONS``). Its count by iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iterations
+     - violations
+   * - 0 to 3
+     - 855, 854, 853, 839
+   * - 4 to 9
+     - 836, 801, 790, 759, 711, 705
+   * - 10 to 16
+     - 505, 490, 481, 481, 475, 464, 460
+   * - 17 to 20
+     - 1,075, 652, 400, 356
+
+The first three iterations route only what has no wire, so they change
+little; the later ones rip up more, and the 18th (iteration 17) first
+raised the count and then cleared it. The run took 83 minutes on 4 threads
+(2 hours 9 minutes of processor time) and changed no cell. The antenna
+count stayed at 187 nets.
+
+``make signoff-run NUM_CORES=4`` in a clone, with run K's earlier stages
+and K3's database as the repair stage's output, built the final database,
+the GDS and the views and ran ``signoff run --record``: SIGNOFF OPEN, 22
+passed; open: rtl, routing, antenna, drc, lvs, clocks, electrical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run K
+     - run K3
+   * - setup, func, ss / tt / ff (ns)
+     - +0.088 / +2.861 / +3.755
+     - +0.088 / +2.861 / +3.755
+   * - hold, func and shift, ss / tt / ff (ns)
+     - +0.313 / +0.094 / +0.070
+     - +0.313 / +0.094 / +0.069
+   * - setup, shift, ss (ns)
+     - +6.361
+     - +6.383
+   * - router violations (sign-off)
+     - 829 (180 shorts)
+     - 350 (84 shorts)
+   * - DRC markers
+     - 248 in 7 rules
+     - 68 in 6 rules (m2.2 32, m1.2 17, m2.7 7, m3.2 6, m1.7 4, m4.2 2)
+   * - LVS
+     - 24 shorts, 487 SRAM-edge faults
+     - 7 shorts (one VDD to VSS at 1,459.81, 694.96 um), 466 SRAM-edge
+       faults
+   * - antenna
+     - 187 nets
+     - 187 nets, worst 2,676.13 against 400
+   * - port register skew, apb_clk, ss
+     - 1.033 ns, 3 of 86 over
+     - 1.012 ns (``u_apb/u_irq_sync/out``), 3 of 86 over
+   * - slew / capacitance misses at ss
+     - 1,782 / 64 pins
+     - 1,797 / 64 pins
+   * - placed cells, cell area, utilization
+     - 93,313, 673,368 um2, 60.63%
+     - 93,313, 673,368 um2, 60.63%
+   * - power, IR drop
+     - 123.00 mW, 0.07%
+     - 123.00 mW, 0.07%
+
+Of K3's 350 router violations, 252 lie at the north end of the APB strip
+(2,800 to 3,000 um by 380 to 600 um) and 78 along u_cap_tx0's east edge
+(x about 262 to 266 um); of the 69 entries in the DRC report database, 53
+lie in the strip and 16 at that edge. Lines from the run::
+
+    OPEN  routing      3 of 13 items passed
+        fail shorts: 84 shorts: VSS to u_act/_05333_ on met1 at 2235.370 500.480 um,
+        pwdata[15] to pwrite on met1 at 2918.555 477.870 um, ...
+    OPEN  drc          3 of 9 items passed
+        fail rule/m2.2: 32 of 'm2.2 : min. m2 spacing : 0.14um' at (266.24, 1352.89) ...
+    PASS  slack        45 of 45 items passed
+    SIGNOFF OPEN wompoo_dpd (not signed off): 22 passed; open: rtl, routing,
+        antenna, drc, lvs, clocks, electrical
+
+The repair stage now ends with this router run (``ECO_CLEANUP_ITERATIONS =
+20``), after it saves ``5_3_eco_before_cleanup.odb``. K3 ran it as a probe
+on the stage's saved output, not inside the stage; the stage has not yet
+run with it.
+
+.. image:: full_pass_6.png
+   :width: 100%
+
+Run K3's final database (met1 to met4, no power nets).
+
+The two clock misses of run K
+-----------------------------
+
+A probe session read sign-off's final database with its slow-corner
+parasitics and SDC (its 6,559 register clock arrivals equal sign-off's).
+
+The apb_clk port registers ``u_apb/u_irq_sync/out`` (+1.033 ns from the
+mean of 2.410 ns), ``u_apb/held_wdata[4]`` (+1.016) and
+``u_apb/held_wdata[5]`` (+1.007) all hang on the leaf ``clknet_3_6_0_pclk``,
+whose driver stands at (2,630.3, 571.2) um while these registers lie 330 to
+500 um west of it. The leaf's wire grew in the repair stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - wire of ``clknet_3_6_0_pclk``
+     - ``u_apb/u_irq_sync/out`` from the mean
+   * - after the tree (estimate)
+     - 232 fF, slew 0.37 ns
+     - +0.13 ns
+   * - routed (route stage)
+     - 1,403 um, 368 fF, slew 0.58 ns
+     - +0.23 ns
+   * - after the repair stage's first round
+     - 3,080 um, 675 fF
+     - +0.98 ns
+   * - final (sign-off)
+     - 3,100 um
+     - +1.03 ns
+
+The clock-pin slew step put ``clkbuf_8`` cells beside the registers on that
+leaf, so its wires were taken off, and the reroute took the leaf down met4
+at x = 2,211 um to y = 47 um, along met3 through the pin channel under the
+south SRAM row to x = 2,961 um and back: about 1,200 um of detour. The slew
+at the far buffers reached 1.31 ns, and the buffers added 0.64 ns of their
+own.
+
+u_sum1 ``clk0`` arrives 0.725 ns after the mean of its 124 registers on
+sign-off's parasitics (the clock-tree check read +0.598 ns on the views'
+parasitics). Of its path, the second of the two SRAM delay buffers
+(``clkbuf_2``) takes 0.663 ns with an output slew of 0.759 ns, and the
+resized driver (``clkbuf_16``) then 0.556 ns. Legalization had moved the
+driver 27 um north, and the two delay buffers took its old site; the 27 um
+net between the second buffer and the driver was routed round the SRAM's
+top edge in 391 um (91 fF). On placement estimates the same two cells take
+0.236 and 0.325 ns, so the reroute added about 0.66 ns. An estimate with
+the routed wires kept puts the pin at +0.250 ns with that delay buffer
+resized to ``clkbuf_8``; no such change has been made.
+
+Both misses come from reroutes that detour short nets, which the repair
+stage's estimates do not see. Neither fix has been run.
+
+Not done here
+-------------
+
+* The repair stage has not run with its new router run inside it; K3 is
+  that router run on the stage's saved output.
+* The two clock misses have causes but no fix.
