@@ -9,26 +9,25 @@ them into the 96-bit normal-equation sums that firmware solves for new
 coefficients. Control is a 32-bit APB3 port on its own 40 MHz clock. The block
 is one flat sky130hd hard macro with seven 512x32 SRAMs.
 
-![Routed layout of Full pass 5, run K](runs/full_pass_5.png)
+![Routed layout of Full pass 6, run K3](runs/full_pass_6.png)
 
 The block is **not signed off**. The RTL is frozen (see below), and the
 flow runs from synthesis to the GDS. The routed GDS that the table below
-follows ([Full pass 5](runs/full_pass_5.rst), run K, pictured) was placed
+follows ([Full pass 6](runs/full_pass_6.rst), run K3, pictured) was placed
 with thinned channel mouths (Full pass 4, P2), routed in 20 router
-iterations, and went through the repair stage after routing, which repaired
-setup and hold on the extracted wires in two rounds and routed the nets
-that it touched again. A whole `signoff` run in `func` and `shift` at all
-three corners judged it: 21 checks passed, and for the first time setup and
-hold pass at every corner in both modes (setup +0.088 ns at the slow
-corner, hold +0.070 ns at the fast one); the run's verdict is SIGNOFF FAIL
-only because the slack row of `signoff/pending` had nothing left to cover,
-and that row is removed. Routing, DRC and LVS still fail, most of it at the
-north end of the strip between u_sum2 and the east edge, where the APB
-port's nets from the south edge fan into the rows, and in the band between
-the south SRAM row and the notch; so do antennas, slew on long nets and one
-APB port registers' clock arrival (3 of 86). Every miss is listed in
-`signoff/pending` with its figure. The run records in `runs/` say what each
-run showed.
+iterations, and went through the repair stage after routing (Full pass 5,
+run K), which repaired setup and hold on the extracted wires in two rounds
+and routed the nets that it touched again; a last router run on the whole
+database, which the repair stage now ends with, took its router violations
+from 855 to 356. A whole `signoff` run in `func` and `shift` at all three
+corners judged it: 22 checks passed, among them slack (setup +0.088 ns at
+the slow corner, hold +0.069 ns at the fast one), and the verdict is
+SIGNOFF OPEN. Routing, DRC and LVS still fail, most of it at the north end
+of the strip between u_sum2 and the east edge, where the APB port's nets
+from the south edge fan into the rows, and along u_cap_tx0's east edge; so
+do antennas, slew on long nets and the clock arrival of three APB port
+registers. Every miss is listed in `signoff/pending` with its figure. The
+run records in `runs/` say what each run showed.
 
 ## RTL freeze
 
@@ -54,25 +53,25 @@ covers 3.585 mm2. The specification gives the derivation.
 | outline (RTL freeze) | L from a 2:1 rectangle | 2,993.80 x 1,496.90 um, notch 1,197.52 x 748.45 um, L area 3.585 mm2 | floorplan of [Global route 3](runs/global_route_3.rst) |
 | placed setup slack, slow corner, `func` | within about 5% of 13.02 ns (-0.65 ns) | WNS +0.905 ns, TNS 0 (-0.762 ns in Placement 2) | [Placement 3](runs/placement_3.rst) |
 | placed setup slack, slow corner, `shift` | within about 5% of 40 ns | WNS +8.441 ns, TNS 0 | [Placement 3](runs/placement_3.rst) |
-| global route overflow | none before detailed routing | 1,405 with the mouth screens (Full pass 4, P2, which run K follows), missed; 1,157 in Full pass 2, 1,178 in Global route 5, 6,727 in Global route 3 with the 0.5 ns slew limit | [Full pass 4](runs/full_pass_4.rst), [Detailed route 2](runs/detailed_route_2.rst) |
-| detailed router violations | none | 829 after the repair stage's two reroutes (run K; 351 after P2's 20 router iterations, 1,708 by the repair stage's own count), most of them where the APB port's nets fan out beside u_sum2; 724 in Full pass 3, run B | [Full pass 5](runs/full_pass_5.rst) |
+| global route overflow | none before detailed routing | 1,405 with the mouth screens (Full pass 4, P2, which run K3 follows), missed; 1,157 in Full pass 2, 1,178 in Global route 5, 6,727 in Global route 3 with the 0.5 ns slew limit | [Full pass 4](runs/full_pass_4.rst), [Detailed route 2](runs/detailed_route_2.rst) |
+| detailed router violations | none | 350, 252 of them where the APB port's nets fan out beside u_sum2 and 78 along u_cap_tx0's east edge, missed (run K3; 829 after the repair stage's two reroutes in run K, 351 after P2's 20 router iterations) | [Full pass 6](runs/full_pass_6.rst), [Full pass 5](runs/full_pass_5.rst) |
 | setup and hold after the clock tree, flow SDC | no violation | setup +0.095 ns (slow), hold +0.050 ns (fast), 770 hold buffers | [Detailed route 2](runs/detailed_route_2.rst) |
 | SRAM clock pins from the mean arrival of their registers | within 0.5 ns | u_sum1 `clk0` +0.598 ns on run K's final database (slow), 1 of 10 pins over, missed; -0.195 to +0.202 ns on Full pass 3, run E's; -0.13 to +0.15 ns after the tree (slow, estimates) | [Full pass 5](runs/full_pass_5.rst), [Full pass 3](runs/full_pass_3.rst) |
-| clock-pin slew at the typical corner | at most 150 ps | 145.07 ps, none over (run K); 520 ps, 52 of 6,559 pins over in Full pass 3, run B | [Full pass 5](runs/full_pass_5.rst) |
-| port registers from the mean clock arrival | within 0.5 ns (core_clk), 0.75 ns (apb_clk) | core_clk passes; apb_clk 1.033 ns at the slow corner on `u_apb/u_irq_sync/out`, 3 of 86 over, missed (run K); -0.11 to +0.22 ns after the tree (slow) | [Full pass 5](runs/full_pass_5.rst), [Detailed route 2](runs/detailed_route_2.rst) |
+| clock-pin slew at the typical corner | at most 150 ps | 145.09 ps, none over (run K3); 520 ps, 52 of 6,559 pins over in Full pass 3, run B | [Full pass 6](runs/full_pass_6.rst) |
+| port registers from the mean clock arrival | within 0.5 ns (core_clk), 0.75 ns (apb_clk) | core_clk 0.461 ns; apb_clk 1.012 ns at the slow corner on `u_apb/u_irq_sync/out`, 3 of 86 over, missed (run K3); -0.11 to +0.22 ns after the tree (slow) | [Full pass 6](runs/full_pass_6.rst), [Detailed route 2](runs/detailed_route_2.rst) |
 | scan | eight chains balanced within one flop | 820 to 821 flops, one lockup latch | `make scan-sim` |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors change no port (reasons in `signoff/pending`) | `make function` |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `make function` |
-| setup slack, `func` (ss / tt / ff) | not negative | +0.088 / +2.861 / +3.755 ns (run K; -0.056 at ss in Full pass 3, run B) | [Full pass 5](runs/full_pass_5.rst) |
-| hold slack, `func` (ss / tt / ff) | not negative | +0.313 / +0.094 / +0.070 ns (run K) | [Full pass 5](runs/full_pass_5.rst) |
-| setup slack, `shift` (ss / tt / ff) | not negative | +6.361 / +9.441 / +10.737 ns (run K) | [Full pass 5](runs/full_pass_5.rst) |
-| hold slack, `shift` (ss / tt / ff) | not negative | +0.313 / +0.094 / +0.070 ns (run K) | [Full pass 5](runs/full_pass_5.rst) |
-| antenna | no net over the rule | 187 nets, worst 2,676.13 against 400, after repair at global route only (run K; 189 in Full pass 3, 800 in Full pass 1) | [Full pass 5](runs/full_pass_5.rst) |
-| DRC, kit deck | no marker | 248 markers in 7 rules, missed (run K; 137 in Full pass 3, run B; 13,148 in Full pass 1) | [Full pass 5](runs/full_pass_5.rst) |
-| LVS | clean | 24 shorts (one VDD to VSS) and 487 wires on an SRAM's inner met1 or met2, missed (run K; 33 and 11 in Full pass 3, run B) | [Full pass 5](runs/full_pass_5.rst) |
-| static IR drop | within 3% per rail | 0.07% (1.27 mV), with ideal supplies at the met5 pins | [Full pass 5](runs/full_pass_5.rst) |
-| power on the workload | figure only | 123.00 mW (estimate; 56.51 mW of it SRAMs) | [Full pass 5](runs/full_pass_5.rst) |
-| cells and area after routing | figure only | 81,542 synthesized cells, 93,313 placed, 673,368 um2 of standard cells, 60.63% by sign-off's own measure | [Full pass 5](runs/full_pass_5.rst) |
+| setup slack, `func` (ss / tt / ff) | not negative | +0.088 / +2.861 / +3.755 ns (run K3, as run K; -0.056 at ss in Full pass 3, run B) | [Full pass 6](runs/full_pass_6.rst) |
+| hold slack, `func` (ss / tt / ff) | not negative | +0.313 / +0.094 / +0.069 ns (run K3) | [Full pass 6](runs/full_pass_6.rst) |
+| setup slack, `shift` (ss / tt / ff) | not negative | +6.383 / +9.452 / +10.744 ns (run K3) | [Full pass 6](runs/full_pass_6.rst) |
+| hold slack, `shift` (ss / tt / ff) | not negative | +0.313 / +0.094 / +0.069 ns (run K3) | [Full pass 6](runs/full_pass_6.rst) |
+| antenna | no net over the rule | 187 nets, worst 2,676.13 against 400, after repair at global route only, missed (run K3; 189 in Full pass 3, 800 in Full pass 1) | [Full pass 6](runs/full_pass_6.rst) |
+| DRC, kit deck | no marker | 68 markers in 6 rules, missed (run K3; 248 in run K, 137 in Full pass 3, run B; 13,148 in Full pass 1) | [Full pass 6](runs/full_pass_6.rst) |
+| LVS | clean | 7 shorts (one VDD to VSS) and 466 wires on an SRAM's inner met1 or met2, missed (run K3; 24 and 487 in run K) | [Full pass 6](runs/full_pass_6.rst) |
+| static IR drop | within 3% per rail | 0.07% (1.27 mV), with ideal supplies at the met5 pins (run K3) | [Full pass 6](runs/full_pass_6.rst) |
+| power on the workload | figure only | 123.00 mW (estimate; 56.51 mW of it SRAMs; run K3) | [Full pass 6](runs/full_pass_6.rst) |
+| cells and area after routing | figure only | 81,542 synthesized cells, 93,313 placed, 673,368 um2 of standard cells, 60.63% by sign-off's own measure (run K3) | [Full pass 6](runs/full_pass_6.rst) |
 
 ## Using the repository
 
