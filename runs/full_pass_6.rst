@@ -20,6 +20,12 @@ of run K, and runs ``make signoff`` in one go from a clean checkout.
      - run K's repaired database (``5_3_eco.odb``), 4 threads
      - ``detailed_route -droute_end_iter 20`` on the whole database
      - see below
+   * - S1
+     - e8adc27, with a changed ``pins.tcl``
+     - P2's synthesis and macro placement, 3 threads
+     - APB read side in the gap between u_sum1 and u_sum2, write side in
+       the strip, pins closer together
+     - global route (below)
 
 Run K3: routing on after the repair stage
 -----------------------------------------
@@ -114,6 +120,13 @@ The repair stage now ends with this router run (``ECO_CLEANUP_ITERATIONS =
 on the stage's saved output, not inside the stage; the stage has not yet
 run with it.
 
+Each own check was run on K3's final database with every built file named
+old, on 2 threads: the model tests, the four-state reset check, the
+floorplan check, the shift simulation through all eight chains and the
+register copy check passed; the clock-tree check failed at the slow corner
+in ``func`` and ``shift`` on u_sum1 ``clk0``, +0.598 ns from the mean of its
+124 registers, as on run K's.
+
 .. image:: full_pass_6.png
    :width: 100%
 
@@ -172,9 +185,72 @@ resized to ``clkbuf_8``; no such change has been made.
 Both misses come from reroutes that detour short nets, which the repair
 stage's estimates do not see. Neither fix has been run.
 
+The APB strip at global route
+-----------------------------
+
+The 88 APB and interrupt pins stand on met2 on the south edge from x =
+2,789 to 2,963 um: 72 under u_sum2, in the pin channel without rows, and 16
+in front of the 61.4 um strip east of it. On P2's routed database the 72
+run east along the channel and all 88 rise up the strip; 118 nets cross the
+strip's top (y = 470 um), 86 of them APB nets. The port buffers are created
+at the pins, where there are no rows, and legalized into the first rows
+above the strip's corner (54 of 88 in 2,863 to 2,994 um by 476 to 534 um),
+next to the slave's port registers at y = 484 to 528 um, so many nets turn
+back on themselves: ``pwdata[10]`` runs east from its pin, up the strip,
+west to its buffer at x = 2,867 um and east again to its register at x =
+2,969 um. The cell density in that box is 62% after placement and 87%
+after the tree. Of P2's 327 router markers, 199 lie there, 143 of them at x
+= 2,920 to 2,940 um on u_sum2's north-east corner; global routing shows
+only 36 overflow there, so it does not see the hot spot. Only 10 of run K's
+311 hold buffers near the corner lie in that box.
+
+Run S1 moves the read side (``pclk``, ``presetn``, ``prdata``, ``pready``,
+``pslverr``, ``irq``; 37 pins at 1.56 um) into the mouth of the gap between
+u_sum1 and u_sum2, since read data comes from the register file to the
+west, and the write side (51 pins at 1.15 um) into the strip's mouth. A
+control run of the unchanged flow on 3 threads repeated P2 exactly (the
+same placement, tree and overflow), so the differences below are the
+change's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P2
+     - S1
+   * - overflow (met1 / met2 / met3 / met4)
+     - 1,405 (190 / 625 / 444 / 146)
+     - 871 (127 / 310 / 358 / 76)
+   * - overflow at the strip's corner
+     - 36
+     - 5
+   * - density: strip corner / gap end
+     - 87.5% / 78.3%
+     - 84.1% / 94.5%
+   * - setup / hold at the slow corner, after the tree
+     - +0.007 / +0.110 ns
+     - +0.061 / +0.207 ns
+   * - setup / hold at the slow corner, after global route
+     - +0.203 / +0.086 ns
+     - -4.167 (TNS -15.58) / -0.398 ns
+   * - after antenna repair
+     - -1.410 / +0.097 ns
+     - -2.716 / -0.346 ns
+
+The west half's overflow halved too (653 to 334), where the pins cannot
+reach, so most of the drop is the whole placement shifting, and only the
+strip's own figures can be credited to the change. The 36 read-side port
+buffers crowd the gap's end (94.5%). Setup collapsed on global-route
+parasitics on the APB read path (``u_apb/access_addr[3]`` to
+``u_regs/access_rdata[10]``), where ``u_coef/_4295_`` now drives 0.46 pF
+with 3.7 ns of slew and 11 diodes. S1 has not been routed in detail, and
+the change is not taken.
+
 Not done here
 -------------
 
 * The repair stage has not run with its new router run inside it; K3 is
   that router run on the stage's saved output.
 * The two clock misses have causes but no fix.
+* S1 has not been routed in detail, so its effect on the router's
+  violations at the strip is not known.

@@ -56,7 +56,7 @@ covers 3.585 mm2. The specification gives the derivation.
 | global route overflow | none before detailed routing | 1,405 with the mouth screens (Full pass 4, P2, which run K3 follows), missed; 1,157 in Full pass 2, 1,178 in Global route 5, 6,727 in Global route 3 with the 0.5 ns slew limit | [Full pass 4](runs/full_pass_4.rst), [Detailed route 2](runs/detailed_route_2.rst) |
 | detailed router violations | none | 350, 252 of them where the APB port's nets fan out beside u_sum2 and 78 along u_cap_tx0's east edge, missed (run K3; 829 after the repair stage's two reroutes in run K, 351 after P2's 20 router iterations) | [Full pass 6](runs/full_pass_6.rst), [Full pass 5](runs/full_pass_5.rst) |
 | setup and hold after the clock tree, flow SDC | no violation | setup +0.095 ns (slow), hold +0.050 ns (fast), 770 hold buffers | [Detailed route 2](runs/detailed_route_2.rst) |
-| SRAM clock pins from the mean arrival of their registers | within 0.5 ns | u_sum1 `clk0` +0.598 ns on run K's final database (slow), 1 of 10 pins over, missed; -0.195 to +0.202 ns on Full pass 3, run E's; -0.13 to +0.15 ns after the tree (slow, estimates) | [Full pass 5](runs/full_pass_5.rst), [Full pass 3](runs/full_pass_3.rst) |
+| SRAM clock pins from the mean arrival of their registers | within 0.5 ns | u_sum1 `clk0` +0.598 ns on run K3's final database (slow), 1 of 10 pins over, missed (the same on run K's); -0.195 to +0.202 ns on Full pass 3, run E's; -0.13 to +0.15 ns after the tree (slow, estimates) | [Full pass 6](runs/full_pass_6.rst), [Full pass 3](runs/full_pass_3.rst) |
 | clock-pin slew at the typical corner | at most 150 ps | 145.09 ps, none over (run K3); 520 ps, 52 of 6,559 pins over in Full pass 3, run B | [Full pass 6](runs/full_pass_6.rst) |
 | port registers from the mean clock arrival | within 0.5 ns (core_clk), 0.75 ns (apb_clk) | core_clk 0.461 ns; apb_clk 1.012 ns at the slow corner on `u_apb/u_irq_sync/out`, 3 of 86 over, missed (run K3); -0.11 to +0.22 ns after the tree (slow) | [Full pass 6](runs/full_pass_6.rst), [Detailed route 2](runs/detailed_route_2.rst) |
 | scan | eight chains balanced within one flop | 820 to 821 flops, one lockup latch | `make scan-sim` |
@@ -176,7 +176,13 @@ count.
   legalization had moved 23 um took 3,450 um of wire where it had taken
   1,153 (-2.269 ns of setup, repaired in the second round), and the second
   round's reroute of 231 nets took the router's violations from 853 to
-  1,708 (Full pass 5).
+  1,708 (Full pass 5). The same detours made both clock misses of run K3:
+  the leaf of three APB port registers went from 1,403 um to 3,080 um
+  through the pin channel under the south SRAM row, and a 27 um net
+  between u_sum1's delay buffer and its clock driver took 391 um round the
+  SRAM (Full pass 6). A last router run now ends the stage and clears much
+  of what the reroutes leave (855 to 356 on run K's database, run K3), but
+  the detours stay.
 * The clock step for registers that still miss setup after setup repair
   (`flow/scripts/capture_clock_delay.tcl`) found nothing to do in runs J2
   and K; it has run only in a probe session (Full pass 5).
@@ -201,8 +207,14 @@ count.
   resizer's slack estimate for a removal stopped run J's second round with a
   segmentation fault (Full pass 5).
 * The APB port's pins stand on the south edge under u_sum2, so its nets
-  run up the 61 um strip between that SRAM and the east edge; P2's router
-  left 202 of its 351 violations at the strip's north end (Full pass 5).
+  run up the 61 um strip between that SRAM and the east edge, and their
+  port buffers are legalized into the rows at the strip's top beside the
+  slave's port registers; P2's router left 202 of its 351 violations at the
+  strip's north end (Full pass 5), and run K3 252 of 350. Moving the read
+  side's pins into the gap between u_sum1 and u_sum2 took global-route
+  overflow from 1,405 to 871, but setup at global route from +0.203 ns to
+  -4.167 ns on the APB read path, and has not been routed in detail (Full
+  pass 6, run S1).
 * The repair stage's antenna round routes the nets that get diodes among
   the wires that stay: it took the antenna misses from 189 nets to 47, but
   its reroute began at 37,841 violations and ended at 2,824 against 768
