@@ -103,12 +103,12 @@ export ECO_CLOCK_PIN_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
 export ECO_CLOCK_PIN_DRIVER ?= sky130_fd_sc_hd__clkbuf_16
 export ECO_CLOCK_PIN_GROUP ?= 6
 export ECO_CLOCK_PIN_REACH ?= 40
-# The repair stage's antenna round after its reroute (1 runs it). It is left
-# out: the nets that get diodes are routed again among wires that stay, and
-# after 1,060 diodes on 189 nets the round's reroute began at 37,841
-# violations and ended at 2,824, against 768 before it, leaving 47 nets over
-# the rule (Full pass 3, run C). Antennas stay a listed miss.
-export ECO_ANTENNA_REPAIR ?= 0
+# The repair stage's antenna round after its last router run (0 leaves it
+# out). With a reroute of 11 iterations it was left out: after 1,060 diodes
+# the count ended at 2,824 against 768 (Full pass 3, run C). With the last
+# router run's 21 iterations, 908 diodes took the nets over the rule from
+# 187 to 33, and the router's count from 356 to 373 (Full pass 6, run K4).
+export ECO_ANTENNA_REPAIR ?= 1
 # Port registers (of PORT_BALANCE_PORTS) whose clock arrives more than
 # ECO_PORT_CLOCK_TARGET ns ahead of their clock's mean at the slow corner get up
 # to ECO_PORT_CLOCK_STAGES buffers in front of their clock pin

@@ -20,6 +20,12 @@ of run K, and runs ``make signoff`` in one go from a clean checkout.
      - run K's repaired database (``5_3_eco.odb``), 4 threads
      - ``detailed_route -droute_end_iter 20`` on the whole database
      - see below
+   * - K4
+     - a71e501, with a probe script
+     - K3's router database, 4 threads
+     - antenna repair with every placed cell locked, then
+       ``detailed_route -droute_end_iter 20``
+     - see below
    * - S1
      - e8adc27, with a changed ``pins.tcl``
      - P2's synthesis and macro placement, 3 threads
@@ -127,10 +133,81 @@ register copy check passed; the clock-tree check failed at the slow corner
 in ``func`` and ``shift`` on u_sum1 ``clk0``, +0.598 ns from the mean of its
 124 registers, as on run K's.
 
+Run K4: antenna repair after the last router run
+------------------------------------------------
+
+The repair stage's antenna round was left out after run C (Full pass 3),
+whose reroute of 11 iterations ended at 2,824 violations. A probe session
+read K3's database (187 nets over the rule), locked every placed cell, ran
+``repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+-allow_congestion`` (908 diodes, no cell that was there before moved) and
+then the router with 20 as the last iteration: 11,003, 4,057 and 3,479
+violations in the first three iterations, 1,184 after the tenth, 633 after
+the 17th, 1,411 after the 18th and 373 after the 21st. It took 2 hours 15
+minutes on 4 threads, with run S1 and the one-go run beside it. The repair
+stage now runs this antenna round after its last router run, with that
+router run's iterations (``ECO_ANTENNA_REPAIR = 1``); the stage itself has
+not yet run with it.
+
+``make signoff-run NUM_CORES=4`` on K4's database: SIGNOFF OPEN, 22 passed;
+open: rtl, routing, antenna, drc, lvs, clocks, electrical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run K3
+     - run K4
+   * - setup, func, ss / tt / ff (ns)
+     - +0.088 / +2.861 / +3.755
+     - +0.123 / +2.837 / +3.741
+   * - hold, func and shift, ss / tt / ff (ns)
+     - +0.313 / +0.094 / +0.069
+     - +0.337 / +0.114 / +0.060
+   * - setup, shift, ss / tt / ff (ns)
+     - +6.383 / +9.452 / +10.744
+     - +6.378 / +9.449 / +10.742
+   * - antenna
+     - 187 nets
+     - 33 nets, worst ``sum2_p0_addr[2]`` on met4 at 8,834.53 against
+       3,130.28
+   * - router violations (sign-off)
+     - 350 (84 shorts)
+     - 370 (101 shorts); 260 in the APB strip, 88 along u_cap_tx0's east
+       edge
+   * - DRC markers
+     - 68 in 6 rules
+     - 87 in 7 rules (m2.2 42, m1.2 24, m3.2 9, m1.7 7, m2.1 2, m3.1 2,
+       m2.7 1); 51 in the APB strip, 30 along u_cap_tx0's east edge
+   * - LVS
+     - 7 shorts, 466 SRAM-edge faults
+     - 18 shorts (the VDD to VSS short at 1,459.81, 694.96 um among them),
+       381 SRAM-edge faults
+   * - port register skew, apb_clk, ss
+     - 1.012 ns, 3 of 86 over
+     - 0.963 ns (``u_apb/u_irq_sync/out``), 3 of 86 over
+   * - slew / capacitance misses at ss
+     - 1,797 / 64 pins
+     - 1,818 / 59 pins
+   * - placed cells, cell area, utilization
+     - 93,313, 673,368 um2, 60.63%
+     - 94,221, 675,640 um2, 60.68%
+   * - power, IR drop
+     - 123.00 mW, 0.07%
+     - 122.96 mW, 0.07%
+
+Each own check on K4's final database, run the same way on 2 threads,
+passed except the clock-tree check: u_sum1 ``clk0`` +0.587 ns at the slow
+corner in ``func`` and ``shift``.
+
+K4 trades 154 nets over an antenna rule and 85 SRAM-edge faults for 20
+more router violations, 19 more DRC markers and 11 more LVS shorts, most
+of them at the two places where K3's lay. The README table follows K4.
+
 .. image:: full_pass_6.png
    :width: 100%
 
-Run K3's final database (met1 to met4, no power nets).
+Run K4's final database (met1 to met4, no power nets).
 
 The two clock misses of run K
 -----------------------------
@@ -249,8 +326,9 @@ the change is not taken.
 Not done here
 -------------
 
-* The repair stage has not run with its new router run inside it; K3 is
-  that router run on the stage's saved output.
+* The repair stage has not run with its new router run and antenna round
+  inside it; K3 and K4 are those steps run by a probe on the stage's saved
+  output.
 * The two clock misses have causes but no fix.
 * S1 has not been routed in detail, so its effect on the router's
   violations at the strip is not known.

@@ -224,3 +224,12 @@ the record says otherwise.
      - 350 router violations; 68 DRC markers; 7 LVS shorts
      - 673,368
      - full_pass_6.rst
+   * - full pass 6, K4
+     - antenna round and router run after K3, final database, GDS, whole sign-off (SIGNOFF OPEN)
+     - +0.123 (func, ss); +6.378 (shift)
+     - 0
+     - +0.060 (ff), +0.114 (tt), +0.337 (ss)
+     - 1,405
+     - 370 router violations; 87 DRC markers; 18 LVS shorts; 33 antenna nets
+     - 675,640
+     - full_pass_6.rst

@@ -314,16 +314,29 @@ for {set round 2} {$round <= $::env(ECO_ROUNDS) && $unwired > 0} {incr round} {
   set unwired [repair_round $block $round]
 }
 
+# Route on where the reroutes left violations
+# A reroute stops after ECO_ROUTE_ITERATIONS, before the router's later
+# iterations, which rip up more. On run K's repaired database a further
+# router run took the count from 855 to 356 in 83 minutes on 4 threads
+# (Full pass 6, run K3).
+if {$::env(ECO_CLEANUP_ITERATIONS) > 0} {
+  write_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_before_cleanup.odb
+  detailed_route -output_drc $reports/eco_cleanup_drc.rpt \
+    -droute_end_iter $::env(ECO_CLEANUP_ITERATIONS) -verbose 1
+}
+
 # Save the rerouted database before antenna repair
 # A stopped stage would otherwise leave nothing of the reroute.
 write_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_before_antennas.odb
 
-# Repair the antennas of the rerouted nets
+# Repair the antennas that remain and route on
 # Every placed cell is locked, so that legalization can move only the new
 # diodes, and the stage fails if a cell that was there before has moved.
-# The round's reroute is costly: after 987 diodes on 231 nets its first
-# iteration ended at 45,263 violations (Full pass 3, run A), though a probe
-# of the round on run B's reroute moved no cell that was there before.
+# The diodes' nets are routed among wires that stay, so the router needs its
+# later iterations: after 1,060 diodes a reroute of 11 iterations ended at
+# 2,824 violations against 768 (Full pass 3, run C), while 908 diodes on K3's
+# database and 21 iterations ended at 373 against 356, with 33 nets over the
+# rule against 187 (Full pass 6, run K4).
 set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 if {$::env(ECO_ANTENNA_REPAIR) && [check_antennas]} {
   set before_antennas [cell_records $block]
@@ -349,18 +362,7 @@ if {$::env(ECO_ANTENNA_REPAIR) && [check_antennas]} {
     error "eco: antenna repair moved $moved locked cells"
   }
   detailed_route -output_drc $reports/eco_route_drc.rpt \
-    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
-}
-
-# Route on where the reroutes left violations
-# A reroute stops after ECO_ROUTE_ITERATIONS, before the router's later
-# iterations, which rip up more. On run K's repaired database a further
-# router run took the count from 855 to 356 in 83 minutes on 4 threads
-# (Full pass 6, run K3).
-if {$::env(ECO_CLEANUP_ITERATIONS) > 0} {
-  write_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_before_cleanup.odb
-  detailed_route -output_drc $reports/eco_cleanup_drc.rpt \
-    -droute_end_iter $::env(ECO_CLEANUP_ITERATIONS) -verbose 1
+    -droute_end_iter [expr {max($::env(ECO_ROUTE_ITERATIONS), $::env(ECO_CLEANUP_ITERATIONS))}] -verbose 1
 }
 check_antennas -report_file $reports/eco_antennas.rpt
 if {![design_is_routed]} {

@@ -9,25 +9,27 @@ them into the 96-bit normal-equation sums that firmware solves for new
 coefficients. Control is a 32-bit APB3 port on its own 40 MHz clock. The block
 is one flat sky130hd hard macro with seven 512x32 SRAMs.
 
-![Routed layout of Full pass 6, run K3](runs/full_pass_6.png)
+![Routed layout of Full pass 6, run K4](runs/full_pass_6.png)
 
 The block is **not signed off**. The RTL is frozen (see below), and the
 flow runs from synthesis to the GDS. The routed GDS that the table below
-follows ([Full pass 6](runs/full_pass_6.rst), run K3, pictured) was placed
+follows ([Full pass 6](runs/full_pass_6.rst), run K4, pictured) was placed
 with thinned channel mouths (Full pass 4, P2), routed in 20 router
 iterations, and went through the repair stage after routing (Full pass 5,
 run K), which repaired setup and hold on the extracted wires in two rounds
-and routed the nets that it touched again; a last router run on the whole
-database, which the repair stage now ends with, took its router violations
-from 855 to 356. A whole `signoff` run in `func` and `shift` at all three
-corners judged it: 22 checks passed, among them slack (setup +0.088 ns at
-the slow corner, hold +0.069 ns at the fast one), and the verdict is
-SIGNOFF OPEN. Routing, DRC and LVS still fail, most of it at the north end
-of the strip between u_sum2 and the east edge, where the APB port's nets
-from the south edge fan into the rows, and along u_cap_tx0's east edge; so
-do antennas, slew on long nets and the clock arrival of three APB port
-registers. Every miss is listed in `signoff/pending` with its figure. The
-run records in `runs/` say what each run showed.
+and routed the nets that it touched again. A last router run on the whole
+database then took the router's count from 855 to 356 (run K3), and an
+antenna round after it took the nets over an antenna rule from 187 to 33
+(run K4); the repair stage now ends with both steps, which so far have run
+only as probes on its saved output. A whole `signoff` run in `func` and
+`shift` at all three corners judged K4: 22 checks passed, among them slack
+(setup +0.123 ns at the slow corner, hold +0.060 ns at the fast one), and
+the verdict is SIGNOFF OPEN. Routing, DRC and LVS still fail, most of it at
+the north end of the strip between u_sum2 and the east edge, where the APB
+port's nets from the south edge fan into the rows, and along u_cap_tx0's
+east edge; so do 33 antenna nets, slew on long nets and the clock arrival
+of three APB port registers. Every miss is listed in `signoff/pending` with
+its figure. The run records in `runs/` say what each run showed.
 
 ## RTL freeze
 
@@ -53,25 +55,25 @@ covers 3.585 mm2. The specification gives the derivation.
 | outline (RTL freeze) | L from a 2:1 rectangle | 2,993.80 x 1,496.90 um, notch 1,197.52 x 748.45 um, L area 3.585 mm2 | floorplan of [Global route 3](runs/global_route_3.rst) |
 | placed setup slack, slow corner, `func` | within about 5% of 13.02 ns (-0.65 ns) | WNS +0.905 ns, TNS 0 (-0.762 ns in Placement 2) | [Placement 3](runs/placement_3.rst) |
 | placed setup slack, slow corner, `shift` | within about 5% of 40 ns | WNS +8.441 ns, TNS 0 | [Placement 3](runs/placement_3.rst) |
-| global route overflow | none before detailed routing | 1,405 with the mouth screens (Full pass 4, P2, which run K3 follows), missed; 1,157 in Full pass 2, 1,178 in Global route 5, 6,727 in Global route 3 with the 0.5 ns slew limit | [Full pass 4](runs/full_pass_4.rst), [Detailed route 2](runs/detailed_route_2.rst) |
-| detailed router violations | none | 350, 252 of them where the APB port's nets fan out beside u_sum2 and 78 along u_cap_tx0's east edge, missed (run K3; 829 after the repair stage's two reroutes in run K, 351 after P2's 20 router iterations) | [Full pass 6](runs/full_pass_6.rst), [Full pass 5](runs/full_pass_5.rst) |
+| global route overflow | none before detailed routing | 1,405 with the mouth screens (Full pass 4, P2, which run K4 follows), missed; 1,157 in Full pass 2, 1,178 in Global route 5, 6,727 in Global route 3 with the 0.5 ns slew limit | [Full pass 4](runs/full_pass_4.rst), [Detailed route 2](runs/detailed_route_2.rst) |
+| detailed router violations | none | 370, 260 of them where the APB port's nets fan out beside u_sum2 and 88 along u_cap_tx0's east edge, missed (run K4; 350 in run K3, 829 after the repair stage's two reroutes in run K, 351 after P2's 20 router iterations) | [Full pass 6](runs/full_pass_6.rst), [Full pass 5](runs/full_pass_5.rst) |
 | setup and hold after the clock tree, flow SDC | no violation | setup +0.095 ns (slow), hold +0.050 ns (fast), 770 hold buffers | [Detailed route 2](runs/detailed_route_2.rst) |
-| SRAM clock pins from the mean arrival of their registers | within 0.5 ns | u_sum1 `clk0` +0.598 ns on run K3's final database (slow), 1 of 10 pins over, missed (the same on run K's); -0.195 to +0.202 ns on Full pass 3, run E's; -0.13 to +0.15 ns after the tree (slow, estimates) | [Full pass 6](runs/full_pass_6.rst), [Full pass 3](runs/full_pass_3.rst) |
-| clock-pin slew at the typical corner | at most 150 ps | 145.09 ps, none over (run K3); 520 ps, 52 of 6,559 pins over in Full pass 3, run B | [Full pass 6](runs/full_pass_6.rst) |
-| port registers from the mean clock arrival | within 0.5 ns (core_clk), 0.75 ns (apb_clk) | core_clk 0.461 ns; apb_clk 1.012 ns at the slow corner on `u_apb/u_irq_sync/out`, 3 of 86 over, missed (run K3); -0.11 to +0.22 ns after the tree (slow) | [Full pass 6](runs/full_pass_6.rst), [Detailed route 2](runs/detailed_route_2.rst) |
+| SRAM clock pins from the mean arrival of their registers | within 0.5 ns | u_sum1 `clk0` +0.587 ns on run K4's final database (slow), 1 of 10 pins over, missed (+0.598 ns on runs K and K3); -0.195 to +0.202 ns on Full pass 3, run E's; -0.13 to +0.15 ns after the tree (slow, estimates) | [Full pass 6](runs/full_pass_6.rst), [Full pass 3](runs/full_pass_3.rst) |
+| clock-pin slew at the typical corner | at most 150 ps | 145.07 ps, none over (run K4); 520 ps, 52 of 6,559 pins over in Full pass 3, run B | [Full pass 6](runs/full_pass_6.rst) |
+| port registers from the mean clock arrival | within 0.5 ns (core_clk), 0.75 ns (apb_clk) | core_clk 0.477 ns; apb_clk 0.963 ns at the slow corner on `u_apb/u_irq_sync/out`, 3 of 86 over, missed (run K4); -0.11 to +0.22 ns after the tree (slow) | [Full pass 6](runs/full_pass_6.rst), [Detailed route 2](runs/detailed_route_2.rst) |
 | scan | eight chains balanced within one flop | 820 to 821 flops, one lockup latch | `make scan-sim` |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors change no port (reasons in `signoff/pending`) | `make function` |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `make function` |
-| setup slack, `func` (ss / tt / ff) | not negative | +0.088 / +2.861 / +3.755 ns (run K3, as run K; -0.056 at ss in Full pass 3, run B) | [Full pass 6](runs/full_pass_6.rst) |
-| hold slack, `func` (ss / tt / ff) | not negative | +0.313 / +0.094 / +0.069 ns (run K3) | [Full pass 6](runs/full_pass_6.rst) |
-| setup slack, `shift` (ss / tt / ff) | not negative | +6.383 / +9.452 / +10.744 ns (run K3) | [Full pass 6](runs/full_pass_6.rst) |
-| hold slack, `shift` (ss / tt / ff) | not negative | +0.313 / +0.094 / +0.069 ns (run K3) | [Full pass 6](runs/full_pass_6.rst) |
-| antenna | no net over the rule | 187 nets, worst 2,676.13 against 400, after repair at global route only, missed (run K3; 189 in Full pass 3, 800 in Full pass 1) | [Full pass 6](runs/full_pass_6.rst) |
-| DRC, kit deck | no marker | 68 markers in 6 rules, missed (run K3; 248 in run K, 137 in Full pass 3, run B; 13,148 in Full pass 1) | [Full pass 6](runs/full_pass_6.rst) |
-| LVS | clean | 7 shorts (one VDD to VSS) and 466 wires on an SRAM's inner met1 or met2, missed (run K3; 24 and 487 in run K) | [Full pass 6](runs/full_pass_6.rst) |
-| static IR drop | within 3% per rail | 0.07% (1.27 mV), with ideal supplies at the met5 pins (run K3) | [Full pass 6](runs/full_pass_6.rst) |
-| power on the workload | figure only | 123.00 mW (estimate; 56.51 mW of it SRAMs; run K3) | [Full pass 6](runs/full_pass_6.rst) |
-| cells and area after routing | figure only | 81,542 synthesized cells, 93,313 placed, 673,368 um2 of standard cells, 60.63% by sign-off's own measure (run K3) | [Full pass 6](runs/full_pass_6.rst) |
+| setup slack, `func` (ss / tt / ff) | not negative | +0.123 / +2.837 / +3.741 ns (run K4; +0.088 at ss in runs K and K3, -0.056 in Full pass 3, run B) | [Full pass 6](runs/full_pass_6.rst) |
+| hold slack, `func` (ss / tt / ff) | not negative | +0.337 / +0.114 / +0.060 ns (run K4) | [Full pass 6](runs/full_pass_6.rst) |
+| setup slack, `shift` (ss / tt / ff) | not negative | +6.378 / +9.449 / +10.742 ns (run K4) | [Full pass 6](runs/full_pass_6.rst) |
+| hold slack, `shift` (ss / tt / ff) | not negative | +0.337 / +0.114 / +0.060 ns (run K4) | [Full pass 6](runs/full_pass_6.rst) |
+| antenna | no net over the rule | 33 nets, missed, after repair at global route and the repair stage's antenna round (run K4; 187 in run K3 with repair at global route only, 800 in Full pass 1) | [Full pass 6](runs/full_pass_6.rst) |
+| DRC, kit deck | no marker | 87 markers in 7 rules, missed (run K4; 68 in run K3, 248 in run K, 137 in Full pass 3, run B; 13,148 in Full pass 1) | [Full pass 6](runs/full_pass_6.rst) |
+| LVS | clean | 18 shorts (one VDD to VSS) and 381 wires on an SRAM's inner met1 or met2, missed (run K4; 7 and 466 in run K3, 24 and 487 in run K) | [Full pass 6](runs/full_pass_6.rst) |
+| static IR drop | within 3% per rail | 0.07% (1.27 mV), with ideal supplies at the met5 pins (run K4) | [Full pass 6](runs/full_pass_6.rst) |
+| power on the workload | figure only | 122.96 mW (estimate; 56.51 mW of it SRAMs; run K4) | [Full pass 6](runs/full_pass_6.rst) |
+| cells and area after routing | figure only | 81,542 synthesized cells, 94,221 placed, 675,640 um2 of standard cells, 60.68% by sign-off's own measure (run K4) | [Full pass 6](runs/full_pass_6.rst) |
 
 ## Using the repository
 
@@ -106,7 +108,7 @@ only documents and run records. Other targets:
 | `make report-place` | placed timing in `func` and `shift` |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro slots and orientation, scan flops and layers |
 | `make early` | `signoff --early` on the placed database |
-| `make cts`, `route`, `eco`, `final`, `gds`, `views` | the clock tree, global and detailed routing, the repair stage (extraction at each corner's rules, clock-pin slew buffers, SRAM and port-register clock delay, setup repair, clock delay for registers that still miss setup, hold repair, new cells moved out of the SRAMs, the touched nets routed again, in up to two rounds, then a last router run on the whole database; `ECO_REPAIR_DESIGN = 2` adds slew and capacitance repair on the nets over a limit), the final database, the GDS and the hand-off views |
+| `make cts`, `route`, `eco`, `final`, `gds`, `views` | the clock tree, global and detailed routing, the repair stage (extraction at each corner's rules, clock-pin slew buffers, SRAM and port-register clock delay, setup repair, clock delay for registers that still miss setup, hold repair, new cells moved out of the SRAMs, the touched nets routed again, in up to two rounds, then a last router run on the whole database and an antenna round with diodes; `ECO_REPAIR_DESIGN = 2` adds slew and capacitance repair on the nets over a limit), the final database, the GDS and the hand-off views |
 | `make check-clock-tree` | SRAM clock balance, port-register arrivals and the free sink room by the rev B slot, in both modes at both corners |
 | `make check-clones`, `test-clones` | every register without an RTL name has the master class and input sources of a named register, and the check fails on a database with an inverted copy added |
 | `make picture PICTURE_DB=...` | a picture of any database |
@@ -216,9 +218,12 @@ count.
   -4.167 ns on the APB read path, and has not been routed in detail (Full
   pass 6, run S1).
 * The repair stage's antenna round routes the nets that get diodes among
-  the wires that stay: it took the antenna misses from 189 nets to 47, but
-  its reroute began at 37,841 violations and ended at 2,824 against 768
-  (Full pass 3, run C), so it is left out (`ECO_ANTENNA_REPAIR = 0`).
+  the wires that stay. After a reroute of 11 iterations it ended at 2,824
+  violations against 768 (Full pass 3, run C); after the last router run,
+  with 21 iterations of its own, it took the antenna misses from 187 nets
+  to 33 and the router's count from 356 to 373, with 11 more LVS shorts
+  (Full pass 6, run K4). Both of the stage's new router runs together took
+  3 hours 38 minutes on 4 threads as probes.
 * `repair_timing -setup` in the repair stage stopped with RSZ-0074 on
   `u_coef/_0003_`, whose route it could not rebuild from the global routes,
   on Full pass 2's routed database (runs D, F and G); marked `dont_touch`,
