@@ -1,5 +1,5 @@
-Full pass 6: a last router run in the repair stage, and the one-go run
-=====================================================================
+Full pass 6: a last router run and an antenna round in the repair stage, and the one-go run
+============================================================================================
 
 Run K (Full pass 5) left 829 router violations, most of them at the north
 end of the APB strip beside u_sum2, and its repair stage had stopped its
@@ -15,6 +15,11 @@ of run K, and runs ``make signoff`` in one go from a clean checkout.
      - from
      - what it changes
      - how it ended
+   * - one-go
+     - e8adc27
+     - a clean checkout with an empty build folder, 11 threads
+     - none: ``make signoff NUM_CORES=11``
+     - see below
    * - K3
      - e8adc27, with a probe script
      - run K's repaired database (``5_3_eco.odb``), 4 threads
@@ -322,6 +327,70 @@ parasitics on the APB read path (``u_apb/access_addr[3]`` to
 ``u_regs/access_rdata[10]``), where ``u_coef/_4295_`` now drives 0.46 pF
 with 3.7 ns of slew and 11 diodes. S1 has not been routed in detail, and
 the change is not taken.
+
+The one-go run
+--------------
+
+``make signoff NUM_CORES=11`` ran from a fresh clone of e8adc27 with an
+empty build folder, beside the runs above. Stage ends, from the start at
+04:48:47:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - took
+   * - SRAM views and synthesis
+     - 04:50:06
+     - 1 minute
+   * - floorplan, pins, taps, grid
+     - 04:50:15
+     - under 1 minute
+   * - placement and scan stitching
+     - 05:07
+     - 17 minutes
+   * - tree stage
+     - 05:29
+     - 22 minutes
+   * - global routing and antenna repair
+     - 05:50
+     - 21 minutes
+   * - detailed routing, 20 iterations
+     - 08:41
+     - 2 hours 51 minutes
+   * - repair stage, two rounds
+     - 10:00
+     - 79 minutes
+   * - final database, GDS, views, whole ``signoff`` run
+     - 10:22:42
+     - 23 minutes
+   * - own checks
+     - 10:26:26
+     - 4 minutes
+
+The tree stage and global routing printed the same slacks as P2 (+0.007 ns
+after the tree, -1.410 ns after antenna repair at global route), as the
+control run at 3 threads had. The router on 11 threads did not repeat P2's
+on 8: 86,055 violations after its first iteration where P2 had 86,125, and
+226 after its 21st where P2 had 351. Its repair stage then ended at 1,690
+router violations and +0.078 ns of setup at the slow corner on its own
+extraction.
+
+Its sign-off: SIGNOFF OPEN, 22 passed; open: rtl, routing, antenna, drc,
+lvs, clocks, electrical. Setup +0.047 / +2.780 / +3.728 ns and hold +0.354
+/ +0.132 / +0.067 ns in ``func`` (ss / tt / ff), setup +6.334 ns in
+``shift`` at ss; 731 router violations (194 shorts), 299 DRC markers (m1.2
+151, m2.2 104, m3.2 19, m1.7 17, m2.7 5, m4.2 3), 16 LVS shorts and 376
+SRAM-edge faults, 187 antenna nets, 1,750 slew and 61 capacitance misses
+at ss, 93,301 placed cells, 673,232 um2, 60.63%, 123.09 mW. The apb_clk
+port registers missed at two corners and in ``shift``: 1.493 ns at ss (5
+of 86 over), 0.860 ns at tt, and 1.498 ns against 1.2 in ``shift`` at ss
+(``u_apb_reset_sync/first_stage``). All own checks passed, the clock-tree check among them. ``make signoff`` printed "signoff: 337 minutes on 11 threads" and ended with status 0, since every sign-off miss stands under a pending row.
+
+That commit's repair stage had neither the last router run nor the antenna
+round. As probes on 4 threads beside other runs they took 83 and 135
+minutes (K3, K4); the current flow has not been run in one go.
 
 Not done here
 -------------

@@ -233,3 +233,12 @@ the record says otherwise.
      - 370 router violations; 87 DRC markers; 18 LVS shorts; 33 antenna nets
      - 675,640
      - full_pass_6.rst
+   * - full pass 6, one-go
+     - make signoff at e8adc27 from a clean checkout, 11 threads, 337 minutes (SIGNOFF OPEN; own checks pass)
+     - +0.047 (func, ss); +6.334 (shift)
+     - 0
+     - +0.067 (ff), +0.132 (tt), +0.354 (ss)
+     - 1,405
+     - 731 router violations; 299 DRC markers; 16 LVS shorts
+     - 673,232
+     - full_pass_6.rst

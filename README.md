@@ -114,25 +114,17 @@ only documents and run records. Other targets:
 | `make picture PICTURE_DB=...` | a picture of any database |
 | `make signoff` | rebuilds everything, runs `signoff` on the final layout with `--record` (its figures go to `runs/signoff.csv`), then the project's own checks (model, four-state reset check, floorplan check, shift simulation, clock-tree check and register copy check on the final database), and fails if either part failed |
 
-`make signoff` has not yet run in one go from a clean checkout, so its
-running time is not known. Full pass 1 was built stage by stage from an
-empty build folder, and Full passes 2 and 3 reused earlier databases. On 8
-threads synthesis to scan stitching took 20 minutes, the tree stage 22,
-global routing 18 and the router's 21 iterations 2 hours 54 minutes
-(Detailed route 2). With antenna repair at global route (5 of the stage's 21
-minutes), the router's 21 iterations took 5 hours 45 minutes (Full pass 2).
-The repair stage took about 70 minutes on 4 threads to the end of its
-reroute (Full pass 3, run B) and 111 minutes with two rounds (Full pass 4,
-run G), the final database, GDS and views a few
-minutes, the whole `signoff` run 23 minutes on 8 threads (Full pass 2) and
-24 on 4 (Full pass 3). In Full pass 4 (8 threads) placement took 16
-minutes, the tree stage 25 and global routing 22. In Full pass 5 (8
-threads) P2's router took 3 hours 4 minutes for its 20 iterations, the
-repair stage 82 minutes with two rounds (run K; 128 minutes on 4 threads in
-run J2), and the final database, GDS, views and the whole `signoff` run 25
-minutes. Summed, a one-go run would take about six hours on 8
-threads; it has not been run. The project's own checks, run one by one on
-run B's final database, took about 10 minutes on 2 threads.
+`make signoff` ran in one go from a clean checkout with an empty build
+folder at commit e8adc27 and took 337 minutes (5 hours 37 minutes) on 11
+threads: synthesis to scan stitching 19 minutes, the tree stage 22, global
+routing 21, the router's 20 iterations 2 hours 51 minutes, the repair stage
+79, the final database, GDS, views and the whole `signoff` run 23, and the
+own checks 4 (Full pass 6). The repair stage of that commit had neither its
+last router run nor its antenna round; as probes on 4 threads beside other
+runs they took 83 and 135 minutes (runs K3 and K4), so a one-go run of the
+current flow needs about 7 hours on 11 threads, and it has not been run.
+The router's result depends on the thread count: on 11 threads it ended
+at 226 violations where P2's on 8 had ended at 351.
 
 Sign-off itself is the machine's `signoff` command; the project writes no copy
 or wrapper of its checks. The project's own scripts cover only what the
