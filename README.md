@@ -121,10 +121,10 @@ routing 21, the router's 20 iterations 2 hours 51 minutes, the repair stage
 79, the final database, GDS, views and the whole `signoff` run 23, and the
 own checks 4 (Full pass 6). The repair stage of that commit had neither its
 last router run nor its antenna round; as probes on 4 threads beside other
-runs they took 83 and 135 minutes (runs K3 and K4), so a one-go run of the
-current flow needs about 7 hours on 11 threads, and it has not been run.
-The router's result depends on the thread count: on 11 threads it ended
-at 226 violations where P2's on 8 had ended at 351.
+runs they took 83 and 135 minutes (runs K3 and K4), so by those times a
+one-go run of the current flow would take 7 to 9 hours on 11 threads; it
+has not been run. The router's result depends on the thread count: on 11
+threads it ended at 226 violations where P2's on 8 had ended at 351.
 
 Sign-off itself is the machine's `signoff` command; the project writes no copy
 or wrapper of its checks. The project's own scripts cover only what the
