@@ -468,7 +468,7 @@ Outline derivation
 Utilization is the synthesized standard-cell area, scan flip-flops included,
 divided by the row area. The row area is the core area less the SRAMs and
 less the keep-out channels that carry no rows. Channels that hold cells (the
-transmit entry gap and the rev B spare rows) count as rows. The starting
+transmit entry gap, the rev B spare rows and the port pockets) count as rows. The starting
 utilization is 46%:
 
 .. code-block:: text
@@ -687,6 +687,40 @@ Gram and actuator cells, whose 972 nets crossed the SRAM. Global placement
 now keeps that strip free, and no global route crosses ``u_cap_tx0`` (run E4
 of *Full pass 7*). The band under the notch has no fix yet: run E4 still had
 480 units of overflow at its east end.
+
+Port pockets and channel mouths
+-------------------------------
+
+The south channel, the gaps between the sum SRAMs and the channel east of
+``u_sum2`` carry no rows, so the port buffers of the APB, interrupt and scan
+pins were legalized where those channels open on the rows above the south
+row. In run E4 the rows at the north end of the channel east of ``u_sum2``
+held the APB port buffers, their antenna diodes and the coefficient store at
+86% of their sites, and 210 of the router's 502 violations lay within 60 um
+of that mouth. Two changes follow.
+
+* The APB pin row has a pocket of six rows at the foot of the south
+  channel, reaching 10 um past its end pins (``PORT_POCKET_ROWS``,
+  ``PORT_POCKET_MARGIN``). The pocket is kept free in global placement until
+  the clock-tree stage has buffered the ports, which then places the input
+  buffer of each pin beside it, so that the long wire up the channel is
+  driven by the buffer. The output buffers are legalized into the pocket too,
+  as the nearest rows to their pins. The scan row has no pocket: its gap's
+  mouth held no router violations, and a pocket under the gap filled with
+  the tie cells and drivers of the SRAM pins in the gap above it, which left
+  no room for antenna diodes (run X1).
+* Every channel that opens on rows gets the mouth screen, whether or not it
+  has rows itself: the gaps between the sum SRAMs and the channel east of
+  ``u_sum2`` are screened where they open on the rows above the south row.
+
+On the same netlist, global routing then overflowed 978 times against 1,846,
+and no global route crossed ``u_sum2`` any more (run X1 of *Full pass 8*
+against the flow before the change). The rows at the channel's mouth still
+hold 75% of their sites in cells, most of them the coefficient store's.
+A second global placement, started from the first with the store and the
+A6 muxes moved to the notch's inner corner, took the overflow to 398 and the
+wirelength from 5.06 to 4.79 m, although the store ended back at the band's
+east end (run X2).
 
 
 Power grid

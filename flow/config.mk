@@ -77,6 +77,10 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 export PIN_SPACING = 2.0
 export PIN_CORNER_GAP = 10
+# Rows kept in the south channel over the APB pin row for its port buffers,
+# reaching the margin in um past the row's end pins (0 rows: no pocket)
+export PORT_POCKET_ROWS ?= 6
+export PORT_POCKET_MARGIN ?= 10
 
 # Power grid
 # The met5 straps lie on the assumed chip grid: one VDD and one VSS strap
@@ -113,3 +117,7 @@ export GPL_ROUTABILITY_DRIVEN ?= 0
 export GPL_TIMING_DRIVEN ?= 1
 # Width of the coefficient store's region about the notch's west edge (0 leaves it free)
 export COEF_REGION_WIDTH ?= 0
+# Box west of the notch's inner corner, width and height in um, into which the
+# coefficient store and the A6 muxes are moved before a second global
+# placement (empty: one global placement only)
+export COEF_SEED_SIZE ?= 500 500

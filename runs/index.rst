@@ -287,3 +287,30 @@ the record says otherwise.
      - 502 router violations (505 in sign-off); 361 DRC markers; 14 LVS shorts, 1,573 SRAM-edge faults; 163 antenna nets
      - not measured
      - full_pass_7.rst
+   * - full pass 8, B
+     - global route (start of ``make signoff`` at 2aee238), flow of run E4 on the fixed RTL
+     - -0.970
+     - -3.193
+     - -0.263 (ff)
+     - 1,846
+     - not routed
+     - not measured
+     - full_pass_8.rst
+   * - full pass 8, X1
+     - global route, APB port pocket and channel-mouth screens
+     - -1.294
+     - -6.742
+     - -0.326 (ff)
+     - 978
+     - not routed
+     - not measured
+     - full_pass_8.rst
+   * - full pass 8, X2
+     - global route, X1 and a second global placement
+     - -1.513
+     - -4.240
+     - -0.239 (ff)
+     - 398
+     - not routed
+     - not measured
+     - full_pass_8.rst

@@ -25,6 +25,53 @@ proc legalize {} {
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# Put the APB input buffers into their pocket
+# Placed by their loads, the APB port buffers and their antenna diodes packed
+# the rows at the north end of the channel east of u_sum2 to 86% of their
+# sites, where most of the router's violations lay (Full pass 7, run E4).
+# Beside its pin, an input buffer drives the long wire from the pin's end.
+# Output buffers go to the nearest rows by their pins, which are the pocket's too.
+source $::env(PROJECT_DIR)/flow/scripts/slots.tcl
+set boxes [dict create]
+dict for {name inst} [sram_instances $block] {
+  set box [$inst getBBox]
+  dict set boxes $name [list [to_um $block [$box xMin]] [to_um $block [$box yMin]] \
+    [to_um $block [$box xMax]] [to_um $block [$box yMax]]]
+}
+set site [[lindex [$block getRows] 0] getSite]
+set core_x0 [[$block getCoreArea] xMin]
+set pockets [port_pockets $block $boxes [to_um $block [[$block getDieArea] xMax]] [to_um $block [$site getHeight]]]
+foreach pocket $pockets {
+  lassign [lmap value $pocket {to_dbu $block $value}] x0 y0 x1 y1
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] == $x0 && [$box yMin] == $y0 && [$box xMax] == $x1 && [$box yMax] == $y1} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$bterm getSigType] ne "SIGNAL" || $pin_x < $x0 || $pin_x > $x1 || [$pin yMin] > $y1} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^input\d+$} [$inst getName]]} {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      set x [expr {$core_x0 + round(($pin_x - $width / 2 - $core_x0) / double([$site getWidth])) * [$site getWidth]}]
+      $inst setLocation [expr {min(max($x, $x0), $x1 - $width)}] $y0
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts [format "cts: %d input buffers into the pocket %.2f %.2f %.2f %.2f" $moved {*}$pocket]
+}
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 legalize
 estimate_parasitics -placement

@@ -34,10 +34,11 @@ dict for {name slot} $slots {
 
 # Cut the rows around the SRAMs and out of the keep-out channels
 # Pieces shorter than a tap pitch are dropped, since they could hold no tap.
-set keepouts [row_keepouts $die_width $die_height $boxes]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [to_um $block [$site getWidth]]
 set row_height [to_um $block [$site getHeight]]
+set pockets [port_pockets $block $boxes $die_width $row_height]
+set keepouts [row_keepouts $die_width $die_height $boxes $pockets]
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -62,6 +63,15 @@ puts [format "macros: %d rows, row area %.0f um2" [llength [$block getRows]] $ro
 # Block the keep-outs for placement too, since global placement reads no rows
 foreach box [lrange $keepouts 1 end] {
   odb::dbBlockage_create $block {*}[lmap value $box {to_dbu $block $value}]
+}
+
+# Hold the port pockets empty until the input buffers are placed in them
+# The blockage is soft, since legalization counts a tap under a hard one as
+# off its row (DPL-0004).
+foreach pocket $pockets {
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $pocket {to_dbu $block $value}]]
+  $blockage setSoft
+  puts [format "macros: port pocket %.2f %.2f %.2f %.2f" {*}$pocket]
 }
 
 write_db $::env(OUTPUT_DB)

@@ -1,6 +1,7 @@
 # Pin placement
 
 source $::env(PROJECT_DIR)/flow/scripts/common.tcl
+source $::env(PROJECT_DIR)/flow/scripts/slots.tcl
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -25,20 +26,6 @@ dict for {name inst} [sram_instances $block] {
   set box [$inst getBBox]
   dict set boxes $name [list [to_um $block [$box xMin]] [to_um $block [$box yMin]] \
     [to_um $block [$box xMax]] [to_um $block [$box yMax]]]
-}
-
-# List the port names of a bus, lowest bit first
-proc bus_pins {block base} {
-  set bits {}
-  foreach bterm [$block getBTerms] {
-    if {[regexp "^${base}(\\\[(\\d+)\\\])?$" [$bterm getName] - - index]} {
-      lappend bits [list [expr {$index eq "" ? 0 : $index}] [$bterm getName]]
-    }
-  }
-  if {$bits eq ""} {
-    error "pins: no port $base"
-  }
-  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
 }
 
 # Place a row of pins along one edge from a start point, one pin per spacing,
@@ -99,20 +86,14 @@ set start [expr {$notch_x + 2 * $::env(PIN_CORNER_GAP) + [llength $clock_reset] 
 pin_row $output_i $vertical x $notch_y $start -1
 pin_row $output_q $horizontal y $notch_x [expr {$notch_y + $::env(PIN_CORNER_GAP)}] -1
 
-# Scan: south edge, in front of the gap between u_sum0 and u_sum1
-set scan [concat [bus_pins $block scan_en] [bus_pins $block test_mode] [bus_pins $block scan_in] [bus_pins $block scan_out]]
-set gap_west [lindex [dict get $boxes u_sum0] 2]
-set gap_east [lindex [dict get $boxes u_sum1] 0]
-pin_row $scan $vertical x 0 [centred $scan [expr {($gap_west + $gap_east) / 2.0}]] 1
-
-# APB and interrupt: south edge, ending at the channel east of u_sum2,
-# which leads to the APB slave under the notch
-set apb {}
-foreach base {pclk presetn psel penable pwrite paddr pwdata prdata pready pslverr irq} {
-  set apb [concat $apb [bus_pins $block $base]]
+# Scan, APB and interrupt: south edge
+# Scan stands in front of the gap between u_sum0 and u_sum1. APB and the
+# interrupt end at the channel east of u_sum2, which leads to the APB slave
+# under the notch. The APB row has a pocket of rows for its port buffers.
+dict for {group row} [south_pin_rows $block $boxes $die_width] {
+  lassign $row pins start
+  pin_row $pins $vertical x 0 $start 1
 }
-set apb_end [expr {($die_width + [lindex [dict get $boxes u_sum2] 2]) / 2.0}]
-pin_row $apb $vertical x 0 [expr {$apb_end - ([llength $apb] - 1) * $::env(PIN_SPACING)}] 1
 
 # Stop on any port without a place
 set unplaced {}

@@ -68,7 +68,8 @@ proc away_from_pins {block box margin} {
 # Softly block the channels between facing SRAMs
 # Global placement would otherwise fill them, and global routing overflows
 # at their mouths. A channel that opens on ports stays free beside them, so
-# that the input registers can sit by the pins. Channels without rows need nothing.
+# that the input registers can sit by the pins. Channels without rows need no
+# blockage, but their mouths are screened below.
 set reach [to_dbu $block [expr {2 * $::env(MACRO_CHANNEL)}]]
 set pin_margin [to_dbu $block $::env(MACRO_CHANNEL)]
 set macros [dict values [sram_instances $block]]
@@ -92,10 +93,13 @@ foreach first $macros {
       set channel [list [expr {max([$a xMin], [$b xMin])}] [expr {min([$a yMax], [$b yMax])}] \
         [expr {min([$a xMax], [$b xMax])}] [expr {max([$a yMin], [$b yMin])}]]
     }
-    if {$channel eq "" || ![has_rows $block $channel]} {
+    if {$channel eq ""} {
       continue
     }
     lappend mouths $channel
+    if {![has_rows $block $channel]} {
+      continue
+    }
     set channel [away_from_pins $block $channel $pin_margin]
     if {$channel eq ""} {
       continue
@@ -104,6 +108,25 @@ foreach first $macros {
     $blockage setSoft
     puts [format "place: soft blockage between %s and %s: %s" [$first getName] [$second getName] \
       [lmap value $channel {format %.2f [to_um $block $value]}]]
+  }
+}
+
+# Add the channels between an SRAM and the east or west die edge
+# The channel east of u_sum2 carries the APB nets from the south edge. Within
+# 60 um of where it opens on the rows above u_sum2 lay 210 of run E4's 502
+# router violations, and 31 at the mouth of the gap between u_sum1 and u_sum2.
+# The south channel's ends open on the pins' pockets and the rev B slot, which
+# have their own screens.
+set die [$block getDieArea]
+set channel_width [to_dbu $block $::env(MACRO_CHANNEL)]
+foreach macro $macros {
+  set box [$macro getBBox]
+  foreach strip [list [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]] \
+                      [list [$die xMin] [$box yMin] [$box xMin] [$box yMax]]] {
+    lassign $strip x0 - x1 -
+    if {$x1 - $x0 >= $channel_width && $x1 - $x0 <= $reach} {
+      lappend mouths $strip
+    }
   }
 }
 
@@ -314,6 +337,94 @@ global_placement {*}$timing {*}$routability -keep_resize_below_overflow 0 -densi
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
+
+# Place a second time, from the store and the A6 muxes moved to the notch's corner
+# Left free, global placement laid them along the east end of the band under
+# the notch, 660 um long in 272 um of height, where their wires took most of
+# the band's east-west tracks (Full pass 7). Their placed arrangement is
+# scaled into a box west of the notch's edge and centred on the corner's
+# height, and global placement runs again from there without its initial
+# placement (its incremental mode does nothing once every cell is placed,
+# GPL-0156). The second run ends with the store back at the band's east end,
+# but with 3.5% less wirelength, and global routing overflowed 398 times
+# against 978 (Full pass 8, runs X1 and X2). Whether the move or the second
+# run itself gives the gain has not been separated.
+if {$::env(COEF_SEED_SIZE) ne ""} {
+  lassign $::env(COEF_SEED_SIZE) seed_width seed_height
+  set die [$block getDieArea]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+      set notch_x0 [to_um $block [$box xMin]]
+      set notch_y0 [to_um $block [$box yMin]]
+    }
+  }
+  set seed [list [expr {$notch_x0 - $::env(MACRO_ROW_HALO) - $seed_width}] [expr {$notch_y0 - $seed_height / 2.0}] \
+    [expr {$notch_x0 - $::env(MACRO_ROW_HALO)}] [expr {$notch_y0 + $seed_height / 2.0}]]
+
+  # Collect the store and the mux cones from its outputs to the A6 registers
+  set cluster [dict create]
+  set front {}
+  foreach inst [$block getInsts] {
+    if {[string match u_coef/* [$inst getName]]} {
+      dict set cluster [$inst getName] $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend front [$iterm getNet]
+        }
+      }
+    }
+  }
+  set store [dict size $cluster]
+  for {set level 0} {$level < 12 && $front ne ""} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[$iterm isOutputSignal] || ![string match u_act/* $name] || [dict exists $cluster $name]} {
+          continue
+        }
+        dict set cluster $name $inst
+        if {[string match *df* [[$inst getMaster] getName]]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+
+  # Scale their placed arrangement into the box
+  set xs {}
+  set ys {}
+  dict for {name inst} $cluster {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set bx0 [tcl::mathfunc::min {*}$xs]
+  set by0 [tcl::mathfunc::min {*}$ys]
+  set scale_x [expr {[to_dbu $block [expr {[lindex $seed 2] - [lindex $seed 0]}]] / double(max(1, [tcl::mathfunc::max {*}$xs] - $bx0))}]
+  set scale_y [expr {[to_dbu $block [expr {[lindex $seed 3] - [lindex $seed 1]}]] / double(max(1, [tcl::mathfunc::max {*}$ys] - $by0))}]
+  dict for {name inst} $cluster {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {[to_dbu $block [lindex $seed 0]] + round(($x - $bx0) * $scale_x)}] \
+      [expr {[to_dbu $block [lindex $seed 1]] + round(($y - $by0) * $scale_y)}]
+  }
+  puts [format "place: %d store cells and %d mux cells moved into %.2f %.2f %.2f %.2f" \
+    $store [expr {[dict size $cluster] - $store}] {*}$seed]
+
+  set start [clock seconds]
+  global_placement -skip_initial_place {*}$timing {*}$routability -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+  puts "place: second global placement took [expr {[clock seconds] - $start}] s"
+}
 if {[info exists held_nets]} {
   foreach net $held_nets {
     $net setDoNotTouch 0
@@ -330,7 +441,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # u_cap_obs0, more than the default search of 500 sites and 100 rows from any
 # free site (DPL-0036, Full pass 7). A wider search moves only such cells.
 detailed_placement -max_displacement {1500 1000}
-check_placement
+check_placement -verbose
 
 write_db $::env(OUTPUT_DB)
 

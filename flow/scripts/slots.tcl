@@ -71,8 +71,8 @@ proc notch_keepout {die_width die_height} {
 # List the regions that carry no rows: the notch, each SRAM with its halo, the
 # strips between tie-off faces and the die edge, the lower gap of the column
 # above its band of rows and the channels around the south row. The transmit entry gap, the rev B
-# slot west of u_sum0 and the open core keep their rows.
-proc row_keepouts {die_width die_height boxes} {
+# slot west of u_sum0, the port pockets and the open core keep their rows.
+proc row_keepouts {die_width die_height boxes {pockets {}}} {
   set halo $::env(MACRO_ROW_HALO)
   set keepouts [list [notch_keepout $die_width $die_height]]
   dict for {name box} $boxes {
@@ -104,7 +104,101 @@ proc row_keepouts {die_width die_height boxes} {
   lappend keepouts [list $sum0_x1 0 $sum1_x0 $sum_y1]
   lappend keepouts [list $sum1_x1 0 $sum2_x0 $sum_y1]
   lappend keepouts [list $sum2_x1 0 $die_width $sum_y1]
+
+  # Port pockets keep their rows
+  foreach pocket $pockets {
+    set kept {}
+    foreach box $keepouts {
+      set kept [concat $kept [subtract_box $box $pocket]]
+    }
+    set keepouts $kept
+  }
   return $keepouts
+}
+
+# Give the parts of a box that lie outside another, as a list of boxes
+proc subtract_box {box hole} {
+  lassign $box x0 y0 x1 y1
+  lassign $hole hx0 hy0 hx1 hy1
+  if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+    return [list $box]
+  }
+  set parts {}
+  if {$hy0 > $y0} {
+    lappend parts [list $x0 $y0 $x1 $hy0]
+  }
+  if {$hy1 < $y1} {
+    lappend parts [list $x0 $hy1 $x1 $y1]
+  }
+  set band_y0 [expr {max($y0, $hy0)}]
+  set band_y1 [expr {min($y1, $hy1)}]
+  if {$hx0 > $x0} {
+    lappend parts [list $x0 $band_y0 $hx0 $band_y1]
+  }
+  if {$hx1 < $x1} {
+    lappend parts [list $hx1 $band_y0 $x1 $band_y1]
+  }
+  return $parts
+}
+
+# List the port names of a bus, lowest bit first
+proc bus_pins {block base} {
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^${base}(\\\[(\\d+)\\\])?$" [$bterm getName] - - index]} {
+      lappend bits [list [expr {$index eq "" ? 0 : $index}] [$bterm getName]]
+    }
+  }
+  if {$bits eq ""} {
+    error "no port $base"
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}
+
+# Give the south edge's pin rows, as group -> {pins start}
+# Scan is centred on the gap between u_sum0 and u_sum1. APB and the interrupt
+# end at the middle of the channel east of u_sum2, which leads to the APB
+# slave under the notch.
+proc south_pin_rows {block boxes die_width} {
+  set spacing $::env(PIN_SPACING)
+  set scan {}
+  foreach base {scan_en test_mode scan_in scan_out} {
+    set scan [concat $scan [bus_pins $block $base]]
+  }
+  set gap_centre [expr {([lindex [dict get $boxes u_sum0] 2] + [lindex [dict get $boxes u_sum1] 0]) / 2.0}]
+  set scan_start [expr {$gap_centre - ([llength $scan] - 1) * $spacing / 2.0}]
+
+  set apb {}
+  foreach base {pclk presetn psel penable pwrite paddr pwdata prdata pready pslverr irq} {
+    set apb [concat $apb [bus_pins $block $base]]
+  }
+  set apb_end [expr {($die_width + [lindex [dict get $boxes u_sum2] 2]) / 2.0}]
+  set apb_start [expr {$apb_end - ([llength $apb] - 1) * $spacing}]
+  return [dict create scan [list $scan $scan_start] apb [list $apb $apb_start]]
+}
+
+# Give the port pockets: a few rows in the south channel over the APB pin
+# row, clipped to the core, as {x0 y0 x1 y1}
+# The scan row has none. Its gap's mouth held no router violations in run E4,
+# and a pocket under the gap filled with the tie cells and drivers of the SRAM
+# pins in the gap above it, which left no room for antenna diodes (run X1).
+proc port_pockets {block boxes die_width row_height} {
+  set core [$block getCoreArea]
+  set dbu [$block getDefUnits]
+  set core_x0 [expr {[$core xMin] / double($dbu)}]
+  set core_x1 [expr {[$core xMax] / double($dbu)}]
+  set core_y0 [expr {[$core yMin] / double($dbu)}]
+  set margin $::env(PORT_POCKET_MARGIN)
+  set pockets {}
+  if {$::env(PORT_POCKET_ROWS) == 0} {
+    return $pockets
+  }
+  lassign [dict get [south_pin_rows $block $boxes $die_width] apb] pins start
+  set end [expr {$start + ([llength $pins] - 1) * $::env(PIN_SPACING)}]
+  lappend pockets [list [on_grid [expr {max($core_x0, $start - $margin)}]] $core_y0 \
+    [on_grid [expr {min($core_x1, $end + $margin)}]] \
+    [on_grid [expr {$core_y0 + $::env(PORT_POCKET_ROWS) * $row_height}]]]
+  return $pockets
 }
 
 # Split one row around the keep-outs, dropping pieces too short for taps

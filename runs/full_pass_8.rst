@@ -1,0 +1,164 @@
+Full pass 8: the APB channel's mouth, and a second global placement
+====================================================================
+
+Run E4 (*Full pass 7*) left 502 router violations, 210 of them within 60 um
+of where the channel east of ``u_sum2`` opens on the rows above that SRAM.
+The netlist is now the one synthesized from the fixed RTL (80,751 cells).
+Its first layout, run B below, repeats run E4's flow; runs X1 and X2 change
+the floorplan and placement. All three are judged at global route.
+
+The channel's mouth
+-------------------
+
+The south channel, the gaps between the sum SRAMs and the channel east of
+``u_sum2`` carry no rows. The APB port buffers, which ``buffer_ports`` puts
+on their pins, were therefore legalized into the first rows above the
+channel's mouth, 500 um from their pins, and global routing's antenna repair
+stacked diodes beside them: up to 13 on one buffer input (``paddr[1]``) and
+11 on the input of ``u_apb/held_wdata[6]``, whose 650 um net starts at such
+a buffer. On run E4's routed database the 188 by 79 um box at the mouth
+(x 2,800 to 2,988 um, y 481 to 560 um) held 12,717 um2 of cells in 14,852
+um2, 86%:
+
+.. code-block:: text
+
+   diode        366      916 um2
+   portbuf       78      623
+   other_top    110     1655     (repair and hold buffers)
+   u_apb         41     1455
+   u_coef       397     6979
+   u_act        124      647
+
+The nets with the most router violations there were ``net11618`` (82, the
+buffered ``pwdata[6]``), ``paddr[1]`` (71), ``u_sum2/u_macro`` (47) and
+``paddr[0]`` (20).
+
+Fix
+---
+
+* The APB pin row has a pocket of six rows at the foot of the south channel,
+  10 um past its end pins (x 2,779.1 to 2,973.1 um, y 5.44 to 21.76 um). A
+  soft blockage keeps global placement out until the tree stage has buffered
+  the ports, which then places each APB input buffer beside its pin; the
+  output buffers are legalized into the pocket as the nearest rows to their
+  pins. Row utilization falls from 45.64% to 45.58% (``make
+  check-floorplan`` on run X2's placement: 71 passed).
+* The mouth screen (60% of the sites over 60 um) now also covers channels
+  that have no rows of their own and the channels between an SRAM and the
+  east or west die edge: the two gaps between the sums and the channel east
+  of ``u_sum2`` are screened where they open on the rows above the south row.
+
+Three attempts failed on the way:
+
+* A hard blockage over the pocket failed legalization's check (DPL-0004,
+  "Placed in rows check failed (42)"): the check counts the 42 tap cells
+  under a hard blockage as off their rows. The blockage is soft now.
+* A pocket of three rows for each south pin row, scan included, failed
+  global routing's antenna repair (DPL-0036 on 17, then 24 cells). The
+  output buffers, the repair buffers of the long input nets and six
+  ``u_apb`` registers had filled the APB pocket to 78%, and the scan pocket
+  under the gap between ``u_sum0`` and ``u_sum1`` to 90% with tie cells and
+  drivers of the SRAM pins in the gap above it, so diodes found no site
+  within the legalizer's default reach. The scan row has no pocket now (its
+  mouth held no router violations in run E4), and the APB pocket has six
+  rows: after the tree it was 73% full.
+* Moving the coefficient store and the A6 muxes into a box at the notch's
+  inner corner and running ``global_placement -incremental`` did nothing
+  (GPL-0156, "Identified all instances as placed. Skipping incremental
+  mode"), and legalization then spread the cluster with 38% more wirelength.
+  That run was stopped before global routing.
+
+Runs
+----
+
+All three runs place the same netlist with the same settings otherwise.
+Run B is the start of the one-go ``make signoff`` at 2aee238 (8 threads),
+run X1 used 4 threads and run X2 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - global-route overflow (router's total)
+     - setup after global route, slow corner (ns)
+     - hold, fast corner (ns)
+     - wirelength (m)
+     - diodes, nets left over the rule
+   * - B
+     - flow of run E4
+     - 1,846
+     - -0.970
+     - -0.263
+     - 5.05
+     - 4,116, 47
+   * - X1
+     - APB pocket and channel-mouth screens
+     - 978
+     - -1.294
+     - -0.326
+     - 5.06
+     - 4,491, 48
+   * - X2
+     - X1, and a second global placement started from the first with the
+       coefficient store and the A6 muxes moved into a 500 by 500 um box
+       west of the notch's inner corner
+     - 398
+     - -1.513
+     - -0.239
+     - 4.79
+     - 4,776, 24
+
+Overflow by place, from the congestion reports (units of overflow, gcells grouped
+by their centre, as in *Full pass 7*):
+
+.. code-block:: text
+
+   run   total  in gcells without capacity  over notch  band east  south row top  band west  other
+   B     1,703  1,218                        685         517        170            88         243
+   X1      917    515                        262         442        130            38          45
+   X2      352    218                         69         196         61            26           0
+
+The box at the channel's mouth, after global routing: run B 12,308 um2 of
+cells (83%), run X1 11,092 (75%, 194 diodes), run X2 10,883 (73%). The
+coefficient store still takes 6,000 um2 of it.
+
+Run B's global routes: red lines run across ``u_sum2`` to the south channel
+and over the notch.
+
+.. image:: full_pass_8_base.png
+   :width: 800
+
+Run X1's: no route crosses ``u_sum2``; the band's east end still overflows.
+
+.. image:: full_pass_8_x1.png
+   :width: 800
+
+Run X2's:
+
+.. image:: full_pass_8_x2.png
+   :width: 800
+
+In run X2 the second global placement started at 23% overflow with a
+density penalty of 6.5e-13, so it first pulled the cells together (HPWL
+1.64 m at its 80th iteration) and then spread them again as in a first run.
+It ended at 2.236 m of HPWL against the first run's 2.316 m, and the store
+ended back at the band's east end (centroid 2,645, 620 um against 2,647, 619
+in run X1). Whether the move of the store or the second run itself gives the
+gain was not separated: a run with a second placement and no move has not
+been made.
+
+The worst setup path at global route in runs X1 and X2 ends on
+``u_capture/gram_obs_word`` (-1.297 and -1.513 ns), a read of the
+observation capture SRAMs by the Gram engine; run B's worst was -0.970 ns.
+The repair stage after detailed routing repairs setup; it has not run on
+these layouts.
+
+Not run or not checked
+----------------------
+
+* Runs X1 and X2 stop at global route. Run X2's detailed route was started
+  on 5 threads; its result is not part of this record.
+* The pocket's effect on the router's violations at the channel's mouth,
+  which global routing does not show, is not known until run X2 is routed.
+* The APB input buffers' long nets were not checked for slew after the tree.
