@@ -176,5 +176,5 @@ early: $(DESIGN_DIR)/3_scan_stitch.odb
 # Verification
 # ---------------------------------------------------------------------------
 
-include mk/verify.mk mk/xcheck.mk mk/scan.mk mk/backend.mk mk/views.mk mk/clocktree.mk mk/signoff.mk mk/clones.mk
+include mk/verify.mk mk/xcheck.mk mk/scan.mk mk/backend.mk mk/views.mk mk/clocktree.mk mk/signoff.mk
 include mk/revb.mk

@@ -241,6 +241,9 @@ $(FINAL_DEF) $(FINAL_NETLIST): $(DESIGN_DIR)/6_final.odb
 
 # The stream reads the DEF, so the LEFs in the technology are named from its folder.
 # KLayout only warns about a cell or via that it cannot find, and that counts as a failure here.
+# The one warning allowed is the one for the placement blockages, which the
+# technology leaves out of the stream on purpose (flow/scripts/gds_tech.py).
+GDS_BLOCKAGE_WARNING = No mapping for purpose 'BLOCKAGE' - layer is ignored
 $(KEY_DIR)/6_final_gds.key: $(FINAL_DEF) FORCE
 	$(call write_key,flow/scripts/gds_tech.py $(KLAYOUT_TEMPLATE) $(STREAM_LEFS) $(STREAM_GDS) $<,$(GDS_SETTINGS))
 $(DESIGN_DIR)/6_final.gds: $(KEY_DIR)/6_final_gds.key
@@ -251,7 +254,7 @@ $(DESIGN_DIR)/6_final.gds: $(KEY_DIR)/6_final_gds.key
 	  -rd seal_file="" -rd layer_map="" -rd out_file=$(@:.gds=.tmp.gds) -rd tech_file=$(KLAYOUT_TECH) \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_final_gds.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/6_final_gds.log; exit 1; }
-	@if grep -q "^Warning" $(LOG_DIR)/6_final_gds.log; then \
+	@if grep "^Warning" $(LOG_DIR)/6_final_gds.log | grep -qv "$(GDS_BLOCKAGE_WARNING)"; then \
 	  grep "^Warning" $(LOG_DIR)/6_final_gds.log | head; echo "gds: the stream lost shapes"; exit 1; fi
 	@mv $(@:.gds=.tmp.gds) $@
 

@@ -4,7 +4,7 @@ SIGNOFF_RUN_OUT ?= $(SIGNOFF_OUT)/$(DESIGN_NAME)
 # The run writes its figures to runs/signoff.csv, against which the record
 # check of later runs compares them; commit the file with the run record.
 SIGNOFF_FLAGS ?= --record
-OWN_CHECKS = model-test xcheck check-floorplan scan-sim check-clock-tree check-clones check-views
+OWN_CHECKS = model-test xcheck check-floorplan scan-sim check-clock-tree check-views
 
 .PHONY: signoff signoff-run own-checks
 

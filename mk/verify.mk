@@ -42,4 +42,4 @@ sim: $(SIM_DIR)/Vwompoo_dpd_tb
 
 # Run what CI runs: the model, the bench with its mutants and coverage, and
 # the flow through global placement with its own checks
-ci: tools model-test function xcheck place check-floorplan scan-stitch scan-sim check-clones-placed test-clones early
+ci: tools model-test function xcheck place check-floorplan scan-stitch scan-sim early

@@ -154,11 +154,72 @@ observation capture SRAMs by the Gram engine; run B's worst was -0.970 ns.
 The repair stage after detailed routing repairs setup; it has not run on
 these layouts.
 
+Run B in the detailed router
+----------------------------
+
+Run B's global routes went on into the route stage on 8 threads. Counts after
+each iteration, with each iteration's time:
+
+.. code-block:: text
+
+   87,356 (11 min)  65,582 (10)  61,385 (10)  26,184 (14)  12,976 (8)
+    9,273 (5)        7,411 (4)    6,371 (5)    5,766 (5)    4,955 (10)
+    3,210 (9)        2,802 (10)   2,502 (19)   2,288 (31)
+
+The 13th iteration took 31 minutes with about two threads busy (59 minutes
+of processor time), as the late iterations of earlier runs did in the
+crowded corners. The run was stopped 3 hours 30 minutes in, during its 14th
+iteration, since the flow had changed under it and its threads served run
+X2's route better.
+
+Run X2 in the detailed router
+-----------------------------
+
+Run X2's global routes went through the route stage's 20 router iterations
+on 12 threads in 35 minutes, against run B's 3 hours 30 minutes for 13
+iterations on 8:
+
+.. code-block:: text
+
+   73,377 (5 min 48 s)  51,013 (5:52)  48,341 (5:42)  16,992 (6:55)  4,879 (2:43)
+    1,880 (1:26)           953 (1:15)     595 (1:15)     289 (1:16)    171 (1:38)
+       47 (0:36)    24   24   18   18   18   16   47   40   40
+
+All 40 left lie inside the notch, between x = 2,366 and 2,521 um and up to
+60 um above its edge: two nets, ``coef_rd_data[0]`` and ``u_act/net25278``,
+whose global routes cross the notch (69 units of run X2's overflow lie
+there), short against the notch's obstructions on met1, met2 and via.
+
+Sign-off's routing, DRC, LVS, antenna and `rtl` checks then judged this route
+with the final stage's fill and the GDS but without the repair stage
+(``signoff run --only routing,drc,lvs,antenna,rtl``, 12 threads, 15
+minutes):
+
+.. code-block:: text
+
+   OPEN  routing  41 router violations: Short/met1 27, Short/met2 10, Cut_Short/via 4,
+                  all on coef_rd_data[0] and u_act/net25278 against the notch's obstructions
+   FAIL  drc      nothing fails under the pending row wompoo_dpd:drc: remove the row
+   FAIL  lvs      nothing fails under the pending row wompoo_dpd:lvs: remove the row
+   FAIL  rtl      nothing fails under the pending row wompoo_dpd:rtl: remove the row
+                  (compared with scan_en = 0 and test_mode = 0; 1 of 20,383 compare
+                  points rests on 20,000 random cycles)
+   OPEN  antenna  144 nets, worst coef_wr_data[5] on met2 at u_coef/fanout26798/A
+                  (448.59 against 400)
+
+DRC and LVS are clean on this route, the SRAM edges included, and the `rtl`
+check passes on a routed layout of the fixed RTL for the first time. The
+three FAIL lines are the pending rows that the route has made stale. The
+antenna count is the route stage's; the repair stage's antenna round has
+not run on it.
+
 Not run or not checked
 ----------------------
 
-* Runs X1 and X2 stop at global route. Run X2's detailed route was started
-  on 5 threads; its result is not part of this record.
-* The pocket's effect on the router's violations at the channel's mouth,
-  which global routing does not show, is not known until run X2 is routed.
+* Run X1 stops at global route.
+* Run X2's route was judged without the repair stage. The repair stage, the
+  final database and the whole sign-off of run X2 (``make signoff``) were
+  started after it; their results are not part of this record.
+* Run X2 was routed on 12 threads; the route stage's count depends on the
+  thread count.
 * The APB input buffers' long nets were not checked for slew after the tree.

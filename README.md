@@ -28,14 +28,23 @@ free (run E4: no global route over the SRAM). The 381 SRAM-edge wires came
 from a gap in the kit's SRAM abstract, which the run-time copy now closes.
 Routed in detail, run E4 had no violation along u_cap_tx0, but with the gap
 closed the APB input nets were left across u_sum2's south face, and LVS
-found 1,573 SRAM-edge faults and a new VDD to VSS merge there: the APB pin
-plan at the strip east of u_sum2 is the next fix. The global-route overflow
-that remains lies in the band under the notch, where the coefficient store
-and its muxes use nearly every met3 track. The
+found 1,573 SRAM-edge faults and a new VDD to VSS merge there. The
 Gram engine's term read past its last entry is fixed in the RTL, so
-synthesis no longer makes unnamed register copies. None of these changes
-has yet been through a whole `make signoff`; the table says which figures
-come from which run.
+synthesis no longer makes unnamed register copies.
+
+[Full pass 8](runs/full_pass_8.rst) found the cause at the mouth of the
+channel east of u_sum2. The channels carry no rows, so the APB port buffers
+and their antenna diodes had been legalized 500 um from their pins, into
+rows that the coefficient store already filled to 86% of their sites. The
+APB pins now have a pocket of rows at their feet for those buffers, every
+channel mouth above the south row is screened, and global placement runs
+twice. On the fixed RTL, global-route overflow fell from 1,846 to 398, and
+the detailed router took 35 minutes on 12 threads to 40 violations, all on
+two nets that cross the notch (run X2), where the flow before took 3.5
+hours to reach 2,288. On that route, before the repair stage, sign-off's
+DRC and LVS are clean and its `rtl` check passes. These changes have not
+yet been through a whole `make signoff`; the table says which figures come
+from which run.
 
 Rev B, the late change that moves the observation bus to the south edge and
 tightens the sample-bus budgets, is a scripted ECO on rev A's routed
@@ -62,8 +71,9 @@ Gram engine's term read past its last entry: the terms now select 0 there
 80,751 cells with the SRAMs and from 500,543 to 496,391 um2 of standard
 cells, both synthesized in that pass (552,395 um2 with scan flops, 45.64%
 of the frozen outline's row area). Every register keeps its RTL name, and
-the `rtl` check passes on the synthesized netlist; no layout of it has been
-routed yet.
+the `rtl` check passes on run X2's routed layout of that netlist
+([Full pass 8](runs/full_pass_8.rst)), so the register copy check that
+stood in for it is gone.
 
 ## Targets and results
 
@@ -79,8 +89,8 @@ routed yet.
 | outline (RTL freeze) | L from a 2:1 rectangle | 2,993.80 x 1,496.90 um, notch 1,197.52 x 748.45 um, L area 3.585 mm2 | floorplan of [Global route 3](runs/global_route_3.rst) |
 | placed setup slack, slow corner, `func` | within about 5% of 13.02 ns (-0.65 ns) | WNS +0.905 ns, TNS 0 (-0.762 ns in Placement 2) | [Placement 3](runs/placement_3.rst) |
 | placed setup slack, slow corner, `shift` | within about 5% of 40 ns | WNS +8.441 ns, TNS 0 | [Placement 3](runs/placement_3.rst) |
-| global route overflow | none before detailed routing | 1,405 with the mouth screens (Full pass 4, P2, which run K4 follows), missed; 1,157 in Full pass 2, 1,178 in Global route 5, 6,727 in Global route 3 with the 0.5 ns slew limit | [Full pass 4](runs/full_pass_4.rst), [Detailed route 2](runs/detailed_route_2.rst) |
-| detailed router violations | none | 370, 260 of them where the APB port's nets fan out beside u_sum2 and 88 along u_cap_tx0's east edge, missed (run K4; 350 in run K3, 829 after the repair stage's two reroutes in run K, 351 after P2's 20 router iterations) | [Full pass 6](runs/full_pass_6.rst), [Full pass 5](runs/full_pass_5.rst) |
+| global route overflow | none before detailed routing | 398 on the fixed RTL with the APB port pocket, the channel-mouth screens and a second global placement (run X2), missed; 1,846 with the flow before (run B); 1,405 with the mouth screens (Full pass 4, P2, which run K4 follows); 1,157 in Full pass 2, 1,178 in Global route 5, 6,727 in Global route 3 with the 0.5 ns slew limit | [Full pass 8](runs/full_pass_8.rst), [Full pass 4](runs/full_pass_4.rst), [Detailed route 2](runs/detailed_route_2.rst) |
+| detailed router violations | none | 40 after the route stage in 35 minutes on 12 threads, all on two nets that cross the notch, missed (run X2, before the repair stage; 41 in sign-off); 370, 260 of them where the APB port's nets fan out beside u_sum2 and 88 along u_cap_tx0's east edge, missed (run K4; 350 in run K3, 829 after the repair stage's two reroutes in run K, 351 after P2's 20 router iterations) | [Full pass 8](runs/full_pass_8.rst), [Full pass 6](runs/full_pass_6.rst), [Full pass 5](runs/full_pass_5.rst) |
 | setup and hold after the clock tree, flow SDC | no violation | setup +0.095 ns (slow), hold +0.050 ns (fast), 770 hold buffers | [Detailed route 2](runs/detailed_route_2.rst) |
 | SRAM clock pins from the mean arrival of their registers | within 0.5 ns | u_sum1 `clk0` +0.587 ns on run K4's final database (slow), 1 of 10 pins over, missed (+0.598 ns on runs K and K3); -0.195 to +0.202 ns on Full pass 3, run E's; -0.13 to +0.15 ns after the tree (slow, estimates) | [Full pass 6](runs/full_pass_6.rst), [Full pass 3](runs/full_pass_3.rst) |
 | clock-pin slew at the typical corner | at most 150 ps | 145.07 ps, none over (run K4); 520 ps, 52 of 6,559 pins over in Full pass 3, run B | [Full pass 6](runs/full_pass_6.rst) |
@@ -92,9 +102,9 @@ routed yet.
 | hold slack, `func` (ss / tt / ff) | not negative | +0.337 / +0.114 / +0.060 ns (run K4) | [Full pass 6](runs/full_pass_6.rst) |
 | setup slack, `shift` (ss / tt / ff) | not negative | +6.378 / +9.449 / +10.742 ns (run K4) | [Full pass 6](runs/full_pass_6.rst) |
 | hold slack, `shift` (ss / tt / ff) | not negative | +0.337 / +0.114 / +0.060 ns (run K4) | [Full pass 6](runs/full_pass_6.rst) |
-| antenna | no net over the rule | 33 nets, missed, after repair at global route and the repair stage's antenna round (run K4; 187 in run K3 with repair at global route only, 800 in Full pass 1) | [Full pass 6](runs/full_pass_6.rst) |
-| DRC, kit deck | no marker | 87 markers in 7 rules, missed (run K4; 68 in run K3, 248 in run K, 137 in Full pass 3, run B; 13,148 in Full pass 1) | [Full pass 6](runs/full_pass_6.rst) |
-| LVS | clean | 18 shorts (one VDD to VSS) and 381 wires on an SRAM's inner met1 or met2, missed (run K4; 7 and 466 in run K3, 24 and 487 in run K) | [Full pass 6](runs/full_pass_6.rst) |
+| antenna | no net over the rule | 144 nets after the route stage, before the repair stage's antenna round (run X2), missed; 33 nets after repair at global route and the repair stage's antenna round (run K4; 187 in run K3 with repair at global route only, 800 in Full pass 1) | [Full pass 8](runs/full_pass_8.rst), [Full pass 6](runs/full_pass_6.rst) |
+| DRC, kit deck | no marker | none on run X2's route before the repair stage; 87 markers in 7 rules (run K4; 68 in run K3, 248 in run K, 137 in Full pass 3, run B; 13,148 in Full pass 1) | [Full pass 8](runs/full_pass_8.rst), [Full pass 6](runs/full_pass_6.rst) |
+| LVS | clean | clean on run X2's route before the repair stage; 18 shorts (one VDD to VSS) and 381 wires on an SRAM's inner met1 or met2 (run K4; 7 and 466 in run K3, 24 and 487 in run K) | [Full pass 8](runs/full_pass_8.rst), [Full pass 6](runs/full_pass_6.rst) |
 | static IR drop | within 3% per rail | 0.07% (1.27 mV), with ideal supplies at the met5 pins (run K4) | [Full pass 6](runs/full_pass_6.rst) |
 | power on the workload | figure only | 122.96 mW (estimate; 56.51 mW of it SRAMs; run K4) | [Full pass 6](runs/full_pass_6.rst) |
 | hand-off views | every view matches the database, nothing in the notch | 12 views; the GDS has a met1 wire of `u_apb/_037_` and a blockage shape on layer 14/0 in the notch, missed; every other item passes (run K4) | `make check-views`, [integration notes](doc/integration.rst) |
@@ -140,7 +150,6 @@ the commits after it change only documents and run records. Other targets:
 | `make check-views`, `check-views-revb` | each view against its database: ports of the LEF, the Liberty at each corner (read in OpenSTA), the netlist and the pin order, the L-shaped obstructions, every SPEF read on the database, the SDC views timed, and nothing in the notch of the GDS |
 | `make doc-pins`, `doc-pins-revb` | the pin tables of the integration notes, from the pin-order and SDC views |
 | `make check-clock-tree` | SRAM clock balance, port-register arrivals and the free sink room by the rev B slot, in both modes at both corners |
-| `make check-clones`, `test-clones` | every register without an RTL name has the master class and input sources of a named register, and the check fails on a database with an inverted copy added |
 | `make picture PICTURE_DB=...` | a picture of any database: cells by unit, SRAMs, pins and wiring density; with `PICTURE_GUIDES` and `PICTURE_CONGESTION` a global-route database's guides and overflow |
 | `make eco-revb`, `eco-revb-views` | rev B: the observation pins moved to the south slot and re-buffered by an ECO on the final database, with its final database, GDS and views under `build/wompoo_dpd_revb/` |
 | `make signoff-revb`, `own-checks-revb` | `signoff` on rev B with `signoff/wompoo_dpd_revb.toml`, and rev B's own checks (four-state reset check, floorplan check with `CHECK_REVISION=B`, shift simulation and clock-tree check on rev B's database) |
@@ -164,11 +173,7 @@ command does not measure: the shift simulation through every chain
 (`make scan-sim`), the four-state reset check in Icarus (`make xcheck`),
 utilization by the row-area rule with the floorplan targets
 (`make check-floorplan`), and the clock-tree check. Each was seen to fail on
-a bad input. The register copy check (`make check-clones`) was written when the
-command's `rtl` check failed on five unnamed copies of `u_gram.issue_column`;
-that failure came from the design, whose term read past the last entry
-synthesis used to make the copies, and the RTL is now fixed (see
-`signoff/pending`). The SDCs set no slew limit on clock paths alone, so no clock
+a bad input. The SDCs set no slew limit on clock paths alone, so no clock
 slew script is needed.
 
 A stage is redone only when the content of its inputs changes. `NUM_CORES`
@@ -208,10 +213,6 @@ count.
   added 2,028 long-wire buffers and made the band between the south SRAM
   row and the notch unroutable in practice: after five router iterations
   10,738 violations lay there against 2,480 (Full pass 4, run P1).
-* The register copy check (`make check-clones`) stands in for the `rtl`
-  check on layouts built before the term select fix, whose netlists hold
-  five unnamed copies of `u_gram.issue_column`. On the fixed netlist it
-  finds no copy; it goes once a layout of that netlist passes `rtl`.
 * The repair stage's figures are estimates for the wires that it changes.
   With no parasitics source the resizer took wire-load models for them
   (EST-0027), and sign-off read -0.677 ns of setup where the stage had
