@@ -213,13 +213,41 @@ three FAIL lines are the pending rows that the route has made stale. The
 antenna count is the route stage's; the repair stage's antenna round has
 not run on it.
 
+Run X2's repair stage
+---------------------
+
+``make signoff`` then went on from run X2's route on 8 threads (repair
+stage, final database, views, sign-off, own checks, rev B). The repair stage
+put 17 clock buffers in front of SRAM clock pins and 35 in front of slow
+clock pins, and its first round added 244 cells, touched 1,311 nets and
+rerouted them. Extracted, that round read:
+
+.. code-block:: text
+
+   eco: slow  setup wns   -1.738 tns     -9.549  hold wns    0.376 tns      0.000
+   eco: fast  setup wns    3.266 tns      0.000  hold wns    0.063 tns      0.000
+
+against -1.898 and -0.184 ns before it. The worst setup paths start at
+``u_cap_obs0``'s read data, launched on the falling edge, and run through
+clock buffers used as wire repeaters and a mux of ``u_capture`` in the
+transmit entry gap (x = 434 um, y = 933 um) to ``u_capture/gram_obs_word``.
+With ideal clocks and placement estimates the same path has +2.203 ns, so
+the loss comes from the clock arrivals and the wires: the repair stage
+delays ``u_cap_obs0``'s ``clk0`` by two buffers because it arrives 0.546
+ns ahead of its registers, which also delays this launch. Run B read
+-0.970 ns on these paths at global route; run K4 met setup. The second
+round added 8 cells, and the antenna round found 313 violations after the
+reroutes; its router run was still going when this record was written.
+
 Not run or not checked
 ----------------------
 
 * Run X1 stops at global route.
-* Run X2's route was judged without the repair stage. The repair stage, the
-  final database and the whole sign-off of run X2 (``make signoff``) were
-  started after it; their results are not part of this record.
+* Run X2's route was judged without the repair stage. The repair stage,
+  the final database and the whole sign-off of run X2 (``make signoff``)
+  had not finished when this record was written.
+* The second global placement's cost in setup (the paths into
+  ``u_capture/gram_obs_word``) was not traced further than above.
 * Run X2 was routed on 12 threads; the route stage's count depends on the
   thread count.
 * The APB input buffers' long nets were not checked for slew after the tree.

@@ -127,12 +127,12 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the reference model's tests, the testbench with its mutants and
 coverage through `signoff`, the four-state reset check, synthesis, the
-floorplan stages and global placement, the floorplan and scan target check,
-scan stitching with the shift simulation through every chain, the register
-copy check with its negative test on the stitched design, and
-`signoff --early` on it. It passed in a fresh clone with an
-empty HOME in 24 minutes on 3 threads at commit 490ceca, beside other runs;
-the commits after it change only documents and run records. Other targets:
+floorplan stages and both global placements, the floorplan and scan target
+check, scan stitching with the shift simulation through every chain, and
+`signoff --early` on it. It passed in a fresh clone with an empty HOME in 38
+minutes on 4 threads at commit ca248b5, beside other runs (the second global
+placement doubles the placement step); the commits after it change only
+documents and run records. Other targets:
 
 | target | what it does |
 | --- | --- |
