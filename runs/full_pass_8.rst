@@ -227,8 +227,9 @@ rerouted them. Extracted, that round read:
    eco: slow  setup wns   -1.738 tns     -9.549  hold wns    0.376 tns      0.000
    eco: fast  setup wns    3.266 tns      0.000  hold wns    0.063 tns      0.000
 
-against -1.898 and -0.184 ns before it. The worst setup paths start at
-``u_cap_obs0``'s read data, launched on the falling edge, and run through
+against -1.898 and -0.184 ns before it. At global route the worst setup
+paths started at ``u_cap_obs0``'s read data (the stage's log names no
+endpoint after its rounds), launched on the falling edge, and run through
 clock buffers used as wire repeaters and a mux of ``u_capture`` in the
 transmit entry gap (x = 434 um, y = 933 um) to ``u_capture/gram_obs_word``.
 With ideal clocks and placement estimates the same path has +2.203 ns, so
