@@ -49,7 +49,7 @@ REVB_SETTINGS = $(COMMON_SETTINGS) REVB_SDC REVB_BUFFER REVB_REPEATER_SPACING RE
 # these targets would clash with rev A's repair stage.
 ifneq ($(DESIGN_DIR),$(REVB_DIR))
 $(REVB_DIR)/keys/5_3_eco.key: $(REVB_START_DB) FORCE
-	$(call write_key,flow/scripts/eco_revb.tcl $(COMMON_SCRIPTS) $(REVB_SDC) $<,$(REVB_SETTINGS))
+	$(call write_key,flow/scripts/eco_revb.tcl flow/scripts/slots.tcl $(COMMON_SCRIPTS) $(REVB_SDC) $<,$(REVB_SETTINGS))
 $(REVB_DIR)/5_3_eco.odb $(REVB_DIR)/frozen_except.toml &: $(REVB_DIR)/keys/5_3_eco.key
 	@mkdir -p $(REVB_DIR)/logs
 	@echo "stage eco_revb: flow/scripts/eco_revb.tcl on $(REVB_START_DB)"

@@ -1,6 +1,7 @@
 # Rev B observation port ECO
 
 source $::env(PROJECT_DIR)/flow/scripts/common.tcl
+source $::env(PROJECT_DIR)/flow/scripts/slots.tcl
 read_corner_libraries
 read_db $::env(INPUT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -13,20 +14,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 set start_time [clock seconds]
-
-# List the port names of a bus, lowest bit first
-proc bus_ports {block base} {
-  set bits {}
-  foreach bterm [$block getBTerms] {
-    if {[regexp "^${base}(\\\[(\\d+)\\\])?$" [$bterm getName] - - index]} {
-      lappend bits [list [expr {$index eq "" ? 0 : $index}] [$bterm getName]]
-    }
-  }
-  if {$bits eq ""} {
-    error "eco_revb: no port $base"
-  }
-  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
-}
 
 # Give an instance's box in microns
 proc box_um {box} {
@@ -72,7 +59,7 @@ puts [format "eco_revb: slot on the south edge from x %.2f to %.2f um" $column_e
 # Trace each observation port through its buffers to the registers
 # Buffers, delay cells and antenna diodes on the way are removed; the
 # registers' data pins are the ends of the new path.
-set ports [concat [bus_ports $block obs_tvalid] [bus_ports $block obs_tdata]]
+set ports [concat [bus_pins $block obs_tvalid] [bus_pins $block obs_tdata]]
 set removed {}
 set ends [dict create]
 foreach port $ports {
