@@ -238,17 +238,32 @@ delays ``u_cap_obs0``'s ``clk0`` by two buffers because it arrives 0.546
 ns ahead of its registers, which also delays this launch. Run B read
 -0.970 ns on these paths at global route; run K4 met setup. The second
 round added 8 cells, and the antenna round found 313 violations after the
-reroutes; its router run was still going when this record was written.
+reroutes. The stage ended after 85 minutes on 8 threads:
+
+.. code-block:: text
+
+   eco: after the repair, extracted
+   eco: slow  setup wns    0.229 tns      0.000  hold wns    0.419 tns      0.000
+   eco: fast  setup wns    3.673 tns      0.000  hold wns    0.097 tns      0.000
+
+Setup and hold are met on the stage's own extraction. Its last router run
+left 75 violations: 42 in the notch on the same two nets, about 30 above
+``u_sum1``'s read face at x = 1,640 um, y = 500 to 510 um (nets of
+``u_gram`` that the reroutes moved there), and 3 elsewhere. Its slew report
+still lists misses at the slow corner (worst ``u_cap_obs1/u_macro/din0[11]``,
+2.93 ns against 1.0 ns). The final stage, the views and sign-off were still
+running when this record was written.
 
 Not run or not checked
 ----------------------
 
 * Run X1 stops at global route.
-* Run X2's route was judged without the repair stage. The repair stage,
-  the final database and the whole sign-off of run X2 (``make signoff``)
-  had not finished when this record was written.
-* The second global placement's cost in setup (the paths into
-  ``u_capture/gram_obs_word``) was not traced further than above.
+* Run X2's route was judged without the repair stage. The final database
+  after the repair stage and the whole sign-off of run X2 (``make signoff``)
+  had not finished when this record was written, so no sign-off figure of
+  the repaired layout exists yet.
+* The setup figures after the repair stage are the stage's own, not
+  sign-off's.
 * Run X2 was routed on 12 threads; the route stage's count depends on the
   thread count.
 * The APB input buffers' long nets were not checked for slew after the tree.

@@ -183,13 +183,15 @@ count.
 ## Known weaknesses
 
 * The layout of the current flow (run X2, [Full pass 8](runs/full_pass_8.rst))
-  misses setup at the slow corner: -1.513 ns at global route and -1.738 ns
-  after the repair stage's first round, on paths from `u_cap_obs0`'s read
-  data (launched on the falling edge) to `u_capture/gram_obs_word`, where
-  run K4 met setup. Its global routes still cross the notch on two nets,
-  which the router leaves shorted against the notch's obstructions. Whether
-  the second global placement's gain comes from moving the coefficient
-  store or from placing twice is not known.
+  reads -1.513 ns of setup at the slow corner at global route, on paths
+  from `u_cap_obs0`'s read data (launched on the falling edge) to
+  `u_capture/gram_obs_word`; the repair stage's two rounds bring it to
+  +0.229 ns on the stage's own extraction, which sign-off has not yet
+  confirmed. Its global routes still cross the notch on two nets, which the
+  router leaves shorted against the notch's obstructions, and the repair
+  stage's reroutes left about 30 more violations above `u_sum1`'s read face.
+  Whether the second global placement's gain comes from moving the
+  coefficient store or from placing twice is not known.
 * The repair stage after routing leaves slew repair out by default. On the
   whole design it resized 567 cells, moved them up to 121.9 um, and its
   reroute of 2,625 nets ended at 3,501 violations against 768 without it
