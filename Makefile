@@ -26,10 +26,12 @@ FORCE:
 # A key holds a hash of a stage's files (scripts, sources, input database)
 # and of its settings. It is rewritten only when that hash changes, so a
 # stage reruns on a change of content and never on a file date alone.
+# Paths inside the checkout are hashed relative to it, so that a second
+# checkout of the same commit with a copy of this build folder reruns nothing.
 # $(1): files, $(2): names of the settings
 define write_key
 	@mkdir -p $(@D)
-	@{ $(foreach name,$(2),printf '%s=%s\n' '$(name)' '$($(name))';) sha256sum $(1); } | sha256sum > $@.new
+	@{ $(foreach name,$(2),printf '%s=%s\n' '$(name)' '$($(name))';) sha256sum $(1); } | sed 's|$(CURDIR)/||g' | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
