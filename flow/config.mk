@@ -121,3 +121,5 @@ export COEF_REGION_WIDTH ?= 0
 # coefficient store and the A6 muxes are moved before a second global
 # placement (empty: one global placement only)
 export COEF_SEED_SIZE ?= 500 500
+# 1 holds the moved cells in that box during the second global placement
+export COEF_SEED_HOLD ?= 0

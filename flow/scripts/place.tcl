@@ -419,11 +419,26 @@ if {$::env(COEF_SEED_SIZE) ne ""} {
   puts [format "place: %d store cells and %d mux cells moved into %.2f %.2f %.2f %.2f" \
     $store [expr {[dict size $cluster] - $store}] {*}$seed]
 
+  # Hold the moved cells where they are during the second run
+  # Left free, they drift back to the band's east end (Full pass 8, run X2).
+  # Held, the rest of the design is placed round them, and legalization then
+  # takes them into the rows with the rest.
+  if {$::env(COEF_SEED_HOLD)} {
+    dict for {name inst} $cluster {
+      $inst setPlacementStatus FIRM
+    }
+  }
+
   set start [clock seconds]
   global_placement -skip_initial_place {*}$timing {*}$routability -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) \
     -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
   puts "place: second global placement took [expr {[clock seconds] - $start}] s"
+  if {$::env(COEF_SEED_HOLD)} {
+    dict for {name inst} $cluster {
+      $inst setPlacementStatus PLACED
+    }
+  }
 }
 if {[info exists held_nets]} {
   foreach net $held_nets {
