@@ -11,6 +11,10 @@ gds = "build/wompoo_dpd/6_final.gds"
 # Kit SRAM behind dpd_sram_512x32
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# The layout is made with the flow's run-time copy of the kit's abstract
+# (flow/scripts/sram_views.py): the same pins, with a gate area on each
+# input and the met1 and met2 ring along the edges obstructed.
+lef = "build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # Modes
 [[mode]]
