@@ -109,12 +109,13 @@ export ECO_CLOCK_PIN_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
 export ECO_CLOCK_PIN_DRIVER ?= sky130_fd_sc_hd__clkbuf_16
 export ECO_CLOCK_PIN_GROUP ?= 6
 export ECO_CLOCK_PIN_REACH ?= 40
-# The repair stage's antenna round after its last router run (0 leaves it
-# out). With a reroute of 11 iterations it was left out: after 1,060 diodes
+# The repair stage's antenna rounds after its last router run, at most this
+# many, each while nets still break a rule (0 leaves them out). With a reroute of 11 iterations it was left out: after 1,060 diodes
 # the count ended at 2,824 against 768 (Full pass 3, run C). With the last
 # router run's 21 iterations, 908 diodes took the nets over the rule from
 # 187 to 33, and the router's count from 356 to 373 (Full pass 6, run K4).
-export ECO_ANTENNA_REPAIR ?= 1
+# In Full pass 8, run X2, one round took 153 nets to 35.
+export ECO_ANTENNA_REPAIR ?= 2
 # Port registers (of PORT_BALANCE_PORTS) whose clock arrives more than
 # ECO_PORT_CLOCK_TARGET ns ahead of their clock's mean at the slow corner get up
 # to ECO_PORT_CLOCK_STAGES buffers in front of their clock pin

@@ -285,8 +285,12 @@ write_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_before_antennas.odb
 # 2,824 violations against 768 (Full pass 3, run C), while 908 diodes on K3's
 # database and 21 iterations ended at 373 against 356, with 33 nets over the
 # rule against 187 (Full pass 6, run K4).
+# Up to ECO_ANTENNA_REPAIR rounds run, each while nets still break a rule:
+# the reroute after one round took 153 nets to 35 (Full pass 8, run X2), and
+# a rerouted long net can break the rule again.
 set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
-if {$::env(ECO_ANTENNA_REPAIR) && [check_antennas]} {
+for {set antenna_round 1} {$antenna_round <= $::env(ECO_ANTENNA_REPAIR) && [check_antennas]} {incr antenna_round} {
+  puts "eco: antenna round $antenna_round"
   set before_antennas [cell_records $block]
   set locked {}
   foreach inst [$block getInsts] {

@@ -60,6 +60,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
   if {$::env(GLOBAL_ROUTE_REPAIR)} {
     global_route -start_incremental
 
+    # Keep the global routes' parasitics of the nets that the repair leaves
+    # alone, and estimate those that it changes from their placement, as the
+    # repair stage does. With global-route parasitics for the changed nets,
+    # setup repair of 10 endpoints made no move in its first 5 minutes (Full
+    # pass 8, run X3), and insert_buffer stopped the session in the detailed
+    # placer (pointOffMacro, Full pass 7, run G2).
+    est::set_parasitics_src placement
+
     # Balance the clock pins on the global routes' wires
     # Done after the detailed route, these steps rerouted clock leaves round
     # crowded rows (a leaf of three APB port registers from 1,403 to 3,080 um,
