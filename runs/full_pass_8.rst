@@ -254,16 +254,80 @@ still lists misses at the slow corner (worst ``u_cap_obs1/u_macro/din0[11]``,
 2.93 ns against 1.0 ns). The final stage, the views and sign-off were still
 running when this record was written.
 
+Run X2's sign-off
+-----------------
+
+The final stage, the GDS, the views, sign-off, the own checks and rev B
+then ran on in the same clone (8 threads; the session that started them
+ended while the views were written, and the next one resumed ``make
+signoff`` there, where the stage keys reran only the views and what follows).
+``signoff run`` on run X2's final database:
+
+.. code-block:: text
+
+   FAIL  macros       6 of 7 items passed
+           fail lef/sky130_sram_2kbyte_1rw1r_32x512_8: 2 differences from the LEF
+           that the layout was made with: the obstructions on met1, the obstructions on met2
+   OPEN  antenna      0 of 1 items passed
+           fail nets: 35 nets break an antenna rule: access_wdata[8] on met3 at
+           u_regs/wire27476/A (ratio 786.01, at most 400.00), net24283 on met3 at
+           u_act/sample[17]$_DFF_P_/D (ratio 9907.62, at most 6607.88), ...
+   OPEN  electrical   7 of 19 items passed
+           fail slew/func/ss_100C_1v60: 2174 pins over; worst fanout26053/A 4.329 ns (at most 1)
+           fail capacitance/func/ss_100C_1v60: 64 pins over; worst u_sum0/u_macro/dout1[14]
+           224.1 fF (at most 27.56)
+   PASS  slack        45 of 45 items passed
+   FAIL  clocks       16 of 17 items passed
+           fail pending/*: nothing fails under the pending row wompoo_dpd:clocks: remove the row
+   FAIL  routing      5 of 6 items passed
+           fail pending/*: nothing fails under the pending row wompoo_dpd:routing: remove the row
+   FAIL  rtl          7 of 8 items passed
+           fail pending/*: nothing fails under the pending row wompoo_dpd:rtl: remove the row
+   FAIL  lvs          10 of 11 items passed
+           fail pending/*: nothing fails under the pending row wompoo_dpd:lvs: remove the row
+   FAIL  drc          3 of 4 items passed
+           fail pending/*: nothing fails under the pending row wompoo_dpd:drc: remove the row
+   PASS  goals        4 of 4 items passed
+   figures: ... setup_slack_ns=0.26427 hold_slack_ns=0.078593 ... wire_length_um=3.5313e+06 power_mw=118.71
+   SIGNOFF FAIL wompoo_dpd (not signed off): 21 passed; failed: rtl, macros, routing, drc,
+   lvs, clocks; open: antenna, electrical
+
+The five FAIL lines on pending rows mean that those classes pass on this
+layout: routing, DRC, LVS, the clock checks and ``rtl``. The router's own
+count of 75 after the repair stage is not what sign-off's routing check
+counts; it finds no open, short or rule break. The clock checks pass with
+the repair stage's clock buffers, which are still put in after the route
+(issue item 5 asks for the tree to be finished before it). ``macros`` failed
+because the configuration named the kit's abstract while the layout was
+made with the flow's run-time copy (gate areas on the inputs, met1 and met2
+obstructed to the edge); with the copy named under ``[[macro]]`` the check
+passes on the same database (``signoff run --only macros``), and the
+antenna count stays at 35 (``--only antenna``).
+
+The own checks (``make own-checks``) all pass on this database: the model
+tests, the four-state reset check, the floorplan check, the shift
+simulation through all eight chains, the clock-tree check in every mode and
+corner, and the view check (its notch fault of run K4 is gone with the
+stream's fix).
+
+What stays open for rev A:
+
+* Antennas: 35 nets. The repair stage's one antenna round found 153 nets
+  over the rule after its reroutes, put 1,040 diodes on them, and its
+  router run (35 min 48 s on 8 threads) left 35.
+* Slew and capacitance (``electrical``): 396 nets at the slow corner. Many
+  are nets of long-wire and fanout buffers whose routes go round an SRAM
+  (``u_capture/wire27372`` in the channel at y = 449 um drives one pin
+  484 um north across ``u_cap_obs1``, at 2.75 ns), and the capacitance
+  misses are the sum SRAMs' read outputs: ``u_sum0/u_macro/dout1[14]``
+  drives a register 34 um from its pin, but its route wanders about 1.5 mm
+  through the crowded rows above the read faces.
+
 Not run or not checked
 ----------------------
 
 * Run X1 stops at global route.
-* Run X2's route was judged without the repair stage. The final database
-  after the repair stage and the whole sign-off of run X2 (``make signoff``)
-  had not finished when this record was written, so no sign-off figure of
-  the repaired layout exists yet.
-* The setup figures after the repair stage are the stage's own, not
-  sign-off's.
+* The setup figures of the repair stage are the stage's own; sign-off's
+  are in the section above.
 * Run X2 was routed on 12 threads; the route stage's count depends on the
   thread count.
-* The APB input buffers' long nets were not checked for slew after the tree.
