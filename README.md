@@ -9,42 +9,34 @@ them into the 96-bit normal-equation sums that firmware solves for new
 coefficients. Control is a 32-bit APB3 port on its own 40 MHz clock. The block
 is one flat sky130hd hard macro with seven 512x32 SRAMs.
 
-![Routed layout of run K4: cells coloured by unit (actuator blue, Gram engine orange, coefficient store green, registers violet, APB slave red, capture teal), SRAMs dark grey, pins blue, wiring density as shading](runs/full_pass_6_k4.png)
+![Routed layout of run X2: cells coloured by unit (actuator blue, Gram engine orange, coefficient store green, registers violet, APB slave red, capture teal), SRAMs dark grey, pins blue, wiring density as shading](runs/full_pass_8_x2_final.png)
 
 The block is **not signed off**. The routed GDS that the table below
-follows is run K4 ([Full pass 6](runs/full_pass_6.rst), pictured). A whole
-`signoff` run in `func` and `shift` at all three corners judged it: 22
-checks passed, among them slack (setup +0.123 ns at the slow corner, hold
-+0.060 ns at the fast one), and the verdict is SIGNOFF OPEN. Routing, DRC,
-LVS, antennas, slew on long nets and the clock arrival of three APB port
-registers still fail. Every miss is listed in `signoff/pending` with its
-figure.
+follows is run X2 ([Full pass 8](runs/full_pass_8.rst), pictured), the
+current flow on the fixed RTL, judged by a whole `signoff` run in `func`
+and `shift` at all three corners. Routing, DRC, LVS, the clock checks,
+`rtl`, slack (setup +0.264 ns at the slow corner, hold +0.079 ns at the
+fast one) and every own check pass. Two classes stay open: 35 nets over an
+antenna rule, and slew and capacitance on 396 nets at the slow corner (long
+nets round the SRAMs, and the sum SRAMs' read outputs, whose routes wander
+through the crowded rows above their read faces). Every miss is listed in
+`signoff/pending` with its figure. Run X2 was built in pieces (its route
+on 12 threads, the rest on 8), not in one `make signoff` from a clean
+checkout, and its repair stage still puts clock buffers in after the route.
 
-[Full pass 7](runs/full_pass_7.rst) traced those misses to their causes.
-The VDD to VSS short and the wires along u_cap_tx0 came from cells that
-global placement had put into the strip north of that SRAM, whose nets
-global routing then sent across the macro; the flow now keeps that strip
-free (run E4: no global route over the SRAM). The 381 SRAM-edge wires came
-from a gap in the kit's SRAM abstract, which the run-time copy now closes.
-Routed in detail, run E4 had no violation along u_cap_tx0, but with the gap
-closed the APB input nets were left across u_sum2's south face, and LVS
-found 1,573 SRAM-edge faults and a new VDD to VSS merge there. The
-Gram engine's term read past its last entry is fixed in the RTL, so
-synthesis no longer makes unnamed register copies.
-
-[Full pass 8](runs/full_pass_8.rst) found the cause at the mouth of the
-channel east of u_sum2. The channels carry no rows, so the APB port buffers
-and their antenna diodes had been legalized 500 um from their pins, into
-rows that the coefficient store already filled to 86% of their sites. The
-APB pins now have a pocket of rows at their feet for those buffers, every
+How it got there: [Full pass 6](runs/full_pass_6.rst) (run K4) met setup
+and hold but failed routing, DRC, LVS and antennas where the APB nets fanned
+out beside u_sum2 and along u_cap_tx0. [Full pass 7](runs/full_pass_7.rst)
+traced the VDD to VSS short and the SRAM-edge wires to cells in the strip
+north of u_cap_tx0 and to a gap in the kit's SRAM abstract (both closed),
+and fixed the Gram engine's term read past its last entry in the RTL.
+[Full pass 8](runs/full_pass_8.rst) found that the APB port buffers had
+been legalized 500 um from their pins into rows that the coefficient store
+already filled; the APB pins now have a pocket of rows at their feet, every
 channel mouth above the south row is screened, and global placement runs
-twice. On the fixed RTL, global-route overflow fell from 1,846 to 398, and
-the detailed router took 35 minutes on 12 threads to 40 violations, all on
-two nets that cross the notch (run X2), where the flow before took 3.5
-hours to reach 2,288. On that route, before the repair stage, sign-off's
-DRC and LVS are clean and its `rtl` check passes. These changes have not
-yet been through a whole `make signoff`; the table says which figures come
-from which run.
+twice. Global-route overflow fell from 1,846 to 398, and the detailed
+router took 35 minutes on 12 threads where the flow before took 3.5 hours
+to reach 2,288 violations.
 
 Rev B, the late change that moves the observation bus to the south edge and
 tightens the sample-bus budgets, is a scripted ECO on rev A's routed
@@ -90,28 +82,29 @@ stood in for it is gone.
 | placed setup slack, slow corner, `func` | within about 5% of 13.02 ns (-0.65 ns) | WNS +0.905 ns, TNS 0 (-0.762 ns in Placement 2) | [Placement 3](runs/placement_3.rst) |
 | placed setup slack, slow corner, `shift` | within about 5% of 40 ns | WNS +8.441 ns, TNS 0 | [Placement 3](runs/placement_3.rst) |
 | global route overflow | none before detailed routing | 398 on the fixed RTL with the APB port pocket, the channel-mouth screens and a second global placement (run X2), missed; 1,846 with the flow before (run B); 1,405 with the mouth screens (Full pass 4, P2, which run K4 follows); 1,157 in Full pass 2, 1,178 in Global route 5, 6,727 in Global route 3 with the 0.5 ns slew limit | [Full pass 8](runs/full_pass_8.rst), [Full pass 4](runs/full_pass_4.rst), [Detailed route 2](runs/detailed_route_2.rst) |
-| detailed router violations | none | 40 after the route stage in 35 minutes on 12 threads, all on two nets that cross the notch, missed (run X2, before the repair stage; 41 in sign-off); 370, 260 of them where the APB port's nets fan out beside u_sum2 and 88 along u_cap_tx0's east edge, missed (run K4; 350 in run K3, 829 after the repair stage's two reroutes in run K, 351 after P2's 20 router iterations) | [Full pass 8](runs/full_pass_8.rst), [Full pass 6](runs/full_pass_6.rst), [Full pass 5](runs/full_pass_5.rst) |
+| detailed router violations | none | none by sign-off's routing check on run X2's final database; the router's own count after the repair stage was 75, and 40 after the route stage (35 minutes on 12 threads, all on two nets that cross the notch); 370 in run K4 | [Full pass 8](runs/full_pass_8.rst), [Full pass 6](runs/full_pass_6.rst) |
 | setup and hold after the clock tree, flow SDC | no violation | setup +0.095 ns (slow), hold +0.050 ns (fast), 770 hold buffers | [Detailed route 2](runs/detailed_route_2.rst) |
-| SRAM clock pins from the mean arrival of their registers | within 0.5 ns | u_sum1 `clk0` +0.587 ns on run K4's final database (slow), 1 of 10 pins over, missed (+0.598 ns on runs K and K3); -0.195 to +0.202 ns on Full pass 3, run E's; -0.13 to +0.15 ns after the tree (slow, estimates) | [Full pass 6](runs/full_pass_6.rst), [Full pass 3](runs/full_pass_3.rst) |
-| clock-pin slew at the typical corner | at most 150 ps | 145.07 ps, none over (run K4); 520 ps, 52 of 6,559 pins over in Full pass 3, run B | [Full pass 6](runs/full_pass_6.rst) |
-| port registers from the mean clock arrival | within 0.5 ns (core_clk), 0.75 ns (apb_clk) | core_clk 0.477 ns; apb_clk 0.963 ns at the slow corner on `u_apb/u_irq_sync/out`, 3 of 86 over, missed (run K4); -0.11 to +0.22 ns after the tree (slow) | [Full pass 6](runs/full_pass_6.rst), [Detailed route 2](runs/detailed_route_2.rst) |
+| SRAM clock pins from the mean arrival of their registers | within 0.5 ns | -0.248 to +0.021 ns at the slow corner on run X2's final database, all 10 pins in use pass (with the repair stage's clock buffers, put in after the route); u_sum1 `clk0` +0.587 ns on run K4 | `make check-clock-tree`, [Full pass 8](runs/full_pass_8.rst) |
+| clock-pin slew at the typical corner | at most 150 ps | 138.26 ps, none of 6,554 pins over (run X2) | [Full pass 8](runs/full_pass_8.rst) |
+| port registers from the mean clock arrival | within 0.5 ns (core_clk), 0.75 ns (apb_clk) | core_clk 0.483 ns, apb_clk 0.291 ns at the slow corner, none over (run X2); apb_clk 0.963 ns on run K4 | [Full pass 8](runs/full_pass_8.rst) |
 | scan | eight chains balanced within one flop | 820 to 821 flops, one lockup latch | `make scan-sim` |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the fixed RTL, the same survivors; both change no port (reasons in `signoff/pending`) | `make function` ([Full pass 7](runs/full_pass_7.rst)) |
 | coverage | 90% of lines and branches | 100% of lines (660) and of branches (332) on the fixed RTL | `make function` ([Full pass 7](runs/full_pass_7.rst)) |
-| setup slack, `func` (ss / tt / ff) | not negative | +0.123 / +2.837 / +3.741 ns (run K4; +0.088 at ss in runs K and K3, -0.056 in Full pass 3, run B) | [Full pass 6](runs/full_pass_6.rst) |
-| hold slack, `func` (ss / tt / ff) | not negative | +0.337 / +0.114 / +0.060 ns (run K4) | [Full pass 6](runs/full_pass_6.rst) |
-| setup slack, `shift` (ss / tt / ff) | not negative | +6.378 / +9.449 / +10.742 ns (run K4) | [Full pass 6](runs/full_pass_6.rst) |
-| hold slack, `shift` (ss / tt / ff) | not negative | +0.337 / +0.114 / +0.060 ns (run K4) | [Full pass 6](runs/full_pass_6.rst) |
-| antenna | no net over the rule | 144 nets after the route stage, before the repair stage's antenna round (run X2), missed; 33 nets after repair at global route and the repair stage's antenna round (run K4; 187 in run K3 with repair at global route only, 800 in Full pass 1) | [Full pass 8](runs/full_pass_8.rst), [Full pass 6](runs/full_pass_6.rst) |
-| DRC, kit deck | no marker | none on run X2's route before the repair stage; 87 markers in 7 rules (run K4; 68 in run K3, 248 in run K, 137 in Full pass 3, run B; 13,148 in Full pass 1) | [Full pass 8](runs/full_pass_8.rst), [Full pass 6](runs/full_pass_6.rst) |
-| LVS | clean | clean on run X2's route before the repair stage; 18 shorts (one VDD to VSS) and 381 wires on an SRAM's inner met1 or met2 (run K4; 7 and 466 in run K3, 24 and 487 in run K) | [Full pass 8](runs/full_pass_8.rst), [Full pass 6](runs/full_pass_6.rst) |
-| static IR drop | within 3% per rail | 0.07% (1.27 mV), with ideal supplies at the met5 pins (run K4) | [Full pass 6](runs/full_pass_6.rst) |
-| power on the workload | figure only | 122.96 mW (estimate; 56.51 mW of it SRAMs; run K4) | [Full pass 6](runs/full_pass_6.rst) |
-| hand-off views | every view matches the database, nothing in the notch | 12 views; the GDS has a met1 wire of `u_apb/_037_` and a blockage shape on layer 14/0 in the notch, missed; every other item passes (run K4) | `make check-views`, [integration notes](doc/integration.rst) |
+| setup slack, `func` (ss / tt / ff) | not negative | +0.264 / +2.594 / +3.606 ns (run X2); +0.123 at ss on run K4 | [Full pass 8](runs/full_pass_8.rst) |
+| hold slack, `func` (ss / tt / ff) | not negative | +0.392 / +0.154 / +0.079 ns (run X2) | [Full pass 8](runs/full_pass_8.rst) |
+| setup slack, `shift` (ss / tt / ff) | not negative | +6.659 / +9.434 / +10.783 ns (run X2) | [Full pass 8](runs/full_pass_8.rst) |
+| hold slack, `shift` (ss / tt / ff) | not negative | +0.392 / +0.154 / +0.079 ns (run X2) | [Full pass 8](runs/full_pass_8.rst) |
+| antenna | no net over the rule | 35 nets on run X2's final database, missed (153 before the repair stage's antenna round, 144 after the route stage); 33 on run K4 | [Full pass 8](runs/full_pass_8.rst), [Full pass 6](runs/full_pass_6.rst) |
+| slew and capacitance | within the limits at every corner | slew at 2,174 pins and capacitance at 64 at the slow corner (331 and 28 typical, 58 and 23 fast), worst 4.329 ns against 1.0 ns and 224.1 fF against 27.56 fF (run X2), missed | [Full pass 8](runs/full_pass_8.rst) |
+| DRC, kit deck | no marker | none on run X2's final database (density not checked by the command); 87 markers on run K4 | [Full pass 8](runs/full_pass_8.rst), [Full pass 6](runs/full_pass_6.rst) |
+| LVS | clean | clean on run X2's final database, SRAM edges included; 18 shorts and 381 SRAM-edge wires on run K4 | [Full pass 8](runs/full_pass_8.rst), [Full pass 6](runs/full_pass_6.rst) |
+| static IR drop | within 3% per rail | 0.071% (1.28 mV, VSS), with ideal supplies at the met5 pins (run X2) | [Full pass 8](runs/full_pass_8.rst) |
+| power on the workload | figure only | 118.71 mW (estimate, the SRAMs from their typical Liberty; run X2) | [Full pass 8](runs/full_pass_8.rst) |
+| hand-off views | every view matches the database, nothing in the notch | every item passes on run X2's views (`make check-views`); on run K4 the GDS had a met1 wire and a blockage shape in the notch | `make check-views`, [Full pass 8](runs/full_pass_8.rst), [integration notes](doc/integration.rst) |
 | rev B ECO, cells added, resized or moved | at most 1,500 | 162 added (`buf_16`), 50 removed, none resized or moved, by sign-off's frozen figures (rev B ECO 1, attempt B, on run K4) | [Rev B ECO 1](runs/revb_eco_1.rst) |
 | rev B clock tree | unchanged | no clock cell added, resized or moved; sign-off's frozen `clock_tree` passes (attempt B) | [Rev B ECO 1](runs/revb_eco_1.rst) |
 | rev B setup slack, `func_revb` (ss / tt / ff) | not negative | -3.891 / -0.191 / +1.748 ns on observation inputs, missed: 13 of the ECO's 187 nets were detoured round the column (attempt B) | [Rev B ECO 1](runs/revb_eco_1.rst) |
-| cells and area after routing | figure only | 81,542 synthesized cells, 94,221 placed, 675,640 um2 of standard cells, 60.68% by sign-off's own measure (run K4) | [Full pass 6](runs/full_pass_6.rst) |
+| cells and area after routing | figure only | 78,537 cells by sign-off's count (buffers and ties aside), 657,607 um2 of standard cells (run X2) | [Full pass 8](runs/full_pass_8.rst) |
 
 ## Using the repository
 
@@ -185,12 +178,12 @@ count.
 * The layout of the current flow (run X2, [Full pass 8](runs/full_pass_8.rst))
   reads -1.513 ns of setup at the slow corner at global route, on paths
   from `u_cap_obs0`'s read data (launched on the falling edge) to
-  `u_capture/gram_obs_word`; the repair stage's two rounds bring it to
-  +0.229 ns on the stage's own extraction, which sign-off has not yet
-  confirmed. Its global routes still cross the notch on two nets, which the
-  router leaves shorted against the notch's obstructions, and the repair
-  stage's reroutes left about 30 more violations above `u_sum1`'s read face.
-  Whether the second global placement's gain comes from moving the
+  `u_capture/gram_obs_word`; the repair stage's two rounds after the route
+  bring it to +0.264 ns in sign-off. At global route two nets cross the
+  notch, and the route stage leaves them shorted against its obstructions;
+  the repair stage's reroutes cleared them (sign-off's routing, DRC and view
+  checks pass), but the router still counted 75 violations of its own at
+  the end. Whether the second global placement's gain comes from moving the
   coefficient store or from placing twice is not known.
 * The repair stage after routing leaves slew repair out by default. On the
   whole design it resized 567 cells, moved them up to 121.9 um, and its
