@@ -123,3 +123,5 @@ export COEF_REGION_WIDTH ?= 0
 export COEF_SEED_SIZE ?= 500 500
 # 1 holds the moved cells in that box during the second global placement
 export COEF_SEED_HOLD ?= 0
+# Overflow at which the second global placement stops (the placer's own default is 0.1)
+export COEF_SEED_OVERFLOW ?= 0.1
