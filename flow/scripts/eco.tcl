@@ -262,35 +262,11 @@ for {set round 2} {$round <= $::env(ECO_ROUNDS) && $unwired > 0} {incr round} {
   set unwired [repair_round $block $round]
 }
 
-# Route on where the reroutes left violations
-# A reroute stops after ECO_ROUTE_ITERATIONS, before the router's later
-# iterations, which rip up more. On run K's repaired database a further
-# router run took the count from 855 to 356 in 83 minutes on 4 threads
-# (Full pass 6, run K3).
-if {$::env(ECO_CLEANUP_ITERATIONS) > 0} {
-  write_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_before_cleanup.odb
-  detailed_route -output_drc $reports/eco_cleanup_drc.rpt \
-    -droute_end_iter $::env(ECO_CLEANUP_ITERATIONS) -verbose 1
-}
-
-# Save the rerouted database before antenna repair
-# A stopped stage would otherwise leave nothing of the reroute.
-write_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_before_antennas.odb
-
-# Repair the antennas that remain and route on
+# Put antenna diodes on the nets that break a rule
 # Every placed cell is locked, so that legalization can move only the new
 # diodes, and the stage fails if a cell that was there before has moved.
-# The diodes' nets are routed among wires that stay, so the router needs its
-# later iterations: after 1,060 diodes a reroute of 11 iterations ended at
-# 2,824 violations against 768 (Full pass 3, run C), while 908 diodes on K3's
-# database and 21 iterations ended at 373 against 356, with 33 nets over the
-# rule against 187 (Full pass 6, run K4).
-# Up to ECO_ANTENNA_REPAIR rounds run, each while nets still break a rule:
-# the reroute after one round took 153 nets to 35 (Full pass 8, run X2), and
-# a rerouted long net can break the rule again.
-set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
-for {set antenna_round 1} {$antenna_round <= $::env(ECO_ANTENNA_REPAIR) && [check_antennas]} {incr antenna_round} {
-  puts "eco: antenna round $antenna_round"
+proc antenna_diodes {block} {
+  set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
   set before_antennas [cell_records $block]
   set locked {}
   foreach inst [$block getInsts] {
@@ -313,6 +289,44 @@ for {set antenna_round 1} {$antenna_round <= $::env(ECO_ANTENNA_REPAIR) && [chec
   if {$moved > 0} {
     error "eco: antenna repair moved $moved locked cells"
   }
+}
+
+# Repair antennas in rounds, each while nets still break a rule
+# The diodes' nets are routed among wires that stay, so the router needs its
+# later iterations: after 1,060 diodes a reroute of 11 iterations ended at
+# 2,824 violations against 768 (Full pass 3, run C), while 908 diodes on K3's
+# database and 21 iterations ended at 373 against 356, with 33 nets over the
+# rule against 187 (Full pass 6, run K4). In Full pass 8, run X2, one round
+# after the last router run took 153 nets to 35 and its router run took 36
+# minutes on 8 threads. The first round therefore comes before the last
+# router run and is routed by it; each further round, up to
+# ECO_ANTENNA_REPAIR in all, has a router run of its own.
+set antenna_round 0
+if {$::env(ECO_ANTENNA_REPAIR) > 0 && $::env(ECO_CLEANUP_ITERATIONS) > 0 && [check_antennas]} {
+  incr antenna_round
+  puts "eco: antenna round $antenna_round, routed by the last router run"
+  antenna_diodes $block
+}
+
+# Route on where the reroutes left violations
+# A reroute stops after ECO_ROUTE_ITERATIONS, before the router's later
+# iterations, which rip up more. On run K's repaired database a further
+# router run took the count from 855 to 356 in 83 minutes on 4 threads
+# (Full pass 6, run K3).
+if {$::env(ECO_CLEANUP_ITERATIONS) > 0} {
+  write_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_before_cleanup.odb
+  detailed_route -output_drc $reports/eco_cleanup_drc.rpt \
+    -droute_end_iter $::env(ECO_CLEANUP_ITERATIONS) -verbose 1
+}
+
+# Save the rerouted database before further antenna rounds
+# A stopped stage would otherwise leave nothing of the reroute.
+write_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_before_antennas.odb
+
+while {$antenna_round < $::env(ECO_ANTENNA_REPAIR) && [check_antennas]} {
+  incr antenna_round
+  puts "eco: antenna round $antenna_round"
+  antenna_diodes $block
   detailed_route -output_drc $reports/eco_route_drc.rpt \
     -droute_end_iter [expr {max($::env(ECO_ROUTE_ITERATIONS), $::env(ECO_CLEANUP_ITERATIONS))}] -verbose 1
 }
