@@ -323,6 +323,39 @@ What stays open for rev A:
   drives a register 34 um from its pin, but its route wanders about 1.5 mm
   through the crowded rows above the read faces.
 
+Rev B on run X2
+---------------
+
+``make signoff`` went on to rev B: the ECO script on run X2's final
+database (the observation pins moved to the south slot, 25
+pins on met2 from x = 709.09 to 756.93 um, each path rebuffered in 5 to 7
+stages over about 1.5 mm), then sign-off of rev B and its own checks.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+           (clock_tree, placement, pins, outline: 0 changes outside the ECO's list)
+   goals eco_cells_changed | 157 (at most 1500)
+   goals observation_budget_slack_ns | 0.26427 (at least 0)
+   slack setup/func_revb/ss_100C_1v60 | 0.26427 ns; hold/func_revb/ff_n40C_1v95 | 0.078593 ns
+   OPEN  antenna      0 of 1 items passed: 37 nets break an antenna rule
+   OPEN  electrical   7 of 19 items passed: slew 2187 pins over at ss, capacitance 64
+   FAIL  macros       (the kit abstract named; fixed as for rev A)
+   routing, drc, lvs, rtl, slack, clocks, goals: only stale pending rows fail
+   SIGNOFF FAIL wompoo_dpd_revb (not signed off)
+
+Rev B now meets its observation budget (run K4's rev B missed it by
+3.891 ns, with 13 nets detoured round the column), changes 157 cells, and
+leaves the clock tree, every other pin and the outline as they were. Its
+own checks pass (four-state reset check, floorplan with the observation
+pins on the south edge, shift simulation through all eight chains on the
+rev B netlist, clock-tree check in every mode and corner). What stays open
+is rev A's: antennas and slew and capacitance.
+
+``make signoff`` from the views on took 76 minutes on 8 threads (views,
+sign-off of rev A, own checks, rev B ECO, its sign-off and own checks).
+The figures that sign-off wrote (``--record``) are in ``runs/signoff.csv``.
+
 Not run or not checked
 ----------------------
 

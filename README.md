@@ -40,10 +40,11 @@ to reach 2,288 violations.
 
 Rev B, the late change that moves the observation bus to the south edge and
 tightens the sample-bus budgets, is a scripted ECO on rev A's routed
-database (`make eco-revb`). On run K4 it added 162 cells, resized or moved
-none and left the clock tree unchanged, but missed observation setup by
-3.891 ns at the slow corner, because 13 of its nets were detoured round the
-SRAM column ([Rev B ECO 1](runs/revb_eco_1.rst)). The hand-off views of both
+database (`make eco-revb`). On run X2 it changed 157 cells, left the clock
+tree, every other pin and the outline unchanged, and met its observation
+budget (+0.264 ns at the slow corner, the same as rev A's worst path); its
+own checks pass, and it shares rev A's open antenna (37 nets) and slew
+misses ([Full pass 8](runs/full_pass_8.rst)). The hand-off views of both
 revisions build with `make views` and `make views-revb`, and the
 [integration notes](doc/integration.rst) describe them.
 
@@ -101,9 +102,9 @@ stood in for it is gone.
 | static IR drop | within 3% per rail | 0.071% (1.28 mV, VSS), with ideal supplies at the met5 pins (run X2) | [Full pass 8](runs/full_pass_8.rst) |
 | power on the workload | figure only | 118.71 mW (estimate, the SRAMs from their typical Liberty; run X2) | [Full pass 8](runs/full_pass_8.rst) |
 | hand-off views | every view matches the database, nothing in the notch | every item passes on run X2's views (`make check-views`); on run K4 the GDS had a met1 wire and a blockage shape in the notch | `make check-views`, [Full pass 8](runs/full_pass_8.rst), [integration notes](doc/integration.rst) |
-| rev B ECO, cells added, resized or moved | at most 1,500 | 162 added (`buf_16`), 50 removed, none resized or moved, by sign-off's frozen figures (rev B ECO 1, attempt B, on run K4) | [Rev B ECO 1](runs/revb_eco_1.rst) |
-| rev B clock tree | unchanged | no clock cell added, resized or moved; sign-off's frozen `clock_tree` passes (attempt B) | [Rev B ECO 1](runs/revb_eco_1.rst) |
-| rev B setup slack, `func_revb` (ss / tt / ff) | not negative | -3.891 / -0.191 / +1.748 ns on observation inputs, missed: 13 of the ECO's 187 nets were detoured round the column (attempt B) | [Rev B ECO 1](runs/revb_eco_1.rst) |
+| rev B ECO, cells added, resized or moved | at most 1,500 | 157 by sign-off's frozen figures, none outside the ECO's list (run X2); 162 added on run K4 | [Full pass 8](runs/full_pass_8.rst), [Rev B ECO 1](runs/revb_eco_1.rst) |
+| rev B clock tree | unchanged | sign-off's frozen `clock_tree`: 0 changes (run X2) | [Full pass 8](runs/full_pass_8.rst) |
+| rev B setup slack, `func_revb` (ss / tt / ff) | not negative | +0.264 / +2.661 / +3.654 ns (run X2); -3.891 ns at ss on run K4 | [Full pass 8](runs/full_pass_8.rst), [Rev B ECO 1](runs/revb_eco_1.rst) |
 | cells and area after routing | figure only | 78,537 cells by sign-off's count (buffers and ties aside), 657,607 um2 of standard cells (run X2) | [Full pass 8](runs/full_pass_8.rst) |
 
 ## Using the repository
