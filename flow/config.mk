@@ -109,6 +109,10 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export MOUTH_SCREEN_DEPTH ?= 60
 export MOUTH_SCREEN_MARGIN ?= 20
 export MOUTH_SCREEN_DENSITY ?= 60
+# Sum SRAMs' read faces: cells capped at FACE_SCREEN_DENSITY percent of the
+# sites within FACE_SCREEN_DEPTH um of the row halo (0 leaves them open)
+export FACE_SCREEN_DEPTH ?= 0
+export FACE_SCREEN_DENSITY ?= 50
 # Band under the notch: cell cap in percent of its sites (0 leaves it open)
 export NOTCH_BAND_DENSITY ?= 0
 # Strip north of u_cap_tx0 kept free in global placement (Full pass 7, run E4)

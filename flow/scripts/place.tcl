@@ -184,6 +184,36 @@ if {$::env(MOUTH_SCREEN_DEPTH) > 0} {
   puts "place: $screens channel mouths screened"
 }
 
+# Thin out the cells along the sum SRAMs' read faces
+# Each sum SRAM's read port has its pins along its north edge, under the
+# Gram engine's rows. With those rows full, global routing found no way up
+# from some pins and sent their nets round: sum0_p1_rdata[14], whose
+# register stands 34 um from its pin, had a guide and a wire of 1,149 um and
+# missed the SRAM's capacitance limit eightfold (Full pass 8, run X2). A
+# partial blockage FACE_SCREEN_DEPTH um deep over each read face caps the
+# cells there at FACE_SCREEN_DENSITY percent of the sites (0 leaves it out).
+if {$::env(FACE_SCREEN_DEPTH) > 0} {
+  set faces 0
+  dict for {name inst} [sram_instances $block] {
+    if {![string match u_sum* $name]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set face [box_inside $block [list [$box xMin] [$box yMax] [$box xMax] \
+      [expr {[$box yMax] + [to_dbu $block [expr {$::env(MACRO_ROW_HALO) + $::env(FACE_SCREEN_DEPTH)}]]}]]]
+    if {$face eq "" || ![has_rows $block $face]} {
+      error "place: no rows along $name's read face"
+    }
+    set blockage [odb::dbBlockage_create $block {*}$face]
+    $blockage setSoft
+    $blockage setMaxDensity $::env(FACE_SCREEN_DENSITY)
+    incr faces
+    puts [format "place: %s%% screen along %s's read face: %s" $::env(FACE_SCREEN_DENSITY) $name \
+      [lmap value $face {format %.2f [to_um $block $value]}]]
+  }
+  puts "place: $faces read faces screened"
+}
+
 # Screen the band between the south row and the notch
 # Global placement packed it with the coefficient store and the actuator, and
 # once repair and hold buffers were added global routing overflowed there and
