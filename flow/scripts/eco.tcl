@@ -248,8 +248,16 @@ proc misses_timing {} {
 # Repair in rounds
 # The first round repairs on the route stage's wires. A round after it starts
 # from the wires of the round before, extracted again, so that it sees the
-# cells and wires that the round before added.
-set unwired [repair_round $block 1]
+# cells and wires that the round before added. With the clock steps and the
+# repairs done at global route, the first round runs only where the route
+# stage's extracted wires still miss setup at the slow corner or hold at the
+# fast one, so that a route that meets timing is left as it is.
+if {$::env(GLOBAL_ROUTE_CLOCK_REPAIR) && ![misses_timing]} {
+  puts "eco: the route meets setup and hold on its extracted wires; no repair round"
+  set unwired 0
+} else {
+  set unwired [repair_round $block 1]
+}
 for {set round 2} {$round <= $::env(ECO_ROUNDS) && $unwired > 0} {incr round} {
   set round_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_round_[expr {$round - 1}].odb
   write_db $round_db

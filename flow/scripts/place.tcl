@@ -461,7 +461,7 @@ if {$::env(COEF_SEED_SIZE) ne ""} {
 
   set start [clock seconds]
   # Held, the moved cells keep the overflow from falling below about 0.117,
-  # and global placement then diverged (GPL-0305, Full pass 8, run X4), so
+  # and global placement then diverged (GPL-0305, Full pass 9, run X4), so
   # the run may stop at a higher overflow and leave the rest to legalization.
   global_placement -skip_initial_place {*}$timing {*}$routability -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) \
     -overflow $::env(COEF_SEED_OVERFLOW) \

@@ -63,8 +63,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # Keep the global routes' parasitics of the nets that the repair leaves
     # alone, and estimate those that it changes from their placement, as the
     # repair stage does. With global-route parasitics for the changed nets,
-    # setup repair of 10 endpoints made no move in its first 5 minutes (Full
-    # pass 8, run X3), and insert_buffer stopped the session in the detailed
+    # setup repair of 10 endpoints made no move in about 8 minutes (Full
+    # pass 9, run X3), and insert_buffer stopped the session in the detailed
     # placer (pointOffMacro, Full pass 7, run G2).
     est::set_parasitics_src placement
 
