@@ -38,13 +38,21 @@ export HOLD_SLACK_MARGIN ?= 0.05
 # where the coefficient store meets its muxes in the band. The flow routes on
 # and leaves that to the detailed router.
 export GLOBAL_ROUTE_ADJUSTMENTS ?= met1 0.3 met2 0.25 met3 0.1 met4 0.1
-# Repair at global route is left out: with global-route parasitics, hold repair
-# of 162 endpoints had not finished its first pass after 10 minutes (Full pass 1).
-export GLOBAL_ROUTE_REPAIR ?= 0
-export GLOBAL_ROUTE_REPAIR_DESIGN ?= 0
-export GLOBAL_ROUTE_CLOCK_REPAIR ?= 0
-export GLOBAL_ROUTE_SETUP_MARGIN ?= $(SETUP_SLACK_MARGIN)
-export GLOBAL_ROUTE_HOLD_MARGIN ?= $(HOLD_SLACK_MARGIN)
+# Repair at global route, inside one incremental global route: the clock
+# steps (GLOBAL_ROUTE_CLOCK_REPAIR), slew and capacitance on the nets over a
+# limit (GLOBAL_ROUTE_REPAIR_DESIGN = 2), then setup and hold, with the nets
+# that it changes estimated from their placement. On run X2's tree database
+# it took setup at the slow corner from -1.906 to +0.051 ns and hold at the
+# fast one from -0.278 to +0.072 ns, and the detailed route then ended at one
+# violation, none in the notch, in 47 minutes on 12 threads (Full pass 9, run
+# X7). With the changed nets timed on global-route parasitics, setup repair
+# made no move in 8 minutes (run X3), and repair_design on every net had not
+# finished after 27 minutes (Full pass 7, run G1).
+export GLOBAL_ROUTE_REPAIR ?= 1
+export GLOBAL_ROUTE_REPAIR_DESIGN ?= 2
+export GLOBAL_ROUTE_CLOCK_REPAIR ?= 1
+export GLOBAL_ROUTE_SETUP_MARGIN ?= 0.3
+export GLOBAL_ROUTE_HOLD_MARGIN ?= 0.1
 export GLOBAL_ROUTE_ALLOW_CONGESTION ?= 1
 # The router stops after 20 iterations, so that a route that does not converge
 # still leaves a database to judge. Through the overflow of Global route 3 the

@@ -100,3 +100,46 @@ but breaks the route, as it did in *Full pass 5* (run K2): the repaired
 nets are rerouted among the wires that stay. It stays off; the misses have
 to be repaired before the detailed route.
 
+Runs X6 and X7: repair at global route
+--------------------------------------
+
+Both start from run X2's tree database, route globally as run X2 did (398
+overflow, 4.79 m), and then repair inside one incremental global route:
+the clock steps that the repair stage ran after the route (buffers for slow
+clock pins, delay buffers for SRAM clock pins that arrive early against
+their registers, and for early port registers), then, in run X7 only, slew
+and capacitance on the nets over a limit, then setup (0.3 ns margin) and
+hold (0.1 ns). The nets that the repair leaves alone keep their global-route
+parasitics; the ones that it changes are estimated from their placement, as
+in the repair stage. The clock steps ran without the crash of run G2
+(*Full pass 7*), which had estimated the changed nets from the global routes.
+
+.. list-table:: Worst slack at global route, slow corner setup / fast corner hold (ns)
+   :header-rows: 1
+
+   * - step
+     - run X6
+     - run X7
+   * - after global routing
+     - -1.906 / -0.278
+     - -1.906 / -0.278
+   * - after the clock steps (39 clock buffers, 2 drivers sized up)
+     - -2.208 / -0.237
+     - -2.208 / -0.237
+   * - slew and capacitance on 166 nets over a limit (339 pins)
+     - not run
+     - 75 cells resized, 5 buffers
+   * - after setup and hold repair
+     - -1.606 / -0.017 (276 hold buffers)
+     - -0.449 / -0.077 (277 hold buffers)
+   * - after antenna repair (jumpers and 4,801 diodes in run X7)
+     - -1.713 / -0.053
+     - +0.051 / +0.072
+
+In run X6 setup repair resized 6 cells and stopped: the worst path runs
+from ``u_cap_obs0``'s read data, launched on the falling edge, through a
+``buf_2`` long-wire buffer (``u_capture/wire27380``) that drives 0.516 pF
+with a 3.92 ns edge, round ``u_cap_obs1`` to ``u_capture``'s mux in the
+transmit entry gap. Run X7's slew repair sized that buffer up, and the path
+met timing.
+
