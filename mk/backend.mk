@@ -112,7 +112,12 @@ export ECO_SRAM_CLOCK_STAGES ?= 4
 # buffer of their own, one for each net (flow/scripts/clock_pin_slew.tcl; 0
 # leaves it out). Sign-off allows 150 ps at the typical corner, where the
 # pins over it read 1.55 to 1.62 times less than at the slow one (Full pass 3).
-export ECO_CLOCK_PIN_SLEW ?= 0.23
+# Run at global route with 0.23 ns, the step left 7 pins over 150 ps at the
+# typical corner in sign-off (worst 192.34 ps, u_gram/read_data[0][47], Full
+# pass 9, run X7): routed, those edges are at least 28% slower than the
+# global routes' estimate had them (192 ps where it had at most 150), so the
+# threshold is 0.23 ns less about that share. Not yet run at this setting.
+export ECO_CLOCK_PIN_SLEW ?= 0.17
 export ECO_CLOCK_PIN_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
 export ECO_CLOCK_PIN_DRIVER ?= sky130_fd_sc_hd__clkbuf_16
 export ECO_CLOCK_PIN_GROUP ?= 6

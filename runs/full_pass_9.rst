@@ -143,3 +143,37 @@ with a 3.92 ns edge, round ``u_cap_obs1`` to ``u_capture``'s mux in the
 transmit entry gap. Run X7's slew repair sized that buffer up, and the path
 met timing.
 
+Run X7 routed in detail
+-----------------------
+
+``make signoff`` went on from run X7's global route on 12 threads. The
+route stage's 20 router iterations took 47 minutes 30 seconds (beside other
+runs) and ended at one violation (a met2 spacing on ``u_act/_17718_`` at
+x = 2,153 um, y = 510.7 um). Its guides still enter the notch on 8 nets
+(more than 5 um inside it both ways; 9 in run X2, 12 in run X6), but none
+of the router's remaining violations lies there: run X2's route stage had
+left 40 over the notch, run X6's 77 (72 over the notch, on two nets).
+
+.. code-block:: text
+
+   run X2 route stage: 73377 51013 48341 16992 4879 1880 953 595 289 171 47 24 24 18 18 18 16 47 40 40 40
+   run X6 route stage: 74305 52405 47541 15756 4657 1802 988 612 530 416 190 74 44 33 33 33 25 98 77 77 77
+   run X7 route stage: 72336 50998 48092 16814 5164 1811 1049 677 566 423 114 88 49 40 40 37 37 89 25 25 1
+
+The repair stage then extracted the routed wires. Setup read -1.538 ns at
+the slow corner, worse than the +0.051 ns of global route, on APB read data
+into ``u_regs/access_rdata[17]`` and on ``u_sum1``'s write data
+(``din0[11]``, -0.696 ns): the detailed routes of these nets are longer
+than their global routes. Its first round added 22 cells and took the wires
+off 102 nets; rerouted and extracted again it read +0.376 ns setup and
++0.097 ns hold, so no second round ran. The run X2 repair stage's first
+round had added 244 cells and rerouted 1,067 nets.
+
+The antenna repair then ran in its new order: 153 nets over the rule got
+1,161 diodes before the last router run, which routed them with the rest
+(28 minutes 20 seconds, ending at 24 violations); 55 nets were still over,
+and a second round put 507 diodes on them, whose router run (21 minutes 30
+seconds) ended at 24 violations with 18 nets still over the rule by the
+stage's check. Extracted at the end: setup +0.383 ns (slow), hold +0.100 ns
+(fast). The stage took 73 minutes on 12 threads (run X2's: 85 on 8).
+

@@ -306,11 +306,38 @@ the record says otherwise.
      - not measured
      - full_pass_8.rst
    * - full pass 8, X2
-     - global route, X1 and a second global placement
-     - -1.513
-     - -4.240
-     - -0.239 (ff)
+     - global route, X1 and a second global placement; then routed, repaired and signed off (``make signoff`` from the route on)
+     - -1.513 at global route; +0.264 in sign-off
+     - -4.240; 0 in sign-off
+     - -0.239 (ff); +0.079 (ff) in sign-off
      - 398
+     - 0 markers; routing, LVS, clocks, rtl and every own check pass; 35 antenna nets, 396 nets over a slew or capacitance limit
+     - 657,607 (final)
+     - full_pass_8.rst
+   * - full pass 9, X4b
+     - global route, the coefficient store held at the notch's corner in the second global placement
+     - -14.724
+     - -1,058.769
+     - -1.087 (ss)
+     - 139,396
      - not routed
      - not measured
-     - full_pass_8.rst
+     - full_pass_9.rst
+   * - full pass 9, X5
+     - run X2's route, repair stage with slew and capacitance repair
+     - +0.455 (stage's extraction)
+     - 0
+     - +0.094 (ff)
+     - n/a
+     - 1,442 router violations
+     - not measured
+     - full_pass_9.rst
+   * - full pass 9, X7
+     - run X2's tree, repair at global route (clock steps, slew and capacitance, setup, hold), routed and repaired
+     - +0.051 at global route; -1.538 on the routed wires; +0.376 after the repair stage's first round
+     - 0 at global route
+     - +0.072 (ff) at global route
+     - 398 (before the repair)
+     - 1 router violation after the route stage
+     - not measured
+     - full_pass_9.rst

@@ -193,8 +193,11 @@ count.
   (`ECO_REPAIR_DESIGN = 2`) it took the misses from 1,842 pins to 801 on
   the stage's extraction, but setup fell to -3.160 ns after the first round
   and -1.024 ns after the second, and the reroutes ended at 4,038
-  violations against run K's 1,708 (Full pass 5, run K2). The slew misses, on long nets that input-port and repair buffers
-  drive, stay until repair sees routed lengths before the router.
+  violations against run K's 1,708 (Full pass 5, run K2). On run X2's route
+  it took the misses from 2,358 pins to 593 and met setup and hold, but the
+  router ended at 1,442 violations against 75 (Full pass 9, run X5). The
+  slew misses, on long nets that input-port and repair buffers drive, stay
+  until repair sees routed lengths before the router.
 * The repair stage's reroute sends a changed net round crowded rows: after
   run K's first round a net whose driver setup repair had sized up and
   legalization had moved 23 um took 3,450 um of wire where it had taken
@@ -255,12 +258,15 @@ count.
   (GPL-0302), since the channels' soft blockages leave less free area than
   `PLACE_DENSITY` assumes, so the setting (0.50) has no effect; a run at 0.58
   repeated run E4 exactly (Full pass 7, run E8).
-* Repair at global route is not used. With global-route parasitics,
-  `repair_design` had not finished its first 7,900 nets after 27 minutes,
-  nor after 30 with all but the 216 nets over a limit held, and the clock
-  steps' `insert_buffer` stopped the session (Full pass 7, runs G1 to G3).
-  Setup, hold, slew and capacitance are repaired after the tree on
-  placement parasitics, and after routing on extracted ones.
+* Repair at global route now runs by default (clock steps, slew and
+  capacitance on the nets over a limit, setup and hold), with the nets that
+  it changes estimated from their placement. On run X2's tree it met setup
+  and hold at global route, and the route stage ended at one violation
+  (Full pass 9, run X7), but the detailed routes of some nets are longer
+  than their global routes: extracted after the route, setup read -1.538 ns
+  at the slow corner, and the repair stage's first round (22 cells) was
+  still needed. This default has run only from run X2's tree database, not
+  from a clean checkout.
 * Antenna repair at global route inserts 3,973 diodes; with them the router
   carries 1.4 to 7.6 times the violations of a route without them from its
   fifth iteration on, its late iterations take up to 43 minutes each, and it
