@@ -177,3 +177,91 @@ seconds) ended at 24 violations with 18 nets still over the rule by the
 stage's check. Extracted at the end: setup +0.383 ns (slow), hold +0.100 ns
 (fast). The stage took 73 minutes on 12 threads (run X2's: 85 on 8).
 
+Run X7's sign-off
+-----------------
+
+``make signoff`` went on from the repair stage (final stage, GDS, views and
+a whole ``signoff run`` on 12 threads):
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed
+           fail nets: 18 nets break an antenna rule: net24275 on met3 at
+           u_act/sample[0]$_DFF_P_/D (ratio 9776.10, at most 9407.24), ...
+   OPEN  electrical   7 of 19 items passed
+           fail slew/func/ss_100C_1v60: 2184 pins over; worst u_sum0/u_macro/din0[18] 3.001 ns (at most 1)
+           fail capacitance/func/ss_100C_1v60: 33 pins over; worst u_sum1/u_macro/dout1[4] 265.3 fF (at most 27.56)
+   PASS  slack        45 of 45 items passed
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/tt_025C_1v80: 192.34 ps (at most 150), u_gram/read_data[0][47]$_DFFE_PP_/CLK; 7 of 6554 pins over
+   PASS  routing      5 of 5 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   figures: ... setup_slack_ns=0.36157 hold_slack_ns=0.086144 ... wire_length_um=3.5182e+06 power_mw=118.69
+   SIGNOFF FAIL wompoo_dpd (not signed off): 26 passed; failed: clocks; open: antenna, electrical
+
+.. list-table:: Runs X2 and X7 in sign-off
+   :header-rows: 1
+
+   * - 
+     - run X2 (repairs after the route)
+     - run X7 (repairs at global route)
+   * - setup ss / tt / ff (``func``, ns)
+     - +0.264 / +2.594 / +3.606
+     - +0.362 / +2.891 / +3.777
+   * - hold ss / tt / ff (``func``, ns)
+     - +0.392 / +0.154 / +0.079
+     - +0.278 / +0.094 / +0.086
+   * - router violations after the route stage
+     - 40 (35 min, 12 threads)
+     - 1 (47 min, 12 threads, beside other runs)
+   * - repair stage: cells added in round 1, nets rerouted
+     - 244, 1,067
+     - 22, 102
+   * - antenna nets
+     - 35
+     - 18
+   * - slew / capacitance pins over, slow corner
+     - 2,174 / 64
+     - 2,184 / 33
+   * - clock-pin slew, typical corner
+     - 138.26 ps, none over
+     - 192.34 ps, 7 pins over
+   * - routing, DRC, LVS, ``rtl``
+     - pass
+     - pass
+
+Repair at global route takes the clock buffers and all but 22 repair
+cells out of the repair stage, and the route stage leaves almost nothing to
+clean, but it moves the clock-pin slew step onto the global routes'
+estimates, which were at least 28% optimistic for 7 pins: the step's
+threshold is now 0.17 ns at the slow corner in place of 0.23 ns (not yet
+run). The slew misses did not change: the global routes' parasitics showed
+only 339 pins over a limit, while sign-off finds 2,184 on the routed wires.
+
+The own checks and rev B of run X7 were still running when this pass was
+recorded.
+
+Run X8: screens along the sum SRAMs' read faces
+-----------------------------------------------
+
+Run X8 repeats run X7's flow from placement with a 50% cell cap over the
+20 um of rows above each sum SRAM's read face (``FACE_SCREEN_DEPTH``), so
+that the read pins find tracks up through the Gram engine's rows. At global
+route it overflowed 319 times with 4.75 m of wire (run X2's placement: 398
+and 4.79 m), and after the repairs there setup read +0.295 ns at the slow
+corner and hold -0.025 ns at the fast one. It was not routed in detail this
+pass; the screen stays off by default until a routed run judges it.
+
+Not run or not checked
+----------------------
+
+* No run of this pass started from a clean checkout; each reused run X2's
+  databases up to the stage named in the table, so the new defaults
+  (repair at global route, the clock-pin slew threshold of 0.17 ns, the
+  repair stage's first round only where timing misses) have not run in one
+  ``make signoff``, and the last two not at all.
+* Runs X7 and X8 ran beside other runs; their stage times are not the
+  flow's times on an idle machine.
+* Run X8 stops at global route.
