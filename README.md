@@ -38,6 +38,18 @@ twice. Global-route overflow fell from 1,846 to 398, and the detailed
 router took 35 minutes on 12 threads where the flow before took 3.5 hours
 to reach 2,288 violations.
 
+[Full pass 9](runs/full_pass_9.rst) moved the clock steps and the slew,
+capacitance, setup and hold repairs from after the route to global route,
+which is now the default. From run X2's tree (run X7) the route stage ended
+at one violation, the repair stage after it added 22 cells where run X2's
+added 244, and sign-off passed 26 checks, DRC, LVS, routing, `rtl` and
+slack among them (setup +0.362 ns, hold +0.086 ns); 18 nets still break an
+antenna rule, the slew misses are unchanged (2,184 pins at the slow
+corner), and 7 clock pins miss the 150 ps clock slew at the typical corner,
+since the clock-pin step now works on the global routes' estimates (its
+threshold is lowered, not yet run). The new defaults have not yet run from
+a clean checkout in one `make signoff`.
+
 Rev B, the late change that moves the observation bus to the south edge and
 tightens the sample-bus budgets, is a scripted ECO on rev A's routed
 database (`make eco-revb`). On run X2 it changed 157 cells, left the clock
