@@ -243,6 +243,12 @@ only 339 pins over a limit, while sign-off finds 2,184 on the routed wires.
 The own checks and rev B of run X7 were still running when this pass was
 recorded.
 
+.. figure:: full_pass_9_x7_final.png
+
+   Run X7's final layout: cells coloured by unit (actuator blue, Gram
+   engine orange, coefficient store green, registers violet, APB slave red,
+   capture teal), SRAMs dark grey, pins blue, wiring density as shading.
+
 Run X8: screens along the sum SRAMs' read faces
 -----------------------------------------------
 
@@ -252,7 +258,15 @@ that the read pins find tracks up through the Gram engine's rows. At global
 route it overflowed 319 times with 4.75 m of wire (run X2's placement: 398
 and 4.79 m), and after the repairs there setup read +0.295 ns at the slow
 corner and hold -0.025 ns at the fast one. It was not routed in detail this
-pass; the screen stays off by default until a routed run judges it.
+pass; the screen stays off by default until a routed run judges it. Its
+global-route picture still shows overflow (red) along the tops of the sum
+SRAMs and in a column at the east end of the band under the notch, where
+the coefficient store sits.
+
+.. figure:: full_pass_9_x8_grt.png
+
+   Run X8 at global route: cells by unit as above, global routes as
+   shading, overflowing gcells in red.
 
 Not run or not checked
 ----------------------
