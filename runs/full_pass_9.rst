@@ -257,8 +257,10 @@ Run X8 repeats run X7's flow from placement with a 50% cell cap over the
 that the read pins find tracks up through the Gram engine's rows. At global
 route it overflowed 319 times with 4.75 m of wire (run X2's placement: 398
 and 4.79 m), and after the repairs there setup read +0.295 ns at the slow
-corner and hold -0.025 ns at the fast one. It was not routed in detail this
-pass; the screen stays off by default until a routed run judges it. Its
+corner and hold -0.025 ns at the fast one. Its ``make signoff`` from the
+route on (8 threads) started at the end of the pass and had not finished
+when it was recorded; the screen stays off by default until a routed run
+judges it. Its
 global-route picture still shows overflow (red) along the tops of the sum
 SRAMs and in a column at the east end of the band under the notch, where
 the coefficient store sits.
@@ -278,4 +280,4 @@ Not run or not checked
   ``make signoff``, and the last two not at all.
 * Runs X7 and X8 ran beside other runs; their stage times are not the
   flow's times on an idle machine.
-* Run X8 stops at global route.
+* Run X8's route and sign-off had not finished when this pass was recorded.
