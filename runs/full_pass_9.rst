@@ -240,8 +240,11 @@ threshold is now 0.17 ns at the slow corner in place of 0.23 ns (not yet
 run). The slew misses did not change: the global routes' parasitics showed
 only 339 pins over a limit, while sign-off finds 2,184 on the routed wires.
 
-The own checks and rev B of run X7 were still running when this pass was
-recorded.
+The own checks (``make own-checks``) all pass on run X7's final database:
+the model tests, the four-state reset check, the floorplan check, the shift
+simulation through all eight chains, the clock-tree check in every mode and
+corner, and the view check. Rev B of run X7 was still running when this
+pass was recorded.
 
 .. figure:: full_pass_9_x7_final.png
 
