@@ -42,8 +42,9 @@ to reach 2,288 violations.
 capacitance, setup and hold repairs from after the route to global route,
 which is now the default. From run X2's tree (run X7) the route stage ended
 at one violation, the repair stage after it added 22 cells where run X2's
-added 244, and sign-off passed 26 checks, DRC, LVS, routing, `rtl` and
-slack among them (setup +0.362 ns, hold +0.086 ns); 18 nets still break an
+added 244, every own check passed, and sign-off passed 26 checks, DRC,
+LVS, routing, `rtl` and slack among them (setup +0.362 ns, hold +0.086 ns);
+18 nets still break an
 antenna rule, the slew misses are unchanged (2,184 pins at the slow
 corner), and 7 clock pins miss the 150 ps clock slew at the typical corner,
 since the clock-pin step now works on the global routes' estimates (its
