@@ -243,8 +243,19 @@ only 339 pins over a limit, while sign-off finds 2,184 on the routed wires.
 The own checks (``make own-checks``) all pass on run X7's final database:
 the model tests, the four-state reset check, the floorplan check, the shift
 simulation through all eight chains, the clock-tree check in every mode and
-corner, and the view check. Rev B of run X7 was still running when this
-pass was recorded.
+corner, and the view check.
+
+Rev B of run X7 (the ECO script now takes its pin slots from the floorplan's
+own procedures; it ran here for the first time since that change) changed
+157 cells with nothing frozen touched, and its sign-off passed 27 checks,
+DRC, LVS, routing, ``rtl``, ``frozen`` and the goals among them
+(observation budget +0.360 ns at the slow corner; setup +0.360 / +2.871 /
++3.764 ns and hold +0.277 / +0.094 / +0.086 ns in ``func_revb`` at ss / tt
+/ ff). It failed the same 7 clock pins as rev A and left 18 antenna nets
+and 2,207 slew and 34 capacitance pins at the slow corner open. The figures
+that sign-off wrote for both revisions (``--record``) are in
+``runs/signoff.csv``. Rev B's own checks were still running when this pass
+was recorded.
 
 .. figure:: full_pass_9_x7_final.png
 
