@@ -12,8 +12,8 @@ is one flat sky130hd hard macro with seven 512x32 SRAMs.
 ![Routed layout of run X2: cells coloured by unit (actuator blue, Gram engine orange, coefficient store green, registers violet, APB slave red, capture teal), SRAMs dark grey, pins blue, wiring density as shading](runs/full_pass_8_x2_final.png)
 
 The block is **not signed off**. The routed GDS that the table below
-follows is run X2 ([Full pass 8](runs/full_pass_8.rst), pictured), the
-current flow on the fixed RTL, judged by a whole `signoff` run in `func`
+follows is run X2 ([Full pass 8](runs/full_pass_8.rst), pictured), Full
+pass 8's flow on the fixed RTL, judged by a whole `signoff` run in `func`
 and `shift` at all three corners. Routing, DRC, LVS, the clock checks,
 `rtl`, slack (setup +0.264 ns at the slow corner, hold +0.079 ns at the
 fast one) and every own check pass. Two classes stay open: 35 nets over an
@@ -44,12 +44,13 @@ which is now the default. From run X2's tree (run X7) the route stage ended
 at one violation, the repair stage after it added 22 cells where run X2's
 added 244, every own check passed, and sign-off passed 26 checks, DRC,
 LVS, routing, `rtl` and slack among them (setup +0.362 ns, hold +0.086 ns);
-18 nets still break an
-antenna rule, the slew misses are unchanged (2,184 pins at the slow
+18 nets still break an antenna rule, the slew misses are unchanged (2,184 pins at the slow
 corner), and 7 clock pins miss the 150 ps clock slew at the typical corner,
 since the clock-pin step now works on the global routes' estimates (its
-threshold is lowered, not yet run). The new defaults have not yet run from
-a clean checkout in one `make signoff`.
+threshold is lowered, not yet run). Rev B of run X7 passed 27 checks with
+the same three open. The new defaults have not yet run from a clean
+checkout in one `make signoff`. `runs/signoff.csv` holds the figures that
+sign-off recorded for run X7.
 
 Rev B, the late change that moves the observation bus to the south edge and
 tightens the sample-bus budgets, is a scripted ECO on rev A's routed
