@@ -254,8 +254,13 @@ DRC, LVS, routing, ``rtl``, ``frozen`` and the goals among them
 / ff). It failed the same 7 clock pins as rev A and left 18 antenna nets
 and 2,207 slew and 34 capacitance pins at the slow corner open. The figures
 that sign-off wrote for both revisions (``--record``) are in
-``runs/signoff.csv``. Rev B's own checks were still running when this pass
-was recorded.
+``runs/signoff.csv``. Rev B's own checks pass (four-state reset check,
+floorplan with the observation pins on the south edge, shift simulation
+through all eight chains on the rev B netlist, clock-tree check).
+
+``make signoff`` from the route stage to the end of rev B's own checks took
+210 minutes on 12 threads, beside other runs; with the global route stage
+(25 minutes on 4 threads) that is about 235 minutes from the tree database.
 
 .. figure:: full_pass_9_x7_final.png
 
