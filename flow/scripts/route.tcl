@@ -95,7 +95,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
     if {$::env(GLOBAL_ROUTE_REPAIR_DESIGN) == 1} {
       repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     } elseif {$::env(GLOBAL_ROUTE_REPAIR_DESIGN) == 2} {
-      repair_limit_violators global_route_limits $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
+      repair_limit_violators global_route_limits $::env(SLEW_MARGIN) $::env(CAP_MARGIN) \
+        $::env(GLOBAL_ROUTE_LONG_NET) $::env(GLOBAL_ROUTE_MAX_WIRE) $::env(GLOBAL_ROUTE_SLEW_SELECT)
     }
     repair_timing -setup -setup_margin $::env(GLOBAL_ROUTE_SETUP_MARGIN) -repair_tns 100
     repair_timing -hold -hold_margin $::env(GLOBAL_ROUTE_HOLD_MARGIN)
