@@ -60,6 +60,12 @@ export GLOBAL_ROUTE_HOLD_MARGIN ?= 0.1
 export GLOBAL_ROUTE_LONG_NET ?= 0
 export GLOBAL_ROUTE_MAX_WIRE ?= 0
 export GLOBAL_ROUTE_SLEW_SELECT ?= 0
+# SRAM inputs reached from more than SRAM_PIN_BUFFER_REACH um get a buffer on
+# the nearest row, where that is within SRAM_PIN_BUFFER_NEAR um of the pin,
+# at global route (0 turns it off).
+export SRAM_PIN_BUFFER_REACH ?= 0
+export SRAM_PIN_BUFFER_NEAR ?= 20
+export SRAM_PIN_BUFFER ?= sky130_fd_sc_hd__buf_4
 export GLOBAL_ROUTE_ALLOW_CONGESTION ?= 1
 # The router stops after 20 iterations, so that a route that does not converge
 # still leaves a database to judge. Through the overflow of Global route 3 the
@@ -196,7 +202,7 @@ CTS_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER M
 ROUTE_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   GLOBAL_ROUTE_ADJUSTMENTS GLOBAL_ROUTE_REPAIR GLOBAL_ROUTE_REPAIR_DESIGN GLOBAL_ROUTE_ALLOW_CONGESTION GLOBAL_ROUTE_ANTENNA_ITERATIONS DETAIL_ROUTE_ITERATIONS SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   GLOBAL_ROUTE_CLOCK_REPAIR GLOBAL_ROUTE_SETUP_MARGIN GLOBAL_ROUTE_HOLD_MARGIN GLOBAL_ROUTE_ANTENNA_JUMPERS \
-  GLOBAL_ROUTE_LONG_NET GLOBAL_ROUTE_MAX_WIRE GLOBAL_ROUTE_SLEW_SELECT \
+  GLOBAL_ROUTE_LONG_NET GLOBAL_ROUTE_MAX_WIRE GLOBAL_ROUTE_SLEW_SELECT SRAM_PIN_BUFFER_REACH SRAM_PIN_BUFFER_NEAR SRAM_PIN_BUFFER \
   ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_BUFFER ECO_CLOCK_PIN_DRIVER ECO_CLOCK_PIN_GROUP ECO_CLOCK_PIN_REACH \
   ECO_SRAM_CLOCK_BUFFER ECO_SRAM_CLOCK_TARGET ECO_SRAM_CLOCK_STAGES ECO_PORT_CLOCK_BUFFER ECO_PORT_CLOCK_TARGET ECO_PORT_CLOCK_STAGES PORT_BALANCE_PORTS \
   ANTENNA_DIODE ANTENNA_ROUNDS
@@ -226,7 +232,7 @@ $(DESIGN_DIR)/4_cts.odb: $(KEY_DIR)/4_cts.key
 # ---------------------------------------------------------------------------
 
 $(KEY_DIR)/5_1_grt.key: $(DESIGN_DIR)/4_cts.odb FORCE
-	$(call write_key,flow/scripts/route.tcl flow/scripts/limit_repair.tcl flow/scripts/clock_pin_slew.tcl flow/scripts/sram_clock_delay.tcl flow/scripts/port_clock_delay.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $<,$(ROUTE_SETTINGS))
+	$(call write_key,flow/scripts/route.tcl flow/scripts/limit_repair.tcl flow/scripts/sram_pin_buffer.tcl flow/scripts/clock_pin_slew.tcl flow/scripts/sram_clock_delay.tcl flow/scripts/port_clock_delay.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $<,$(ROUTE_SETTINGS))
 $(DESIGN_DIR)/5_1_grt.odb: export ROUTE_STEP = global
 $(DESIGN_DIR)/5_1_grt.odb: $(KEY_DIR)/5_1_grt.key
 	$(call run_stage,flow/scripts/route.tcl,$(DESIGN_DIR)/4_cts.odb)

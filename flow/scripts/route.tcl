@@ -88,6 +88,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
       set_propagated_clock [all_clocks]
       report_corner_slack route "after clock balancing at global route"
     }
+    if {$::env(SRAM_PIN_BUFFER_REACH) > 0} {
+      source $::env(PROJECT_DIR)/flow/scripts/sram_pin_buffer.tcl
+    }
     # Design repair with global-route parasitics made no progress in 33 minutes
     # on 94,569 nets (and none in 27 minutes in run G1 of Full pass 7), so on
     # 2 it repairs only the nets over a limit. The tree stage has repaired
@@ -102,6 +105,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
     repair_timing -hold -hold_margin $::env(GLOBAL_ROUTE_HOLD_MARGIN)
     detailed_placement
     check_placement
+    if {$::env(SRAM_PIN_BUFFER_REACH) > 0} {
+      report_sram_pin_buffers $block
+    }
     global_route -end_incremental {*}$allow -congestion_report_file $reports/congestion_repair.rpt
     estimate_parasitics -global_routing
     report_corner_slack route "after repair at global route"
