@@ -81,6 +81,9 @@ export PIN_CORNER_GAP = 10
 # reaching the margin in um past the row's end pins (0 rows: no pocket)
 export PORT_POCKET_ROWS ?= 6
 export PORT_POCKET_MARGIN ?= 10
+# Rows kept under each sum SRAM's write face in the south channel, for the
+# buffers in front of its pins (0: none)
+export WRITE_FACE_ROWS ?= 0
 
 # Power grid
 # The met5 straps lie on the assumed chip grid: one VDD and one VSS strap

@@ -38,7 +38,8 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [to_um $block [$site getWidth]]
 set row_height [to_um $block [$site getHeight]]
 set pockets [port_pockets $block $boxes $die_width $row_height]
-set keepouts [row_keepouts $die_width $die_height $boxes $pockets]
+set bands [write_face_bands $block $boxes $row_height]
+set keepouts [row_keepouts $die_width $die_height $boxes [concat $pockets $bands]]
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -72,6 +73,15 @@ foreach pocket $pockets {
   set blockage [odb::dbBlockage_create $block {*}[lmap value $pocket {to_dbu $block $value}]]
   $blockage setSoft
   puts [format "macros: port pocket %.2f %.2f %.2f %.2f" {*}$pocket]
+}
+
+# Hold the write-face bands free of placed logic
+# Their rows are for the buffers in front of the write-face pins, which the
+# global route stage puts there; legalization reads no soft blockage.
+foreach band $bands {
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $band {to_dbu $block $value}]]
+  $blockage setSoft
+  puts [format "macros: write-face band %.2f %.2f %.2f %.2f" {*}$band]
 }
 
 write_db $::env(OUTPUT_DB)

@@ -201,6 +201,33 @@ proc port_pockets {block boxes die_width row_height} {
   return $pockets
 }
 
+# Bands of rows under the sum SRAMs' write faces
+# The south channel holds no rows, so a buffer for a write-face pin was
+# legalized about 430 um away, above the SRAM, and the nets from the Gram
+# engine ran round the SRAM to the pins with up to 33 antenna diodes each
+# (run Y2 of Full pass 10). WRITE_FACE_ROWS whole rows of the core's row grid,
+# the highest that stay clear of the SRAM's row halo, keep their rows under
+# each sum SRAM (0: none). Like the port pockets, they are kept free in global
+# placement.
+proc write_face_bands {block boxes row_height} {
+  set bands {}
+  if {$::env(WRITE_FACE_ROWS) == 0} {
+    return $bands
+  }
+  set core_y0 [expr {[[$block getCoreArea] yMin] / double([$block getDefUnits])}]
+  foreach name {u_sum0 u_sum1 u_sum2} {
+    lassign [dict get $boxes $name] x0 y0 x1 -
+    set top [expr {floor(($y0 - $::env(MACRO_ROW_HALO) - $core_y0) / $row_height + 1e-9)}]
+    set bottom [expr {$top - $::env(WRITE_FACE_ROWS)}]
+    if {$bottom < 0} {
+      error "slots: $name leaves no room for $::env(WRITE_FACE_ROWS) rows under its write face"
+    }
+    lappend bands [list [on_grid $x0] [on_grid [expr {$core_y0 + $bottom * $row_height}]] \
+      [on_grid $x1] [on_grid [expr {$core_y0 + $top * $row_height}]]]
+  }
+  return $bands
+}
+
 # Split one row around the keep-outs, dropping pieces too short for taps
 proc row_pieces {row_x0 row_x1 row_y0 row_y1 keepouts site_width min_width} {
   set blocked {}
