@@ -56,14 +56,21 @@ export GLOBAL_ROUTE_HOLD_MARGIN ?= 0.1
 # The slew and capacitance repair at global route also takes the nets whose
 # pins span more than GLOBAL_ROUTE_LONG_NET um, with GLOBAL_ROUTE_MAX_WIRE um
 # as its longest wire (repeaters), and the nets over GLOBAL_ROUTE_SLEW_SELECT
-# ns of slew on the global routes' parasitics (0 turns each off).
-export GLOBAL_ROUTE_LONG_NET ?= 0
-export GLOBAL_ROUTE_MAX_WIRE ?= 0
-export GLOBAL_ROUTE_SLEW_SELECT ?= 0
+# ns of slew on the global routes' parasitics (0 turns each off). From run
+# X7's tree it added 782 buffers and resized 511 cells, took the diodes of
+# antenna repair at global route from 4,801 to 3,272, and after the route
+# stage the pins over the slew limit at the slow corner from 2,052 to 997 on
+# the extracted wires (Full pass 10, run Y1 against run X7).
+export GLOBAL_ROUTE_LONG_NET ?= 300
+export GLOBAL_ROUTE_MAX_WIRE ?= 400
+export GLOBAL_ROUTE_SLEW_SELECT ?= 0.8
 # SRAM inputs reached from more than SRAM_PIN_BUFFER_REACH um get a buffer on
 # the nearest row, where that is within SRAM_PIN_BUFFER_NEAR um of the pin,
-# at global route (0 turns it off).
-export SRAM_PIN_BUFFER_REACH ?= 0
+# at global route (0 turns it off). On run X7's tree, 113 of 399 inputs got
+# one, and the diodes on nets into SRAM inputs at global route fell from 896
+# to 800; the sum SRAMs' write pins have no row near them (Full pass 10, run
+# Y2).
+export SRAM_PIN_BUFFER_REACH ?= 60
 export SRAM_PIN_BUFFER_NEAR ?= 20
 export SRAM_PIN_BUFFER ?= sky130_fd_sc_hd__buf_4
 export GLOBAL_ROUTE_ALLOW_CONGESTION ?= 1
