@@ -722,6 +722,17 @@ A6 muxes moved to the notch's inner corner, took the overflow to 398 and the
 wirelength from 5.06 to 4.79 m, although the store ended back at the band's
 east end (run X2).
 
+The sum SRAMs' write faces open on the south channel, so their write nets
+reach the pins from rows above the SRAMs, up to about 430 um away, and
+carry up to 33 antenna diodes each, since an SRAM input counts only
+0.06 um2 of gate. Three rows under each write face (``WRITE_FACE_ROWS``),
+held free in global placement, take buffers for those pins; with them
+global routing overflowed 162 times against 398 and its antenna repair put
+in 2,779 diodes against 3,255 (run Z1 against run Y2, *Full pass 10*). They
+are not in the plan: their rows take the utilization by the row-area rule
+to 44.96%, outside 46 +- 0.5%, until as much row area leaves a channel that
+holds no cells.
+
 
 Power grid
 ==========

@@ -28,9 +28,15 @@ own-checks: $(DESIGN_DIR)/6_final.odb
 	echo "own-checks: PASS ($(OWN_CHECKS))"
 
 # Rebuild everything, then judge both revisions
-# Every part runs even when one before it fails, so that one run gives every verdict.
+# Every part runs even when one before it fails, so that one run gives every
+# verdict; but a flow that stops before the final database stops here, since
+# each later part would run the stopped stage again (run OG3, Full pass 10,
+# started its repair stage a second time after DRT-1231).
 signoff:
 	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory $(DESIGN_DIR)/6_final.odb || { \
+	  echo "signoff: the flow stopped before the final database, after $$(( ($$(date +%s) - start) / 60 )) minutes on $(NUM_CORES) threads"; \
+	  exit 1; }; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-revb || status=1; \

@@ -341,3 +341,39 @@ the record says otherwise.
      - 1 router violation after the route stage
      - not measured
      - full_pass_9.rst
+   * - full pass 10, OG3
+     - make signoff from a clean checkout at eedaa63; stopped in the repair stage's last router run (DRT-1231) after 4 h 17 min
+     - -5.535 at global route; -8.579 on the extracted route; -1.701 after the repair stage's first round
+     - -5.596 at global route
+     - -0.245 (ff) at global route; -0.325 (ss) extracted
+     - 398
+     - 85 router violations after the route stage
+     - not measured
+     - full_pass_10.rst
+   * - full pass 10, Y1
+     - route stage, from run X7's tree; repeaters on long nets and repair of nets near the slew limit at global route
+     - -0.062 at global route; -1.367 on the extracted route
+     - -0.062 at global route
+     - +0.052 (ff) at global route
+     - 398 (before the repair)
+     - 271 router violations after the route stage
+     - not measured
+     - full_pass_10.rst
+   * - full pass 10, Y2
+     - global route, from run X7's tree; as Y1 with buffers in front of far SRAM inputs
+     - -0.112
+     - -0.193
+     - +0.045 (ff)
+     - 398 (before the repair)
+     - not routed
+     - not measured
+     - full_pass_10.rst
+   * - full pass 10, Z1
+     - global route, from the SRAM placement stage; as Y2 with three rows under each sum SRAM's write face
+     - +0.592
+     - 0
+     - -0.033 (ff)
+     - 162
+     - route stopped in its first iteration
+     - not measured
+     - full_pass_10.rst

@@ -78,6 +78,45 @@ proc use_estimated_changes {} {
   est::set_parasitics_src placement
 }
 
+# Route, and route again where the router stops on a pin without an access point
+# On run OG3 (Full pass 10) the last router run stopped in its fourth
+# iteration with DRT-1231 on u_regs/bp_square[59]$_DFFE_PN0P_/RESET_B, on a
+# net that the stage had not touched, and make's later targets ran the stage
+# again into the same stop. The named pin's net loses its wires and the router
+# runs again, up to ECO_ACCESS_RETRIES times.
+proc eco_detailed_route {args} {
+  set block [ord::get_db_block]
+  for {set try 0} {1} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![string match *DRT-1231* $message] || $try >= $::env(ECO_ACCESS_RETRIES)} {
+      error $message
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+      error "eco: the router stopped with DRT-1231 and named no pin"
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 names $pin_name, whose instance is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: DRT-1231 names $pin_name, which has no net"
+    }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: the router stopped on $pin_name without an access point; the wires of [$net getName] are taken off and the router runs again"
+  }
+}
+
 # One round of repair: repair, legalize the new and resized cells alone, take
 # the wires off every net whose pins changed or moved, and route those again.
 # Returns the number of nets taken off.
@@ -231,7 +270,7 @@ proc repair_round {block round} {
   set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
   global_route -end_incremental {*}$allow -congestion_report_file $reports/congestion_eco_$round.rpt
   if {$unwired > 0} {
-    detailed_route -output_drc $reports/eco_route_drc.rpt \
+    eco_detailed_route -output_drc $reports/eco_route_drc.rpt \
       -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
   }
   return $unwired
@@ -323,7 +362,7 @@ if {$::env(ECO_ANTENNA_REPAIR) > 0 && $::env(ECO_CLEANUP_ITERATIONS) > 0 && [che
 # (Full pass 6, run K3).
 if {$::env(ECO_CLEANUP_ITERATIONS) > 0} {
   write_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_before_cleanup.odb
-  detailed_route -output_drc $reports/eco_cleanup_drc.rpt \
+  eco_detailed_route -output_drc $reports/eco_cleanup_drc.rpt \
     -droute_end_iter $::env(ECO_CLEANUP_ITERATIONS) -verbose 1
 }
 
@@ -335,7 +374,7 @@ while {$antenna_round < $::env(ECO_ANTENNA_REPAIR) && [check_antennas]} {
   incr antenna_round
   puts "eco: antenna round $antenna_round"
   antenna_diodes $block
-  detailed_route -output_drc $reports/eco_route_drc.rpt \
+  eco_detailed_route -output_drc $reports/eco_route_drc.rpt \
     -droute_end_iter [expr {max($::env(ECO_ROUTE_ITERATIONS), $::env(ECO_CLEANUP_ITERATIONS))}] -verbose 1
 }
 check_antennas -report_file $reports/eco_antennas.rpt

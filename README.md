@@ -52,6 +52,24 @@ the same three open. The new defaults have not yet run from a clean
 checkout in one `make signoff`. `runs/signoff.csv` holds the figures that
 sign-off recorded for run X7.
 
+[Full pass 10](runs/full_pass_10.rst) traced the slew misses: 1,185 of
+run X7's pins over the limit are antenna diodes, on nets that run up to
+1.1 mm from one driver to one or two gates (input ports to their registers,
+long-wire buffers to SRAM write pins). The slew repair at global route now
+also puts repeaters on nets whose pins lie over 300 um apart and repairs
+the nets near the limit, and SRAM inputs reached from afar get a buffer
+beside them; on the same tree this halved the slew misses after the route
+stage (2,083 to 997 on the extracted wires, run Y1 against run OG3), but
+the detailed routes still break the antenna rule on about 155 nets before
+the repair stage's rounds. Rows under the sum SRAMs' write faces took the
+first global route's overflow from 398 to 162 (run Z1), but cost the
+starting utilization (44.96%) and stay off. The one `make signoff` from a
+clean checkout at commit eedaa63 (run OG3) stopped in the repair stage's
+last router run after 4 hours 17 minutes (DRT-1231, a pin without an
+access point) and gave no sign-off; the repair stage now routes such a net
+afresh, and `make signoff` stops there instead of running the stage again.
+None of this pass's changes has reached sign-off.
+
 Rev B, the late change that moves the observation bus to the south edge and
 tightens the sample-bus budgets, is a scripted ECO on rev A's routed
 database (`make eco-revb`). On run X2 it changed 157 cells, left the clock
@@ -162,19 +180,25 @@ Other targets:
 | `make picture PICTURE_DB=...` | a picture of any database: cells by unit, SRAMs, pins and wiring density; with `PICTURE_GUIDES` and `PICTURE_CONGESTION` a global-route database's guides and overflow |
 | `make eco-revb`, `eco-revb-views` | rev B: the observation pins moved to the south slot and re-buffered by an ECO on the final database, with its final database, GDS and views under `build/wompoo_dpd_revb/` |
 | `make signoff-revb`, `own-checks-revb` | `signoff` on rev B with `signoff/wompoo_dpd_revb.toml`, and rev B's own checks (four-state reset check, floorplan check with `CHECK_REVISION=B`, shift simulation and clock-tree check on rev B's database) |
-| `make signoff` | rebuilds everything, runs `signoff` on rev A's final layout with `--record` (its figures go to `runs/signoff.csv`), then the project's own checks (model, four-state reset check, floorplan check, shift simulation, clock-tree check, register copy check and view check on the final database), then rev B's ECO, its `signoff` run and its own checks, and fails if any part failed |
+| `make signoff` | rebuilds everything (and stops if the flow stops before the final database), runs `signoff` on rev A's final layout with `--record` (its figures go to `runs/signoff.csv`), then the project's own checks (model, four-state reset check, floorplan check, shift simulation, clock-tree check, register copy check and view check on the final database), then rev B's ECO, its `signoff` run and its own checks, and fails if any part failed |
 
-`make signoff` ran in one go from a clean checkout with an empty build
-folder at commit e8adc27 and took 337 minutes (5 hours 37 minutes) on 11
-threads: synthesis to scan stitching 19 minutes, the tree stage 22, global
-routing 21, the router's 20 iterations 2 hours 51 minutes, the repair stage
-79, the final database, GDS, views and the whole `signoff` run 23, and the
-own checks 4 (Full pass 6). The repair stage of that commit had neither its
-last router run nor its antenna round; as probes on 4 threads beside other
-runs they took 83 and 135 minutes (runs K3 and K4), so by those times a
-one-go run of the current flow would take 7 to 9 hours on 11 threads; it
-has not been run, nor has `make signoff` with rev B's part, which came later. The router's result depends on the thread count: on 11
-threads it ended at 226 violations where P2's on 8 had ended at 351.
+The last one-go `make signoff` from a clean checkout with an empty build
+folder, at commit eedaa63 on 12 threads (run OG3, Full pass 10), stopped in
+the repair stage after 4 hours 17 minutes: synthesis to power grid 2.5
+minutes, placement 43, the tree stage 26, global routing 24.5, the route
+stage 76 (router 72), and the repair stage 84 until its last router run
+stopped (DRT-1231); the other runs of that pass went on beside it from the
+route stage on. Run X7's later stages took 73 minutes for the repair stage
+and about 90 for the final database, views, sign-off, rev B and the own
+checks on 12 threads (Full pass 9), and run OG3's repair stage, which had
+two repair rounds, still had its last router run and a second antenna round
+ahead; by those figures a one-go run of this flow that does not stop takes
+6 to 7 hours beside other runs, over the 5 hours asked for; no
+`make signoff` of the current flow has yet run to its end from a clean
+checkout. The last that did, at commit e8adc27 (Full pass 6), took 337
+minutes on 11 threads without the repair stage's last router run, its
+antenna round or rev B. The router's result depends on the thread count:
+on 11 threads it ended at 226 violations where P2's on 8 had ended at 351.
 
 Sign-off itself is the machine's `signoff` command; the project writes no copy
 or wrapper of its checks. The project's own scripts cover only what the
@@ -273,6 +297,24 @@ count.
   (GPL-0302), since the channels' soft blockages leave less free area than
   `PLACE_DENSITY` assumes, so the setting (0.50) has no effect; a run at 0.58
   repeated run E4 exactly (Full pass 7, run E8).
+* The repair stage's router can stop on a pin without an access point
+  (DRT-1231): run OG3's last router run stopped so on a reset pin of
+  `u_regs` that the stage had not touched (Full pass 10). The stage now
+  takes the wires off that pin's net and routes again, up to three times;
+  a trial of that on run OG3's database is in Full pass 10.
+* Antenna repair works on the global routes, but the detailed routes break
+  the rule on about as many nets whatever the global routes showed: 153 to
+  156 nets after the route stage in runs X7, OG3 and Y1, where the global
+  routes had 34, 39 and 23 (Full pass 10). The repair stage's diode rounds
+  then leave 18 to 35 nets (runs X7 and X2).
+* Rows under the sum SRAMs' write faces (`WRITE_FACE_ROWS`) cured most of
+  the first global route's overflow (162 against 398, run Z1), but their
+  row area takes the starting utilization to 44.96%, outside 46 +- 0.5%, so
+  they stay off until as much row area leaves a channel that holds no cells.
+* The clock-pin step's threshold of 0.17 ns at the slow corner puts in 171
+  clock buffers at global route (39 at 0.23 ns), and run OG3's extracted
+  route then missed hold at the slow corner (-0.325 ns) before the repair
+  stage; it has not yet reached sign-off.
 * Repair at global route now runs by default (clock steps, slew and
   capacitance on the nets over a limit, setup and hold), with the nets that
   it changes estimated from their placement. On run X2's tree it met setup
