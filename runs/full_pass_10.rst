@@ -305,3 +305,23 @@ clock buffers in place of 39; the extracted route then missed hold at the
 slow corner (-0.325 ns), where run X7's had +0.274 ns. The threshold has not yet reached
 sign-off; run X7's 7 clock pins over 150 ps at the typical corner stay its
 last sign-off figure.
+
+The router trial
+----------------
+
+Two trials of the new procedure ran on run OG3's database from just before
+the last router run (``5_3_eco_before_cleanup.odb``):
+
+* With a stand-in for ``detailed_route`` that stops once with the logged
+  DRT-1231 message, the procedure found the pin by its logged name
+  (brackets escaped), took the wires off its net (``u_regs/net25823``),
+  and called the router again; a message naming a pin that is not in the
+  database stopped it with an error, and another router error passed
+  through unchanged.
+* The real router, on 12 threads in a session of its own, did not repeat
+  run OG3's run: its counts differed from the first iteration on (30,981
+  and 12,944 against 31,980 and 14,042), since the stage's earlier router
+  runs in the same session leave state behind. It was stopped after its second
+  iteration, to free the cores for CI.
+
+So the procedure has not yet met a real DRT-1231 stop.
