@@ -233,6 +233,17 @@ sign-off were not run in this pass.
 Run Z1's route stage was started on 8 threads and stopped before its first
 router iteration had ended, to free the cores for the router trial below.
 
+The 155 nets over an antenna rule after run Y1's route stage (its
+``detailed_route_antennas.rpt``, read against its database): 142 carry no
+diode, so the antenna passes at global route, which put 3,272 diodes on
+other nets, did not find them on the global routes; 89 break the rule on
+met3, 45 on met4, 17 on met2 and 4 on met1; 49 end at SRAM inputs, and the
+longest of those are the sum SRAMs' write nets, with 1,400 to 1,650 um of
+wire for pins about 450 um apart (the way round the SRAM and along the
+south channel). The repair stage's diode rounds, which work on the
+detailed routes, are the ones that bring such counts down (run X7: 153
+nets to 18).
+
 Run Z1's floorplan breaks the starting utilization: its three bands add
 16,715 um2 of rows, and the placed design then fills 44.96% of the rows
 (553,149 um2 of cells in 1,230,255 um2) against 46.0 +- 0.5%
@@ -320,8 +331,9 @@ the last router run (``5_3_eco_before_cleanup.odb``):
   through unchanged.
 * The real router, on 12 threads in a session of its own, did not repeat
   run OG3's run: its counts differed from the first iteration on (30,981
-  and 12,944 against 31,980 and 14,042), since the stage's earlier router
-  runs in the same session leave state behind. It was stopped after its second
+  and 12,944 against 31,980 and 14,042), likely because the stage's
+  earlier router runs in the same session leave state behind (not
+  traced). It was stopped after its second
   iteration, to free the cores for CI.
 
 So the procedure has not yet met a real DRT-1231 stop.

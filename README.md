@@ -305,8 +305,9 @@ count.
 * Antenna repair works on the global routes, but the detailed routes break
   the rule on about as many nets whatever the global routes showed: 153 to
   156 nets after the route stage in runs X7, OG3 and Y1, where the global
-  routes had 34, 39 and 23 (Full pass 10). The repair stage's diode rounds
-  then leave 18 to 35 nets (runs X7 and X2).
+  routes had 34, 39 and 23 (Full pass 10); 142 of run Y1's 155 carry no
+  diode, so the global routes had not shown them. The repair stage's diode
+  rounds then leave 18 to 35 nets (runs X7 and X2).
 * Rows under the sum SRAMs' write faces (`WRITE_FACE_ROWS`) cured most of
   the first global route's overflow (162 against 398, run Z1), but their
   row area takes the starting utilization to 44.96%, outside 46 +- 0.5%, so
