@@ -219,8 +219,13 @@ likely cause, not yet traced net by net, is that the detailed router lays
 the wires on other layers than the global routes on which the antenna
 passes worked. Run Y1's router ended at 271 violations against run OG3's
 85 (at 8 threads against 12, so not the same run of the router); the
-repair stage's router runs come after it. Run Y1's repair stage and
-sign-off were not run in this pass.
+repair stage's router runs come after it. Run Y1's repair stage was
+started late in the pass (6 threads); on its own extraction the route read
+-1.237 ns of setup (TNS -10.794) and +0.370 ns of hold at the slow corner,
++0.038 ns at the fast one, against run OG3's -8.434 ns (TNS -16.639),
+-0.325 ns and -0.248 ns; its first round added 43 cells and took the wires
+off 301 nets (run OG3: 206 and 432). Its further rounds and sign-off are
+not recorded.
 
 .. figure:: full_pass_10_z1_grt.png
 
