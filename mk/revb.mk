@@ -111,7 +111,7 @@ $(REVB_CLOCK_TREE_DIR)/%.txt: scripts/check_clock_tree.tcl FORCE
 # The four-state reset check runs on the RTL, which rev B leaves as it is.
 # The clock tree's cells, places and sinks are compared with rev A's by the
 # frozen check of rev B's sign-off (keep = clock_tree).
-REVB_OWN_CHECKS = xcheck check-floorplan-revb scan-sim-revb check-clock-tree-revb
+REVB_OWN_CHECKS = xcheck check-floorplan-revb scan-sim-revb check-clock-tree-revb check-views-revb
 
 own-checks-revb: eco-revb-views
 	@failed=""; \

@@ -114,6 +114,8 @@ reason = "A lockup latch is placed wherever a scan chain passes between the clk 
 [frozen]
 start = "build/wompoo_dpd/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "outline"]
+# Signals stop at met4, so met5 and via4 carry only the power grid.
+layers = ["met5", "via4"]
 
 # At most 1,500 standard cells added, resized or moved
 [[goal]]
