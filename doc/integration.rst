@@ -146,10 +146,14 @@ Mode       Limit that binds      Minimum length
 ``shift``  8 ``clk`` cycles      320 ns
 =========  ====================  ==============
 
-*Wompoo-DPD Specification*, section "Resets", derives these lengths. An APB
-access that begins while either domain is in reset or in the first ``pclk``
-cycle after a release completes with PSLVERR, and one that begins 10 or more
-``pclk`` cycles after the later release is executed normally.
+*Wompoo-DPD Specification*, section "Resets", derives these lengths. Number the
+``pclk`` cycles after a release from 1, the first ending at the first rising
+``pclk`` edge after it; an access begins in the cycle whose ending edge
+samples its setup phase. An APB access that begins while either domain is in
+reset, or in cycle 1 after a release, completes with PSLVERR and has no
+effect. One that begins in cycles 2 to 9 after the later release either does
+so or is executed normally, and one that begins in cycle 10 or later is
+executed normally.
 
 
 Power

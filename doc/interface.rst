@@ -89,7 +89,7 @@ An access completes with ``pslverr`` = 1, and has no effect, when:
   entry e is E or more, or a sum word q is 3;
 * it writes a read-only register or window;
 * it is refused by a rule in `Where requests meet`_ below;
-* it begins while either domain is in reset or still releasing (see
+* it begins while either domain is in reset or shortly after a release (see
   `Resets`_).
 
 A read that completes with an error returns ``prdata`` = 0. Reserved bits
@@ -148,8 +148,8 @@ Bit  ``CMD`` (write 1)    ``STATUS``                    ``IRQ_STATUS``
 
 A bit of ``IRQ_STATUS`` sets on its event and clears when you write 1 to it.
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``. The core forms this level
-in a register, and it reaches ``irq`` through a two-flop synchronizer and the
-``irq`` flip-flop, so ``irq`` follows a change of the level within 4 ``pclk``
+in a register, and it reaches ``irq`` through a two-flop synchronizer on
+``pclk``, whose second flip-flop drives ``irq``, so ``irq`` follows a change of the level within 4 ``pclk``
 cycles. ``irq`` can therefore still be 1 for a few cycles after the write that
 clears the last enabled bit has completed.
 
@@ -177,7 +177,9 @@ order is given in *Wompoo-DPD Specification*, section "Number formats".
 ``FRAME_LEN`` - 1 and wraps. A cycle in which it is 0 is a frame boundary.
 ``FRAME_LEN`` of 0 or 1 makes every cycle a boundary. If the count is
 ``FRAME_LEN`` - 1 or more, it returns to 0 in the next cycle, so writing a
-length below the current count ends the frame at once.
+length below the current count ends the frame at once. After a core reset
+the count is 0 in the cycle of the first transmit sample that can be taken
+(edge 3 or 4 in `Where requests meet`_), and that cycle is a boundary.
 
 
 Capture and engine
@@ -187,9 +189,8 @@ A capture and an engine run look like this from the registers:
 
 1. Write ``CAP_LEN`` and ``CAP_DELAY``, then ``CMD.CAP_START``.
    ``CAP_BUSY`` is 1 from the cycle after the command executes.
-2. The capture stores the words described in *Wompoo-DPD Specification*,
-   section "Capture and alignment". When both streams hold N words,
-   ``CAP_BUSY`` clears and ``IRQ_STATUS.CAP_DONE`` sets in the same cycle.
+2. The capture stores the words and completes as *Wompoo-DPD Specification*,
+   section "Capture and alignment", describes.
 3. Write ``CMD.GRAM_START``, or set ``CTRL.AUTO_GRAM`` beforehand so that the
    engine starts in the cycle after the capture completes. ``GRAM_BUSY`` is 1
    while the engine runs.
@@ -223,8 +224,8 @@ transmit path       ``dac_tvalid`` and ``dac_tdata`` 0 from the    unaffected, n
 observation input   dropped                                        unaffected
 registers           all to reset values, coefficient and           unaffected
                     breakpoint copies to reset values
-capture, engine     stopped, busy bits 0, no done event, SRAMs     continue and complete as usual
-                    keep partial contents
+capture, engine     stopped, busy bits 0, no done event, words     continue and complete as usual
+                    kept as in `Where requests meet`_
 APB                 new and pending accesses complete with         no access completes, ``pready``,
                     PSLVERR, except an access answered before      ``pslverr`` and ``prdata`` 0
                     the reset (see `Where requests meet`_)
@@ -240,12 +241,14 @@ at the output.
 **After an APB reset.** ``irq`` resumes following the interrupt level, which
 the reset did not change.
 
-**Accesses around a reset.** An access that begins while either domain is in
-reset or still releasing completes with PSLVERR and has no effect. This
-includes an access that begins in the first ``pclk`` cycle after ``presetn``
-or ``rst_n`` rises. An access that begins 10 or more ``pclk`` cycles after the
-later of the two releases is executed normally. An access that a master
-holds through ``presetn`` completes with PSLVERR after the release.
+**Accesses around a reset.** Number the ``pclk`` cycles after a release from
+1, the first ending at the first rising ``pclk`` edge after it, and say that
+an access begins in the cycle whose ending edge samples its setup phase. An
+access that begins while either domain is in reset, or in cycle 1 after a
+release, completes with PSLVERR and has no effect. One that begins in cycles
+2 to 9 after the later release either does so or is executed normally. One
+that begins in cycle 10 or later is executed normally. An access that a
+master holds through ``presetn`` completes with PSLVERR after the release.
 
 An access that is pending when a reset asserts completes with PSLVERR, or is
 dropped if the APB domain is itself in reset. The one exception is an access
@@ -253,7 +256,9 @@ that the core has already answered when ``rst_n`` falls, which can still
 complete without error for a few ``pclk`` edges (see `Where requests meet`_).
 If the core had already
 executed it, its effect stays, so a written register holds either its old or
-its new value and never a mix. A core reset then returns the core registers
+its new value and never a mix. An access pending when ``presetn`` falls can
+still be executed by the core in a cycle that ends by the fourth rising
+``clk`` edge after the fall, and its effect then stays. A core reset then returns the core registers
 to their reset values in any case. No access is ever executed twice, and a
 reset does not create an access.
 
@@ -285,11 +290,13 @@ core cycle in which the access executes.
    * - other ``CMD`` bits together
      - Each takes effect in the cycle of execution. The order among them
        is free.
-   * - a command in the cycle in which a capture or engine run completes
-     - The unit still counts as busy, so the command is refused.
-   * - a command in the cycle of an automatic engine start
-     - The engine counts as running, so ``CAP_START`` and ``GRAM_START``
-       are refused.
+   * - any access in the cycle in which a capture or engine run completes
+     - The unit still counts as busy (its ``STATUS`` bit reads 1), so the
+       commands and reads that busy refuses are refused.
+   * - any access in the cycle of an automatic engine start
+     - The engine counts as running (``GRAM_BUSY`` reads 1), so
+       ``CAP_START``, ``GRAM_START`` and capture and ``SUM`` reads are
+       refused.
    * - ``TX_CAPTURE`` or ``OBS_CAPTURE`` read while capturing or while the
        engine runs
      - PSLVERR, ``prdata`` 0.
@@ -337,11 +344,12 @@ core cycle in which the access executes.
    * - APB access during a core reset or its release
      - PSLVERR, no effect.
    * - core reset during an APB access
-     - PSLVERR, unless ``pready`` rises at one of the first three rising
-       ``pclk`` edges after ``rst_n`` falls. Such an access was executed
-       before the reset and completes without error, with its read data. From
-       the fourth edge on, every access completes with PSLVERR. An executed
-       write keeps its effect until the reset clears the register.
+     - An access whose ``pready`` rises at the first or second rising
+       ``pclk`` edge after ``rst_n`` falls was executed before the reset and
+       completes as the core answered it, with its read data. At the third
+       edge it can complete either way. From the fourth edge on, every access
+       completes with PSLVERR. An executed write keeps its effect until the
+       reset clears the register.
    * - valid transmit sample against the release of ``rst_n``
      - Number the rising ``clk`` edges after ``rst_n`` rises from 1, and
        say that a sample is presented at the edge that samples it. A sample
@@ -353,6 +361,8 @@ core cycle in which the access executes.
      - Dropped. An executed write keeps its effect, old or new value, never
        a mix.
    * - core reset during a capture or engine run
-     - Stopped, no done event. SRAMs hold partial data.
+     - Stopped, no done event. Capture words whose port cycle ended at least
+       one ``clk`` cycle before ``rst_n`` fell are kept, and later words may
+       be lost. The sum entries of a stopped run are partial.
    * - APB reset during a capture or engine run
      - No effect on the run.

@@ -207,14 +207,16 @@ D when the start takes effect, so later writes apply to the next capture.
 
 The two streams are paired by time, counted in port cycles:
 
-* t_x is the first cycle with ``dac_tvalid`` = 1 after the cycle in which
-  the start executes. The transmit words are the N valid outputs from t_x
+* t_x is the first cycle with ``dac_tvalid`` = 1 from the second cycle after
+  the one in which the start executes. The transmit words are the N valid outputs from t_x
   on, with gaps skipped.
 * The observation words are the first N valid samples on ``obs_tdata`` in
   cycles t_x + D or later. With D = 0, a sample on the port in cycle t_x
   itself is the first one.
-* The capture completes when both streams hold N words. ``CAP_BUSY`` then
-  clears and ``IRQ_STATUS.CAP_DONE`` sets.
+* The capture completes in cycle t_o + 3, where t_o is the port cycle of the
+  last observation word, or in t_t + 2 for the last transmit word t_t if that
+  is later. On the edge that ends it, ``CAP_BUSY`` clears and
+  ``IRQ_STATUS.CAP_DONE`` sets.
 
 Counting D from t_x makes the pairing independent of when the start arrives
 and of gaps before it. You set D to the loop delay from the ``dac_tdata``

@@ -180,7 +180,7 @@ Other targets:
 | `make picture PICTURE_DB=...` | a picture of any database: cells by unit, SRAMs, pins and wiring density; with `PICTURE_GUIDES` and `PICTURE_CONGESTION` a global-route database's guides and overflow |
 | `make eco-revb`, `eco-revb-views` | rev B: the observation pins moved to the south slot and re-buffered by an ECO on the final database, with its final database, GDS and views under `build/wompoo_dpd_revb/` |
 | `make signoff-revb`, `own-checks-revb` | `signoff` on rev B with `signoff/wompoo_dpd_revb.toml`, and rev B's own checks (four-state reset check, floorplan check with `CHECK_REVISION=B`, shift simulation and clock-tree check on rev B's database) |
-| `make signoff` | rebuilds everything (and stops if the flow stops before the final database), runs `signoff` on rev A's final layout with `--record` (its figures go to `runs/signoff.csv`), then the project's own checks (model, four-state reset check, floorplan check, shift simulation, clock-tree check, register copy check and view check on the final database), then rev B's ECO, its `signoff` run and its own checks, and fails if any part failed |
+| `make signoff` | rebuilds everything (and stops if the flow stops before the final database), runs `signoff` on rev A's final layout with `--record` (its figures go to `runs/signoff.csv`), then the project's own checks (model, four-state reset check, floorplan check, shift simulation, clock-tree check and view check on the final database), then rev B's ECO, its `signoff` run and its own checks, and fails if any part failed |
 
 The last one-go `make signoff` from a clean checkout with an empty build
 folder, at commit eedaa63 on 12 threads (run OG3, Full pass 10), stopped in
