@@ -40,6 +40,7 @@ set row_height [to_um $block [$site getHeight]]
 set pockets [port_pockets $block $boxes $die_width $row_height]
 set bands [write_face_bands $block $boxes $row_height]
 set keepouts [row_keepouts $die_width $die_height $boxes [concat $pockets $bands]]
+set keepouts [concat $keepouts [band_offsets $block $boxes $bands $row_height]]
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]

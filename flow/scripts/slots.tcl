@@ -228,6 +228,40 @@ proc write_face_bands {block boxes row_height} {
   return $bands
 }
 
+# Give the keep-out that takes the write-face bands' row area back, as a list
+# of at most one box {x0 y0 x1 y1}
+# The bands add rows in the south channel, which took the starting
+# utilization from 45.58% to 44.96% against the target of 46 +- 0.5 (run Z1 of
+# Full pass 10). As many whole rows, rounded up, leave the top of the strip
+# north of u_cap_tx0, which global placement keeps free (COLUMN_TOP_SCREEN)
+# and whose rows hold only the tie-offs along the SRAM's north face.
+proc band_offsets {block boxes bands row_height} {
+  if {[llength $bands] == 0} {
+    return {}
+  }
+  set band_area 0.0
+  foreach band $bands {
+    lassign $band x0 y0 x1 y1
+    set band_area [expr {$band_area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  set core [$block getCoreArea]
+  set dbu [$block getDefUnits]
+  set core_x0 [expr {[$core xMin] / double($dbu)}]
+  set core_y0 [expr {[$core yMin] / double($dbu)}]
+  set core_y1 [expr {[$core yMax] / double($dbu)}]
+  lassign [dict get $boxes u_cap_tx0] - - tx0_x1 tx0_y1
+  set strip_width [expr {$tx0_x1 - $core_x0}]
+  set rows [expr {int(ceil($band_area / ($strip_width * $row_height) - 1e-9))}]
+  set top_row [expr {floor(($core_y1 - $core_y0) / $row_height + 1e-9)}]
+  set y0 [on_grid [expr {$core_y0 + ($top_row - $rows) * $row_height}]]
+  if {$y0 < $tx0_y1 + $::env(MACRO_ROW_HALO) + $::env(ROW_MIN_WIDTH)} {
+    error "slots: the strip north of u_cap_tx0 has no room to give back $rows rows"
+  }
+  puts [format "slots: %.0f um2 of write-face rows given back by %d rows north of u_cap_tx0, y %.2f up" \
+    $band_area $rows $y0]
+  return [list [list 0 $y0 [on_grid $tx0_x1] [expr {$core_y1 + 1.0}]]]
+}
+
 # Split one row around the keep-outs, dropping pieces too short for taps
 proc row_pieces {row_x0 row_x1 row_y0 row_y1 keepouts site_width min_width} {
   set blocked {}
