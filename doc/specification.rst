@@ -728,12 +728,14 @@ The sum SRAMs' write faces open on the south channel, so their write nets
 reach the pins from rows above the SRAMs, up to about 430 um away, and
 carry up to 33 antenna diodes each, since an SRAM input counts only
 0.06 um2 of gate. Three rows under each write face (``WRITE_FACE_ROWS``),
-held free in global placement, take buffers for those pins; with them
-global routing overflowed 162 times against 398 and its antenna repair put
-in 2,779 diodes against 3,255 (run Z1 against run Y2, *Full pass 10*). They
-are not in the plan: their rows take the utilization by the row-area rule
-to 44.96%, outside 46 +- 0.5%, until as much row area leaves a channel that
-holds no cells.
+held free in global placement, take buffers for those pins. With them on,
+as many whole rows leave the top of the strip north of ``u_cap_tx0``,
+which global placement keeps free, so that the row area stays the same
+(nine rows for 16,722 um2; utilization 45.60%). With both, the first global
+route overflowed 248 times against 398 and the antenna passes put in 2,530
+diodes against 3,255, but the global route stage ended at -0.371 ns of
+setup against -0.112 ns (run W1 against run OG4, *Full pass 11*). They are
+off (``WRITE_FACE_ROWS`` = 0) until a detailed route judges them.
 
 
 Power grid

@@ -377,3 +377,21 @@ the record says otherwise.
      - route stopped in its first iteration
      - not measured
      - full_pass_10.rst
+   * - full pass 11, OG4
+     - route stage, iteration 13 of 20 when the session ended; one make signoff from a clean checkout at c26f39b, 12 threads
+     - -0.112 at global route
+     - -0.193 at global route
+     - +0.045 (ff) at global route
+     - 398 (before the repair)
+     - 785 router violations after iteration 13
+     - not measured
+     - full_pass_11.rst
+   * - full pass 11, W1
+     - global route, from run OG4's floorplan; write-face rows with their row area given back
+     - -0.371
+     - -0.371
+     - -0.028 (ff)
+     - 248 (before the repair)
+     - route stopped in its first iteration
+     - not measured
+     - full_pass_11.rst

@@ -174,31 +174,32 @@ Other targets:
 | `make early` | `signoff --early` on the placed database |
 | `make cts`, `route`, `eco`, `final`, `gds`, `views` | the clock tree, global and detailed routing, the repair stage (extraction at each corner's rules, clock-pin slew buffers, SRAM and port-register clock delay, setup repair, clock delay for registers that still miss setup, hold repair, new cells moved out of the SRAMs, the touched nets routed again, in up to two rounds, then a last router run on the whole database and an antenna round with diodes; `ECO_REPAIR_DESIGN = 2` adds slew and capacitance repair on the nets over a limit), the final database, the GDS and the hand-off views (GDS, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC of each mode and pin order, in `build/wompoo_dpd/views`) |
 | `make views-revb` | the same views of rev B, from the final database, GDS and netlist that `make eco-revb` writes, with `constraints/func_revb.sdc` and `constraints/shift.sdc` |
-| `make check-views`, `check-views-revb` | each view against its database: ports of the LEF, the Liberty at each corner (read in OpenSTA), the netlist and the pin order, the L-shaped obstructions, every SPEF read on the database, the SDC views timed, and nothing in the notch of the GDS |
+| `make check-views`, `check-views-revb` | each view against its database: ports of the LEF, the Liberty at each corner (read in OpenSTA), the netlist, the pin order (each pin's edge, order, layer and place), the L-shaped obstructions, every SPEF read on the database, each SDC view against its mode's own constraints (setup and hold slack at every port within 2 ps at the slow corner), and nothing in the notch of the GDS |
 | `make doc-pins`, `doc-pins-revb` | the pin tables of the integration notes, from the pin-order and SDC views |
 | `make check-clock-tree` | SRAM clock balance, port-register arrivals and the free sink room by the rev B slot, in both modes at both corners |
 | `make picture PICTURE_DB=...` | a picture of any database: cells by unit, SRAMs, pins and wiring density; with `PICTURE_GUIDES` and `PICTURE_CONGESTION` a global-route database's guides and overflow |
 | `make eco-revb`, `eco-revb-views` | rev B: the observation pins moved to the south slot and re-buffered by an ECO on the final database, with its final database, GDS and views under `build/wompoo_dpd_revb/` |
-| `make signoff-revb`, `own-checks-revb` | `signoff` on rev B with `signoff/wompoo_dpd_revb.toml`, and rev B's own checks (four-state reset check, floorplan check with `CHECK_REVISION=B`, shift simulation and clock-tree check on rev B's database) |
+| `make signoff-revb`, `own-checks-revb` | `signoff` on rev B with `signoff/wompoo_dpd_revb.toml`, and rev B's own checks (four-state reset check, floorplan check with `CHECK_REVISION=B`, shift simulation, clock-tree check and view check on rev B's database) |
 | `make signoff` | rebuilds everything (and stops if the flow stops before the final database), runs `signoff` on rev A's final layout with `--record` (its figures go to `runs/signoff.csv`), then the project's own checks (model, four-state reset check, floorplan check, shift simulation, clock-tree check and view check on the final database), then rev B's ECO, its `signoff` run and its own checks, and fails if any part failed |
 
-The last one-go `make signoff` from a clean checkout with an empty build
-folder, at commit eedaa63 on 12 threads (run OG3, Full pass 10), stopped in
-the repair stage after 4 hours 17 minutes: synthesis to power grid 2.5
-minutes, placement 43, the tree stage 26, global routing 24.5, the route
-stage 76 (router 72), and the repair stage 84 until its last router run
-stopped (DRT-1231); the other runs of that pass went on beside it from the
-route stage on. Run X7's later stages took 73 minutes for the repair stage
-and about 90 for the final database, views, sign-off, rev B and the own
-checks on 12 threads (Full pass 9), and run OG3's repair stage, which had
-two repair rounds, still had its last router run and a second antenna round
-ahead; by those figures a one-go run of this flow that does not stop takes
-6 to 7 hours beside other runs, over the 5 hours asked for; no
-`make signoff` of the current flow has yet run to its end from a clean
-checkout. The last that did, at commit e8adc27 (Full pass 6), took 337
-minutes on 11 threads without the repair stage's last router run, its
-antenna round or rev B. The router's result depends on the thread count:
-on 11 threads it ended at 226 violations where P2's on 8 had ended at 351.
+No `make signoff` of the current flow has run to its end from a clean
+checkout. The latest, at commit c26f39b on 12 threads with an empty build
+folder on this machine (run OG4, [Full pass 11](runs/full_pass_11.rst)),
+rebuilt the earlier databases exactly up to the first global route, and
+took 3 minutes from synthesis to the power grid, 48.5 for placement, 34.5
+for the tree and 45 for global routing with its repair; its route stage's
+router had reached iteration 13 of 20 at 785 violations after 167 minutes,
+5 hours into the run, and the run could not end within the session. Its
+router's first four iterations alone took 62 minutes (80,249 violations
+after the first), where run OG3's whole router, without the repeaters that
+global routing now puts on long nets, took 72 (Full pass 10, 85
+violations). Run OG3, at commit eedaa63, had stopped
+in the repair stage after 4 hours 17 minutes (DRT-1231), and the last run
+that ended, at commit e8adc27 (Full pass 6), took 337 minutes on 11
+threads without the repair stage's last router run, its antenna round or
+rev B. The 5 hours asked for are missed. The router's result depends on
+the thread count: on 11 threads it ended at 226 violations where P2's on 8
+had ended at 351.
 
 Sign-off itself is the machine's `signoff` command; the project writes no copy
 or wrapper of its checks. The project's own scripts cover only what the
@@ -308,10 +309,12 @@ count.
   routes had 34, 39 and 23 (Full pass 10); 142 of run Y1's 155 carry no
   diode, so the global routes had not shown them. The repair stage's diode
   rounds then leave 18 to 35 nets (runs X7 and X2).
-* Rows under the sum SRAMs' write faces (`WRITE_FACE_ROWS`) cured most of
-  the first global route's overflow (162 against 398, run Z1), but their
-  row area takes the starting utilization to 44.96%, outside 46 +- 0.5%, so
-  they stay off until as much row area leaves a channel that holds no cells.
+* Rows under the sum SRAMs' write faces (`WRITE_FACE_ROWS`), with as much
+  row area taken from the strip north of `u_cap_tx0` (utilization 45.60%),
+  cut the first global route's overflow from 398 to 248 but ended the
+  global route stage at -0.371 ns of setup against -0.112 ns (run W1
+  against run OG4, [Full pass 11](runs/full_pass_11.rst)); no detailed
+  route of them has ended, so they stay off.
 * The clock-pin step's threshold of 0.17 ns at the slow corner puts in 171
   clock buffers at global route (39 at 0.23 ns), and run OG3's extracted
   route then missed hold at the slow corner (-0.325 ns) before the repair
