@@ -47,7 +47,7 @@ $(1)_FILES = $$($(1)_DIR)/$(DESIGN_NAME).gds $$($(1)_DIR)/$(DESIGN_NAME).lef $$(
   $$($(1)_DIR)/$(DESIGN_NAME)_pins.csv $$($(1)_TIMING) \
   $$(foreach mode,$$($(1)_MODES),$$($(1)_DIR)/$(DESIGN_NAME)_$$(mode).sdc)
 
-.PHONY: $(1) check-$(1)
+.PHONY: $(1) check-$(1) check-$(1)-faults
 $(1): $$($(1)_FILES)
 	@echo "$(1): $$(words $$^) views in $$($(1)_DIR)"
 
@@ -99,7 +99,12 @@ $$(foreach sdc,$(4),$$(eval $$(call view_sdc_rule,$(1),$(2),$(3),$$(sdc))))
 # Check every view against the database
 check-$(1): $$($(1)_FILES) $(VIEW_CHECK_SCRIPTS)
 	python3 scripts/check_views.py --database $(3) --views $$($(1)_DIR) --design $(DESIGN_NAME) \
-	  --corners "$(VIEW_CORNERS)" --modes "$$($(1)_MODES)" --log $(2)/logs/check_views.log
+	  --corners "$(VIEW_CORNERS)" --modes "$$($(1)_MODES)" --mode-sdcs "$(4)" --log $(2)/logs/check_views.log
+
+# Show that the check fails on faulty copies of the views (outside make signoff)
+check-$(1)-faults: $$($(1)_FILES) $(VIEW_CHECK_SCRIPTS) scripts/check_views_faults.py
+	python3 scripts/check_views_faults.py --database $(3) --views $$($(1)_DIR) --design $(DESIGN_NAME) \
+	  --corners "$(VIEW_CORNERS)" --modes "$$($(1)_MODES)" --mode-sdcs "$(4)" --work $(2)/views_faults
 endef
 
 # $(1): target name, $(2): design folder, $(3): final database, $(4): corner

@@ -176,3 +176,42 @@ effect from the placer's scatter. W1's route stage ran for 93 minutes on
 3 threads without finishing its first iteration and was stopped, to give
 run OG4 the cores. ``WRITE_FACE_ROWS`` stays 0 until a detailed route
 judges it.
+
+The view check against the database
+-----------------------------------
+
+Rev B's own checks now include ``check-views-revb``, and the view check
+compares two more views with the database: each pin-order row's layer and
+place with the pin's shape in the database (within 10 nm), and each SDC
+view with its mode's own constraints, read as the flow reads them on the
+built tree, by the setup and hold slack at every port at the slow corner
+(within 2 ps). ``scripts/check_views_faults.py`` (``make
+check-views-faults``, ``check-views-revb-faults``) copies a revision's
+views, puts in three faults, runs the check on the copy and passes only if
+the check fails and reports each fault.
+
+No final database was built in this pass, so both were run on views
+written by the flow's view scripts from run OG4's route-stage database
+(``5_2_route.odb``; no GDS view, and its SPEFs name nodes of the SRAM
+clock taps that the database lacks, STA-1652). On the views as written,
+the new comparisons passed::
+
+   check-views: SDC view of func: the slack of all 185 ports agrees with the mode's own constraints
+   check-views: SDC view of shift: the slack of all 185 ports agrees with the mode's own constraints
+   check-views: pin order: west 25, south 106, east 0, notch_horizontal 14, notch_vertical 13, north 25
+
+and the check failed (43 faults) only on the missing GDS view, the
+STA-1652 warnings and the parasitic count that those warnings stop. On the
+faulty copy each fault was reported::
+
+   faults: LEF obstruction in the notch, 25 observation pins moved, 25 input delays changed
+   check-views: FAIL: LEF met1: obstruction (2973.8, 1476.9, 2983.8, 1486.9) reaches into the notch
+   check-views: FAIL: pin order: obs_tvalid at (738.990, 0.000) on met2, database [('met2', 738.99, 1496.4)]
+   check-views: FAIL: SDC view of func times 25 port slacks otherwise than the mode's own constraints, first obs_tdata[0] setup 2.9986 against 3.9986
+   check-views-faults: PASS (the view check failed and reported each fault)
+
+Before this change the same faulty pin order and SDC view would have
+passed: the pin order was checked only against the edge named in its own
+rows, and the SDC views were only timed. Rev B's frozen check now also
+holds ``met5`` and ``via4``, the power grid's layers; that check is the
+``signoff`` command's and was not run in this pass.

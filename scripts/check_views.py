@@ -194,10 +194,14 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--corners", required=True)
     parser.add_argument("--modes", required=True)
+    parser.add_argument("--mode-sdcs", required=True, help="each mode's own constraints, in the order of --modes")
     parser.add_argument("--log", required=True)
     arguments = parser.parse_args()
     corners = arguments.corners.split()
     modes = arguments.modes.split()
+    mode_sdcs = dict(zip(modes, arguments.mode_sdcs.split()))
+    if len(mode_sdcs) != len(modes) or len(arguments.mode_sdcs.split()) != len(modes):
+        fail(f"modes {modes} and their constraints {arguments.mode_sdcs.split()} do not pair")
     views = arguments.views
     design = arguments.design
     os.makedirs(os.path.dirname(arguments.log), exist_ok=True)
@@ -214,33 +218,70 @@ def main():
 
     # Read each corner's SPEF on the final database, and time each mode's constraints at the first corner
     database_ports = {}
+    database_places = {}
     outline = None
     sdc_slack = {}
-    sessions = [(corner, None) for corner in corners] + [(corners[0], mode) for mode in modes]
-    for corner, mode in sessions:
+    port_slack = {}
+    # Each mode is timed twice at the first corner: with its SDC view, and
+    # with its own constraints as the flow reads them on the built tree
+    sessions = [(corner, None, None) for corner in corners] + \
+        [(corners[0], mode, source) for mode in modes for source in ("view", "mode")]
+    for corner, mode, source in sessions:
         spef = view(f"_{corner}.spef")
-        sdc = view(f"_{mode}.sdc") if mode else None
-        if spef is None or (mode and sdc is None):
+        sdc = view(f"_{mode}.sdc") if source == "view" else mode_sdcs.get(mode) if source == "mode" else None
+        if spef is None or (mode and (sdc is None or not os.path.isfile(sdc))):
+            if mode and source == "mode":
+                fail(f"mode {mode}: its own constraints {sdc} are not there")
             continue
         environment = {"CHECK_DB": arguments.database, "CHECK_CORNER": corner, "CHECK_SPEF": spef}
-        if sdc:
+        if source == "view":
             environment["CHECK_SDC"] = sdc
-        label = f"database and SPEF, {corner}" + (f", mode {mode}" if mode else "")
+        elif source == "mode":
+            environment["CHECK_MODE_SDC"] = os.path.abspath(sdc)
+        label = f"database and SPEF, {corner}" + (f", mode {mode} ({source} constraints)" if mode else "")
         output = run_tool(openroad + ["scripts/check_views_database.tcl"], environment, arguments.log, label)
         if not re.search(rf"^spef {corner} unannotated 0$", output, re.M):
             fail(f"{label}: loaded nets without parasitics, or the count was not reported")
+        slacks = {}
         for line in output.splitlines():
             found = re.match(r"^port (\S+) (\S+) (\S+)$", line)
             if found:
                 database_ports[found.group(1)] = (found.group(2), found.group(3))
+            found = re.match(r"^place (\S+) (\S+) (\S+) (\S+)$", line)
+            if found:
+                database_places.setdefault(found.group(1), set()).add(
+                    (found.group(2), float(found.group(3)), float(found.group(4))))
             found = re.match(r"^outline (\S+) (\S+) (\S+) (\S+)$", line)
             if found:
                 outline = tuple(float(value) for value in found.groups())
-            found = re.match(r"^sdc (\S+) setup (\S+) hold (\S+)$", line)
+            found = re.match(r"^sdc setup (\S+) hold (\S+)$", line)
+            if found and source == "view":
+                sdc_slack[mode] = (corner, float(found.group(1)), float(found.group(2)))
+            found = re.match(r"^slack (\S+) (\S+) (\S+)$", line)
             if found and mode:
-                sdc_slack[mode] = (corner, float(found.group(2)), float(found.group(3)))
-        if mode and mode not in sdc_slack:
-            fail(f"{label}: the mode's constraints were not timed")
+                slacks[found.group(1)] = found.group(2, 3)
+        if mode and (not slacks or (source == "view" and mode not in sdc_slack)):
+            fail(f"{label}: the constraints were not timed")
+        if mode:
+            port_slack[(mode, source)] = slacks
+    # An SDC view constrains each port as its mode's own constraints do:
+    # every port's setup and hold slack agrees within 2 ps
+    for mode in modes:
+        view_slack = port_slack.get((mode, "view"))
+        mode_slack = port_slack.get((mode, "mode"))
+        if not view_slack or not mode_slack:
+            continue
+        differ = []
+        for name in sorted(set(view_slack) | set(mode_slack)):
+            for index, kind in enumerate(("setup", "hold")):
+                a = view_slack.get(name, ("missing", "missing"))[index]
+                b = mode_slack.get(name, ("missing", "missing"))[index]
+                if a != b and ("none" in (a, b) or "missing" in (a, b) or abs(float(a) - float(b)) > 0.002):
+                    differ.append(f"{name} {kind} {a} against {b}")
+        if differ:
+            fail(f"SDC view of {mode} times {len(differ)} port slacks otherwise than the mode's own constraints, first {differ[0]}")
+        else:
+            note(f"SDC view of {mode}: the slack of all {len(view_slack)} ports agrees with the mode's own constraints")
     if not database_ports or outline is None:
         fail("the database's ports and outline were not read")
         return finish()
@@ -292,6 +333,10 @@ def main():
                 fail(f"pin order: {row['pin']} at ({row['x_um']}, {row['y_um']}) on {row['layer']} is not on the {row['edge']} edge")
             if signal_ports.get(row["pin"]) not in (None, row["direction"]):
                 fail(f"pin order: {row['pin']} is {row['direction']}, database {signal_ports[row['pin']]}")
+            places = database_places.get(row["pin"], set())
+            if not any(layer == row["layer"] and abs(x - float(row["x_um"])) < 0.01 and abs(y - float(row["y_um"])) < 0.01
+                       for layer, x, y in places):
+                fail(f"pin order: {row['pin']} at ({row['x_um']}, {row['y_um']}) on {row['layer']}, database {sorted(places)[:2]}")
         counts = {edge: sum(row["edge"] == edge for row in rows) for edge in EDGES}
         note("pin order: " + ", ".join(f"{edge} {count}" for edge, count in counts.items()))
 

@@ -14,6 +14,15 @@ set notch [notch_box $block]
 puts "outline [to_um $block [$die xMax]] [to_um $block [$die yMax]] [to_um $block [$notch xMin]] [to_um $block [$notch yMin]]"
 foreach bterm [$block getBTerms] {
   puts "port [$bterm getName] [string tolower [$bterm getIoType]] [string tolower [$bterm getSigType]]"
+  # Place of a signal pin: the centre and layer of its shapes
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts [format "place %s %s %.3f %.3f" [$bterm getName] [[$box getTechLayer] getName] \
+          [to_um $block [expr {([$box xMin] + [$box xMax]) / 2.0}]] [to_um $block [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+      }
+    }
+  }
 }
 
 # Read the corner's SPEF and count the loaded nets that it leaves out
@@ -39,9 +48,25 @@ foreach line [split $report "\n"] {
 }
 puts "spef $corner unannotated $unannotated"
 
-# Time each mode's hand-off constraints on this corner
-if {[info exists ::env(CHECK_SDC)]} {
+# Time each mode's hand-off constraints on this corner, or the mode's own
+# constraints read on the built tree
+if {[info exists ::env(CHECK_MODE_SDC)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(CHECK_MODE_SDC)
+  set_propagated_clock [all_clocks]
+} elseif {[info exists ::env(CHECK_SDC)]} {
   read_sdc $::env(CHECK_SDC)
-  puts [format "sdc %s setup %.3f hold %.3f" [file tail $::env(CHECK_SDC)] \
+}
+if {[info exists ::env(CHECK_SDC)] || [info exists ::env(CHECK_MODE_SDC)]} {
+  puts [format "sdc setup %.3f hold %.3f" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  # Slack at each signal port, which moves with its budget
+  foreach port [get_ports *] {
+    set values {}
+    foreach property {slack_max slack_min} {
+      set value [get_property $port $property]
+      lappend values [expr {[string is double -strict $value] && abs($value) < 1e6 ? [format %.4f $value] : "none"}]
+    }
+    puts "slack [get_full_name $port] [join $values { }]"
+  }
 }

@@ -174,7 +174,8 @@ Other targets:
 | `make early` | `signoff --early` on the placed database |
 | `make cts`, `route`, `eco`, `final`, `gds`, `views` | the clock tree, global and detailed routing, the repair stage (extraction at each corner's rules, clock-pin slew buffers, SRAM and port-register clock delay, setup repair, clock delay for registers that still miss setup, hold repair, new cells moved out of the SRAMs, the touched nets routed again, in up to two rounds, then a last router run on the whole database and an antenna round with diodes; `ECO_REPAIR_DESIGN = 2` adds slew and capacitance repair on the nets over a limit), the final database, the GDS and the hand-off views (GDS, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC of each mode and pin order, in `build/wompoo_dpd/views`) |
 | `make views-revb` | the same views of rev B, from the final database, GDS and netlist that `make eco-revb` writes, with `constraints/func_revb.sdc` and `constraints/shift.sdc` |
-| `make check-views`, `check-views-revb` | each view against its database: ports of the LEF, the Liberty at each corner (read in OpenSTA), the netlist and the pin order, the L-shaped obstructions, every SPEF read on the database, the SDC views timed, and nothing in the notch of the GDS |
+| `make check-views`, `check-views-revb` | each view against its database: ports of the LEF, the Liberty at each corner (read in OpenSTA), the netlist, the pin order (each pin's edge, order, layer and place), the L-shaped obstructions, every SPEF read on the database, each SDC view against its mode's own constraints (setup and hold slack at every port within 2 ps at the slow corner), and nothing in the notch of the GDS |
+| `make check-views-faults`, `check-views-revb-faults` | the view check run on a copy of a revision's views with three faults (a LEF shape in the notch, the observation pins on the other edge, 1 ns more on the observation inputs' SDC budget); passes only if each is reported (outside `make signoff`) |
 | `make doc-pins`, `doc-pins-revb` | the pin tables of the integration notes, from the pin-order and SDC views |
 | `make check-clock-tree` | SRAM clock balance, port-register arrivals and the free sink room by the rev B slot, in both modes at both corners |
 | `make picture PICTURE_DB=...` | a picture of any database: cells by unit, SRAMs, pins and wiring density; with `PICTURE_GUIDES` and `PICTURE_CONGESTION` a global-route database's guides and overflow |
@@ -206,8 +207,10 @@ or wrapper of its checks. The project's own scripts cover only what the
 command does not measure: the shift simulation through every chain
 (`make scan-sim`), the four-state reset check in Icarus (`make xcheck`),
 utilization by the row-area rule with the floorplan targets
-(`make check-floorplan`), and the clock-tree check. Each was seen to fail on
-a bad input. The SDCs set no slew limit on clock paths alone, so no clock
+(`make check-floorplan`), the clock-tree check and the view check. Each was
+seen to fail on a bad input, the view check's comparisons of pin places and
+SDC views on faulty copies of views written from run OG4's route-stage
+database (`make check-views-faults`, Full pass 11). The SDCs set no slew limit on clock paths alone, so no clock
 slew script is needed.
 
 A stage is redone only when the content of its inputs changes. `NUM_CORES`
