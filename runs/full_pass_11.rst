@@ -48,8 +48,11 @@ Stage times (file times of the stage databases):
      - 45 min
      - 24.5 min
    * - route stage (router, 20 iterations at most)
-     - 785 violations after iteration 13, 167 min into the stage (see below)
-     - 76 min (router 72, 85 violations at the end)
+     - 210.5 min, 572 violations at the end, 157 nets over an antenna rule
+     - 76 min (router 72, 85 violations at the end), 153 nets
+   * - repair stage: extracted route before its rounds, setup / hold (ss) / hold (ff), ns
+     - -1.516 (TNS -13.584) / +0.358 / +0.049
+     - -8.434 / -0.325 / -0.248
 
 The route stage is where the time went. The router's iterations on run
 OG4's database (``5_2_route.log``, elapsed time and violations after
@@ -76,18 +79,25 @@ each):
    * - 10 to 13
      - 32 min
      - 785
+   * - 14 to 19
+     - 33 min
+     - 572 (1,509 after iteration 17)
 
 From iteration 4 on, the router kept only 3 to 7 of its 12 threads busy
 (cpu time against elapsed time). Run Y1 of *Full pass 10*, with the same
 repair at global route on 8 threads, had also taken 150 minutes and ended
 at 271 violations, where run OG3, without the repeaters, ended at 85 in 72
-minutes: the 782 repeaters and their nets at global route appear to make
+minutes. Run OG4's route stage took 210.5 minutes and ended at 572
+violations and 157 nets over an antenna rule: the 782 repeaters and their nets at global route appear to make
 the first iterations' work much larger (both runs with them were slow; no
 run has yet tried them on one machine and thread count against a run
-without them). At 5 hours into the run, with at least six
-iterations, the repair stage (73 to 84 minutes in runs X7 and OG3), the
-final database, views, sign-off and rev B still ahead, the run could not
-end before the session did, and no sign-off came out of it.
+without them). The repair stage started 5 h 42 min into the run. Its extracted route
+reads -1.516 ns of setup (TNS -13.584) and +0.358 / +0.049 ns of hold at
+the slow / fast corner, against run OG3's -8.434 / -0.325 / -0.248: the
+clock-pin step at 0.17 ns left no hold miss here. With the repair stage
+(73 to 84 minutes in runs X7 and OG3), the final database, views, sign-off
+and rev B still ahead, the run could not end before the session did, and
+no sign-off came out of it.
 
 Run W1: write-face rows with their row area given back
 ------------------------------------------------------
@@ -210,8 +220,8 @@ faulty copy each fault was reported::
    check-views: FAIL: SDC view of func times 25 port slacks otherwise than the mode's own constraints, first obs_tdata[0] setup 2.9986 against 3.9986
    check-views-faults: PASS (the view check failed and reported each fault)
 
-Before this change the same faulty pin order and SDC view would have
-passed: the pin order was checked only against the edge named in its own
+By the old check's code (not run on them), the same faulty pin order and
+SDC view would have passed: the pin order was checked only against the edge named in its own
 rows, and the SDC views were only timed. Rev B's frozen check now also
 holds ``met5`` and ``via4``, the power grid's layers; that check is the
 ``signoff`` command's and was not run in this pass.

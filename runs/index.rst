@@ -378,12 +378,12 @@ the record says otherwise.
      - not measured
      - full_pass_10.rst
    * - full pass 11, OG4
-     - route stage, iteration 13 of 20 when the session ended; one make signoff from a clean checkout at c26f39b, 12 threads
-     - -0.112 at global route
-     - -0.193 at global route
-     - +0.045 (ff) at global route
+     - repair stage, started 5 h 42 min into one make signoff from a clean checkout at c26f39b, 12 threads
+     - -1.516 on the extracted route
+     - -13.584 on the extracted route
+     - +0.049 (ff) on the extracted route
      - 398 (before the repair)
-     - 785 router violations after iteration 13
+     - 572 router violations after the route stage
      - not measured
      - full_pass_11.rst
    * - full pass 11, W1

@@ -188,9 +188,10 @@ checkout. The latest, at commit c26f39b on 12 threads with an empty build
 folder on this machine (run OG4, [Full pass 11](runs/full_pass_11.rst)),
 rebuilt the earlier databases exactly up to the first global route, and
 took 3 minutes from synthesis to the power grid, 48.5 for placement, 34.5
-for the tree and 45 for global routing with its repair; its route stage's
-router had reached iteration 13 of 20 at 785 violations after 167 minutes,
-5 hours into the run, and the run could not end within the session. Its
+for the tree and 45 for global routing with its repair; its route stage
+took 210.5 minutes (572 router violations, 157 nets over an antenna rule),
+so the repair stage began 5 hours 42 minutes into the run, and the run
+could not end within the session. Its
 router's first four iterations alone took 62 minutes (80,249 violations
 after the first), where run OG3's whole router, without the repeaters that
 global routing now puts on long nets, took 72 (Full pass 10, 85
