@@ -320,9 +320,11 @@ count.
   against run OG4, [Full pass 11](runs/full_pass_11.rst)); no detailed
   route of them has ended, so they stay off.
 * The clock-pin step's threshold of 0.17 ns at the slow corner puts in 171
-  clock buffers at global route (39 at 0.23 ns), and run OG3's extracted
-  route then missed hold at the slow corner (-0.325 ns) before the repair
-  stage; it has not yet reached sign-off.
+  clock buffers at global route (39 at 0.23 ns). Run OG3's extracted route
+  then missed hold at the slow corner (-0.325 ns) before the repair stage,
+  run OG4's, with the repair at global route that is now the default, did
+  not (+0.358 ns slow, +0.049 ns fast, Full pass 11); the threshold has not
+  yet reached sign-off.
 * Repair at global route now runs by default (clock steps, slew and
   capacitance on the nets over a limit, setup and hold), with the nets that
   it changes estimated from their placement. On run X2's tree it met setup
