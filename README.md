@@ -155,10 +155,10 @@ It runs the reference model's tests, the testbench with its mutants and
 coverage through `signoff`, the four-state reset check, synthesis, the
 floorplan stages and both global placements, the floorplan and scan target
 check, scan stitching with the shift simulation through every chain, and
-`signoff --early` on it. It passed in a fresh clone with an empty HOME in 51
-minutes on 4 threads at commit af80e2d, beside other runs (the second global
-placement doubles the placement step); the commits after it change only
-documents.
+`signoff --early` on it. It passed in a fresh clone with an empty HOME in 66
+minutes on 4 threads at commit 0f7b168, beside a 12-thread run (the second
+global placement doubles the placement step); the commits after it change
+only the view check, which CI does not run, and documents.
 Other targets:
 
 | target | what it does |
