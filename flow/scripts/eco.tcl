@@ -117,6 +117,25 @@ proc eco_detailed_route {args} {
   }
 }
 
+# Mark (1) or clear (0) dont_touch on every net that an SRAM output drives
+# Returns the number of nets.
+proc hold_sram_outputs {block flag} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} {
+        $net setDoNotTouch $flag
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # One round of repair: repair, legalize the new and resized cells alone, take
 # the wires off every net whose pins changed or moved, and route those again.
 # Returns the number of nets taken off.
@@ -159,7 +178,15 @@ proc repair_round {block round} {
   # router routes it afresh, and the repair runs again, up to five times. A
   # probe session on run G's first-round database repaired setup so on its
   # second attempt (-0.401 to +0.130 ns on the stage's estimates).
+  #
+  # The SRAM outputs are held out of setup repair. On run OG4 (Full pass 11)
+  # the repair stopped the session at its first move with RSZ-2008 ("buffering
+  # pin u_cap_obs0/u_macro/dout0[14]: wire step options empty"), a critical
+  # message that no catch can take: the rebuffer found no wire step that a
+  # buffer at that pin could drive within the SRAM output's 27.56 fF limit.
+  # The held nets keep their drivers and loads; sizing of the loads still runs.
   set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+  puts "eco: round $round: [hold_sram_outputs $block 1] SRAM output nets held out of setup repair"
   set rebuilt {}
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
     utl::teeStringBegin
@@ -185,6 +212,7 @@ proc repair_round {block round} {
     global_route -start_incremental
     use_estimated_changes
   }
+  hold_sram_outputs $block 0
 
   # Delay the clock of registers that still miss setup, where they launch
   # with room
