@@ -94,10 +94,14 @@ run has yet tried them on one machine and thread count against a run
 without them). The repair stage started 5 h 42 min into the run. Its extracted route
 reads -1.516 ns of setup (TNS -13.584) and +0.358 / +0.049 ns of hold at
 the slow / fast corner, against run OG3's -8.434 / -0.325 / -0.248: the
-clock-pin step at 0.17 ns left no hold miss here. With the repair stage
-(73 to 84 minutes in runs X7 and OG3), the final database, views, sign-off
-and rev B still ahead, the run could not end before the session did, and
-no sign-off came out of it.
+clock-pin step at 0.17 ns left no hold miss here. Three minutes into the
+repair stage, at the first move of its setup repair, the run stopped with
+RSZ-2008, a critical message ("buffering pin u_cap_obs0/u_macro/dout0[14]:
+wire step options empty"), and ``make signoff`` ended with "the flow
+stopped before the final database, after 345 minutes on 12 threads". No
+sign-off came out of it. This record first said that the run was still in
+the repair stage when the session ended; the run's log shows the stop.
+*Full pass 12* takes the run on from its route.
 
 Run W1: write-face rows with their row area given back
 ------------------------------------------------------

@@ -378,7 +378,7 @@ the record says otherwise.
      - not measured
      - full_pass_10.rst
    * - full pass 11, OG4
-     - repair stage, started 5 h 42 min into one make signoff from a clean checkout at c26f39b, 12 threads
+     - repair stage, started 5 h 42 min into one make signoff from a clean checkout at c26f39b, 12 threads; stopped 3 min in with RSZ-2008 (Full pass 12)
      - -1.516 on the extracted route
      - -13.584 on the extracted route
      - +0.049 (ff) on the extracted route
@@ -395,3 +395,12 @@ the record says otherwise.
      - route stopped in its first iteration
      - not measured
      - full_pass_11.rst
+   * - full pass 12, OG4R
+     - repair stage, from run OG4's route with the SRAM output nets held out of setup repair; stopped by hand in its last router run
+     - -2.620 extracted after round 1
+     - -31.724 extracted after round 1
+     - +0.096 (ff) extracted after round 1
+     - n/a
+     - 3,837 router violations after round 2 (2,954 over and inside u_sum2)
+     - not measured
+     - full_pass_12.rst

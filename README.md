@@ -172,7 +172,7 @@ Other targets:
 | `make report-place` | placed timing in `func` and `shift` |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro slots and orientation, scan flops and layers |
 | `make early` | `signoff --early` on the placed database |
-| `make cts`, `route`, `eco`, `final`, `gds`, `views` | the clock tree, global and detailed routing, the repair stage (extraction at each corner's rules, clock-pin slew buffers, SRAM and port-register clock delay, setup repair, clock delay for registers that still miss setup, hold repair, new cells moved out of the SRAMs, the touched nets routed again, in up to two rounds, then a last router run on the whole database and an antenna round with diodes; `ECO_REPAIR_DESIGN = 2` adds slew and capacitance repair on the nets over a limit), the final database, the GDS and the hand-off views (GDS, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC of each mode and pin order, in `build/wompoo_dpd/views`) |
+| `make cts`, `route`, `eco`, `final`, `gds`, `views` | the clock tree, global and detailed routing, the repair stage (extraction at each corner's rules, clock-pin slew buffers, SRAM and port-register clock delay, setup repair with the SRAM output nets held out of it, clock delay for registers that still miss setup, hold repair, new cells moved out of the SRAMs, the touched nets routed again, in up to two rounds, then a last router run on the whole database and an antenna round with diodes; `ECO_REPAIR_DESIGN = 2` adds slew and capacitance repair on the nets over a limit), the final database, the GDS and the hand-off views (GDS, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC of each mode and pin order, in `build/wompoo_dpd/views`) |
 | `make views-revb` | the same views of rev B, from the final database, GDS and netlist that `make eco-revb` writes, with `constraints/func_revb.sdc` and `constraints/shift.sdc` |
 | `make check-views`, `check-views-revb` | each view against its database: ports of the LEF, the Liberty at each corner (read in OpenSTA), the netlist, the pin order (each pin's edge, order, layer and place), the L-shaped obstructions, every SPEF read on the database, each SDC view against its mode's own constraints (setup and hold slack at every port within 2 ps at the slow corner), and nothing in the notch of the GDS |
 | `make check-views-faults`, `check-views-revb-faults` | the view check run on a copy of a revision's views with three faults (a LEF shape in the notch, the observation pins on the other edge, 1 ns more on the observation inputs' SDC budget); passes only if each is reported (outside `make signoff`) |
@@ -185,21 +185,26 @@ Other targets:
 
 No `make signoff` of the current flow has run to its end from a clean
 checkout. The latest, at commit c26f39b on 12 threads with an empty build
-folder on this machine (run OG4, [Full pass 11](runs/full_pass_11.rst)),
-rebuilt the earlier databases exactly up to the first global route, and
-took 3 minutes from synthesis to the power grid, 48.5 for placement, 34.5
-for the tree and 45 for global routing with its repair; its route stage
-took 210.5 minutes (572 router violations, 157 nets over an antenna rule),
-so the repair stage began 5 hours 42 minutes into the run, and the run
-could not end within the session. Its
-router's first four iterations alone took 62 minutes (80,249 violations
-after the first), where run OG3's whole router, without the repeaters that
-global routing now puts on long nets, took 72 (Full pass 10, 85
-violations). Run OG3, at commit eedaa63, had stopped
-in the repair stage after 4 hours 17 minutes (DRT-1231), and the last run
-that ended, at commit e8adc27 (Full pass 6), took 337 minutes on 11
-threads without the repair stage's last router run, its antenna round or
-rev B. The 5 hours asked for are missed. The router's result depends on
+folder (run OG4, [Full pass 11](runs/full_pass_11.rst)), rebuilt the
+earlier databases exactly up to the first global route, and took 3 minutes
+from synthesis to the power grid, 48.5 for placement, 34.5 for the tree and
+45 for global routing with its repair; its route stage took 210.5 minutes
+(572 router violations, 157 nets over an antenna rule), and three minutes
+into the repair stage, 345 minutes into the run, setup repair stopped the
+session with RSZ-2008 on an SRAM output. The repair stage now holds the
+SRAM output nets out of setup repair (commit 442d4cb). Taken on from its
+route with that change (run OG4R, [Full pass 12](runs/full_pass_12.rst)),
+the repair stage's two rounds each left over 3,000 router violations (3,115
+and 3,837), 77% of the last over and inside `u_sum2`, where global routing
+sends nets through the SRAM; the run was stopped in the stage's last router
+run, and no final database came out of it. Run OG4's router's first four
+iterations alone took 62 minutes (80,249 violations after the first),
+where run OG3's whole router, without the repeaters that global routing now
+puts on long nets, took 72 (Full pass 10, 85 violations). Run OG3, at
+commit eedaa63, had stopped in the repair stage after 4 hours 17 minutes
+(DRT-1231), and the last run that ended, at commit e8adc27 (Full pass 6),
+took 337 minutes on 11 threads without the repair stage's last router run,
+its antenna round or rev B. The 5 hours asked for are missed. The router's result depends on
 the thread count: on 11 threads it ended at 226 violations where P2's on 8
 had ended at 351.
 
@@ -313,6 +318,19 @@ count.
   routes had 34, 39 and 23 (Full pass 10); 142 of run Y1's 155 carry no
   diode, so the global routes had not shown them. The repair stage's diode
   rounds then leave 18 to 35 nets (runs X7 and X2).
+* Global routing allows congestion (`GLOBAL_ROUTE_ALLOW_CONGESTION = 1`),
+  and where the rows above `u_sum2` are full (79% of the area in x 2,249 to
+  2,932 um, y 477 to 650 um: the coefficient store, the actuator, 571
+  repeaters and 730 diodes) it sends nets through the SRAM, whose LEF blocks
+  met1 to met4: 412 of run OG4's 1,396 overflowed gcells lie inside it, and
+  17 nets' final global routes cross it. No such wire can be legal: 315 of
+  the route stage's last 572 violations are against that SRAM, on 10 nets,
+  and 2,954 of the repair stage's 3,837 lie over and inside it (runs OG4
+  and OG4R, [Full pass 12](runs/full_pass_12.rst)).
+* Setup repair in the repair stage leaves the 448 nets that SRAM outputs
+  drive alone (dont_touch while it runs): on one of them it stopped the
+  session with RSZ-2008, a critical message, on run OG4 (Full pass 12).
+  Their slew and capacitance misses are left to the repair at global route.
 * Rows under the sum SRAMs' write faces (`WRITE_FACE_ROWS`), with as much
   row area taken from the strip north of `u_cap_tx0` (utilization 45.60%),
   cut the first global route's overflow from 398 to 248 but ended the
