@@ -163,8 +163,82 @@ the registers and APB slave under the notch); the repeaters and diodes of
 global route come on top of it, and the sum SRAM's write data, driven from
 those rows, must reach its south face.
 
-Not done in this pass: no placement or global-route run has tried a change
-for this spot. The measured leads are the write-face rows (run W1: 17 to 3
-nets across the SRAM, overflow 398 to 248, but setup -0.371 against
--0.112 ns at the end of global route) and fewer repeaters or diodes in
-those rows. ``WRITE_FACE_ROWS`` stays 0 until a detailed route judges it.
+In run W1 the same strip holds about as much (92,825 um2), but only 6 of
+u_sum2's repeaters against 81 in run OG4: with rows under the write face,
+the write-data repeaters stand south of the SRAM.
+
+Run W1's detailed route
+-----------------------
+
+Run W1 (*Full pass 11*: ``WRITE_FACE_ROWS = 3`` with the row area given
+back, stages from the floorplan to global route on 3 threads at commit
+``ebbc771``) had been stopped in its router's first iteration. Its route
+stage ran in this pass by hand with the stage's own script and settings
+(``ROUTE_STEP=detail``, ``flow/scripts/route.tcl`` of its clone, through
+``make`` for the exported settings, ``NUM_CORES=12 WRITE_FACE_ROWS=3``),
+from its global-route database, on 12 threads as run OG4's, with nothing
+else running but a 1-thread picture and short scripts. Its stages before
+the route ran on 3 threads, so its placement is not the one that 12 threads
+would give; the comparison is of two samples. Its output went to a
+folder of its own (``t12/``), outside the stage keys.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - run OG4 (write faces without rows)
+     - run W1
+   * - router iterations 0 to 4, violations after each
+     - 80,249 56,231 53,447 20,123 8,412
+     - 73,089 51,407 49,119 16,388 4,832
+   * - their elapsed time
+     - 16:12 12:54 13:44 18:59 10:36 (72 min)
+     - 15:55 14:18 21:14 24:15 9:22 (85 min)
+   * - after iteration 10
+     - 1,249 (641 over and inside u_sum2, 375 against its SRAM)
+     - 66 (none against an SRAM)
+   * - at the end (iteration 20)
+     - 572
+     - 1 (a met1 short between ``u_act/_00939_`` and ``u_act/_00941_`` at
+       (2,055.9, 596.5))
+   * - router time
+     - 3 h 21 min 41 s
+     - 1 h 55 min 20 s
+   * - route stage (wall clock)
+     - 210.5 min
+     - 124.5 min
+   * - nets over an antenna rule after the route stage
+     - 157
+     - 107
+
+Run W1's violations after iteration 5 were 2,114 1,138 749 464 338 66 40
+37 29 29 25 25 18 1 1 1. The first iterations cost as much as run OG4's
+(85 against 72 minutes to iteration 4); the difference is the tail, which
+in run OG4 worked on the nets through u_sum2 for 10 iterations without
+ending them. The write-face rows thus take about 86 minutes off the route
+stage on this machine and leave the router one violation in place of 572.
+Their cost stays as measured at global route: -0.371 ns setup at the end
+of the global-route stage against -0.112 ns (*Full pass 11*).
+``WRITE_FACE_ROWS`` still defaults to 0 in this pass: the repair stage and
+sign-off have not yet run on run W1.
+
+.. image:: full_pass_12_w1_route.png
+
+Run W1's repair stage
+~~~~~~~~~~~~~~~~~~~~~
+
+Run W1R: the repair stage of commit ``442d4cb`` (SRAM output nets held
+out of setup repair), run by hand as above from ``/work/main``'s scripts on
+run W1's routed database (``NUM_CORES=12 WRITE_FACE_ROWS=3``), started at
+08:24. As recorded at 08:48, while it was still running:
+
+* extracted route: -1.423 ns setup (TNS -3.684) and +0.244 ns hold at the
+  slow corner, +3.724 / -0.015 ns at the fast one (run OG4: -1.516 /
+  -13.584, +0.358, +0.049);
+* round 1: setup repair (no RSZ-2008, no RSZ-0074) to +0.354 ns on its
+  estimates with 26 cells resized, one cloned and 2 pin swaps, 58 hold
+  buffers, 63 cells added, 439 nets touched, 259 unwired;
+* its router, violations after each iteration: 3,980 1,035 978 462 295
+  (run OG4R's first round: 8,151 4,398 4,089 3,603 3,418).
+
+Its end, the final database, sign-off and rev B are not in this record.

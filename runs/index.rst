@@ -404,3 +404,12 @@ the record says otherwise.
      - 3,837 router violations after round 2 (2,954 over and inside u_sum2)
      - not measured
      - full_pass_12.rst
+   * - full pass 12, W1 route
+     - route stage, from run W1's global route (write-face rows), by hand on 12 threads
+     - -1.423 extracted before the repair stage
+     - -3.684 extracted before the repair stage
+     - -0.015 (ff) extracted before the repair stage
+     - n/a
+     - 1 router violation after the route stage (run OG4: 572); 107 antenna nets
+     - not measured
+     - full_pass_12.rst

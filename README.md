@@ -197,10 +197,10 @@ route with that change (run OG4R, [Full pass 12](runs/full_pass_12.rst)),
 the repair stage's two rounds each left over 3,000 router violations (3,115
 and 3,837), 77% of the last over and inside `u_sum2`, where global routing
 sends nets through the SRAM; the run was stopped in the stage's last router
-run, and no final database came out of it. Run OG4's router's first four
-iterations alone took 62 minutes (80,249 violations after the first),
-where run OG3's whole router, without the repeaters that global routing now
-puts on long nets, took 72 (Full pass 10, 85 violations). Run OG3, at
+run, and no final database came out of it. With rows under the sum SRAMs'
+write faces (`WRITE_FACE_ROWS = 3`, run W1), the route stage took 124.5
+minutes on 12 threads in place of 210.5 and its router ended at one
+violation; that option is not yet the default. Run OG3, at
 commit eedaa63, had stopped in the repair stage after 4 hours 17 minutes
 (DRT-1231), and the last run that ended, at commit e8adc27 (Full pass 6),
 took 337 minutes on 11 threads without the repair stage's last router run,
@@ -335,8 +335,12 @@ count.
   row area taken from the strip north of `u_cap_tx0` (utilization 45.60%),
   cut the first global route's overflow from 398 to 248 but ended the
   global route stage at -0.371 ns of setup against -0.112 ns (run W1
-  against run OG4, [Full pass 11](runs/full_pass_11.rst)); no detailed
-  route of them has ended, so they stay off.
+  against run OG4, [Full pass 11](runs/full_pass_11.rst)). Run W1's route
+  stage, on 12 threads as run OG4's, took 124.5 minutes against 210.5 and
+  its router ended at one violation against 572, with 107 nets over an
+  antenna rule against 157 ([Full pass 12](runs/full_pass_12.rst)). The
+  option stays off by default until the repair stage and sign-off have run
+  on it.
 * The clock-pin step's threshold of 0.17 ns at the slow corner puts in 171
   clock buffers at global route (39 at 0.23 ns). Run OG3's extracted route
   then missed hold at the slow corner (-0.325 ns) before the repair stage,
