@@ -241,4 +241,17 @@ run W1's routed database (``NUM_CORES=12 WRITE_FACE_ROWS=3``), started at
 * its router, violations after each iteration: 3,980 1,035 978 462 295
   (run OG4R's first round: 8,151 4,398 4,089 3,603 3,418).
 
-Its end, the final database, sign-off and rev B are not in this record.
+As recorded again at 10:21, still running:
+
+* round 1's router ended at 3 violations (3,980 1,035 978 462 295 218 148
+  88 70 56 3); extracted, setup read -0.249 ns (TNS -0.249) and hold
+  +0.346 ns at the slow corner, +0.100 ns at the fast one (run OG4R after
+  its round 1: -2.620 ns and 3,115 violations);
+* round 2: setup to +0.501 ns on estimates (8 cells resized), one hold
+  buffer, 28 nets touched, 5 unwired; its router ended at 3 violations;
+* antenna round 1: 107 nets over a rule, 384 diodes; the last router run
+  (20 iterations at most) after them: 19,408 7,649 6,418 3,091 1,694 965
+  797 526 421 after its first nine iterations.
+
+Its end, the final database, sign-off and rev B are not in this record:
+the session's end came before them.
