@@ -5,7 +5,20 @@ source $::env(PROJECT_DIR)/flow/scripts/macro_pull_out.tcl
 source $::env(PROJECT_DIR)/flow/scripts/capture_clock_delay.tcl
 source $::env(PROJECT_DIR)/flow/scripts/limit_repair.tcl
 read_corner_libraries
-read_db $::env(INPUT_DB)
+# ECO_RESUME = 1 takes a stopped stage on from the database that it saved
+# before its last router run (5_3_eco_before_cleanup.odb, with the count of
+# antenna rounds done beside it), and runs only what comes after that save.
+# make never sets it; a stage so taken on is run by hand and recorded so.
+set resume_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_before_cleanup.odb
+set resuming [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) ne "" && $::env(ECO_RESUME)}]
+if {$resuming} {
+  if {![file exists $resume_db] || ![file exists $resume_db.antenna_rounds]} {
+    error "eco: ECO_RESUME is set, but $resume_db or its antenna round count is missing"
+  }
+  read_db $resume_db
+} else {
+  read_db $::env(INPUT_DB)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -38,13 +51,15 @@ proc read_constraints {} {
   set_propagated_clock [all_clocks]
 }
 # The extraction reads a copy whose nets no longer share an instance's name
-puts "eco: renamed [rename_instance_named_nets $block] nets that shared an instance's name"
-set renamed_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_input.odb
-write_db $renamed_db
-extract_routed $renamed_db $reports/eco_before
-read_constraints
-report_corner_slack eco "routed, extracted"
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.rpt
+if {!$resuming} {
+  puts "eco: renamed [rename_instance_named_nets $block] nets that shared an instance's name"
+  set renamed_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_input.odb
+  write_db $renamed_db
+  extract_routed $renamed_db $reports/eco_before
+  read_constraints
+  report_corner_slack eco "routed, extracted"
+  report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.rpt
+}
 
 # Record each cell's master, place and nets
 # A cell whose record changes has its nets routed again.
@@ -319,13 +334,16 @@ proc misses_timing {} {
 # repairs done at global route, the first round runs only where the route
 # stage's extracted wires still miss setup at the slow corner or hold at the
 # fast one, so that a route that meets timing is left as it is.
-if {$::env(GLOBAL_ROUTE_CLOCK_REPAIR) && ![misses_timing]} {
+if {$resuming} {
+  puts "eco: taken on from $resume_db; the repair rounds ran before it was saved"
+  set unwired 0
+} elseif {$::env(GLOBAL_ROUTE_CLOCK_REPAIR) && ![misses_timing]} {
   puts "eco: the route meets setup and hold on its extracted wires; no repair round"
   set unwired 0
 } else {
   set unwired [repair_round $block 1]
 }
-for {set round 2} {$round <= $::env(ECO_ROUNDS) && $unwired > 0} {incr round} {
+for {set round 2} {!$resuming && $round <= $::env(ECO_ROUNDS) && $unwired > 0} {incr round} {
   set round_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_round_[expr {$round - 1}].odb
   write_db $round_db
   extract_routed $round_db $reports/eco_round_[expr {$round - 1}]
@@ -377,7 +395,13 @@ proc antenna_diodes {block} {
 # router run and is routed by it; each further round, up to
 # ECO_ANTENNA_REPAIR in all, has a router run of its own.
 set antenna_round 0
-if {$::env(ECO_ANTENNA_REPAIR) > 0 && $::env(ECO_CLEANUP_ITERATIONS) > 0 && [check_antennas]} {
+if {$resuming} {
+  set antenna_round [string trim [exec cat $resume_db.antenna_rounds]]
+  if {![string is integer -strict $antenna_round]} {
+    error "eco: $resume_db.antenna_rounds holds no count"
+  }
+  puts "eco: $antenna_round antenna rounds were done before the save"
+} elseif {$::env(ECO_ANTENNA_REPAIR) > 0 && $::env(ECO_CLEANUP_ITERATIONS) > 0 && [check_antennas]} {
   incr antenna_round
   puts "eco: antenna round $antenna_round, routed by the last router run"
   antenna_diodes $block
@@ -389,7 +413,12 @@ if {$::env(ECO_ANTENNA_REPAIR) > 0 && $::env(ECO_CLEANUP_ITERATIONS) > 0 && [che
 # router run took the count from 855 to 356 in 83 minutes on 4 threads
 # (Full pass 6, run K3).
 if {$::env(ECO_CLEANUP_ITERATIONS) > 0} {
-  write_db [file dirname $::env(OUTPUT_DB)]/5_3_eco_before_cleanup.odb
+  if {!$resuming} {
+    write_db $resume_db
+    set count_file [open $resume_db.antenna_rounds w]
+    puts $count_file $antenna_round
+    close $count_file
+  }
   eco_detailed_route -output_drc $reports/eco_cleanup_drc.rpt \
     -droute_end_iter $::env(ECO_CLEANUP_ITERATIONS) -verbose 1
 }
