@@ -734,8 +734,9 @@ which global placement keeps free, so that the row area stays the same
 (nine rows for 16,722 um2; utilization 45.60%). With both, the first global
 route overflowed 248 times against 398 and the antenna passes put in 2,530
 diodes against 3,255, but the global route stage ended at -0.371 ns of
-setup against -0.112 ns (run W1 against run OG4, *Full pass 11*). They are
-off (``WRITE_FACE_ROWS`` = 0) until a detailed route judges them.
+setup against -0.112 ns (run W1 against run OG4, *Full pass 11*). Routed,
+run W1's router ended at one violation against run OG4's 572, and the
+repair stage's rounds at 3 (*Full pass 12*), so three rows are the default.
 
 
 Power grid

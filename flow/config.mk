@@ -82,8 +82,10 @@ export PIN_CORNER_GAP = 10
 export PORT_POCKET_ROWS ?= 6
 export PORT_POCKET_MARGIN ?= 10
 # Rows kept under each sum SRAM's write face in the south channel, for the
-# buffers in front of its pins (0: none)
-export WRITE_FACE_ROWS ?= 0
+# buffers in front of its pins (0: none). With three, run W1's router ended
+# the route stage at one violation where run OG4's, without them, ended at
+# 572 (Full pass 12).
+export WRITE_FACE_ROWS ?= 3
 
 # Power grid
 # The met5 straps lie on the assumed chip grid: one VDD and one VSS strap

@@ -200,7 +200,7 @@ sends nets through the SRAM; the run was stopped in the stage's last router
 run, and no final database came out of it. With rows under the sum SRAMs'
 write faces (`WRITE_FACE_ROWS = 3`, run W1), the route stage took 124.5
 minutes on 12 threads in place of 210.5 and its router ended at one
-violation; that option is not yet the default. Run OG3, at
+violation; three rows are now the default. Run OG3, at
 commit eedaa63, had stopped in the repair stage after 4 hours 17 minutes
 (DRT-1231), and the last run that ended, at commit e8adc27 (Full pass 6),
 took 337 minutes on 11 threads without the repair stage's last router run,
@@ -338,9 +338,9 @@ count.
   against run OG4, [Full pass 11](runs/full_pass_11.rst)). Run W1's route
   stage, on 12 threads as run OG4's, took 124.5 minutes against 210.5 and
   its router ended at one violation against 572, with 107 nets over an
-  antenna rule against 157 ([Full pass 12](runs/full_pass_12.rst)). The
-  option stays off by default until the repair stage and sign-off have run
-  on it.
+  antenna rule against 157, and the repair stage's two rounds each ended
+  at 3 ([Full pass 12](runs/full_pass_12.rst)). Three rows are the default;
+  the setup that they cost at global route is repaired after the route.
 * The clock-pin step's threshold of 0.17 ns at the slow corner puts in 171
   clock buffers at global route (39 at 0.23 ns). Run OG3's extracted route
   then missed hold at the slow corner (-0.325 ns) before the repair stage,
