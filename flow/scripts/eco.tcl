@@ -327,6 +327,24 @@ proc misses_timing {} {
   return [expr {$setup < 0 || $hold < 0}]
 }
 
+# Tell whether a round is needed: timing is missed, or, where the rounds
+# repair slew and capacitance (ECO_REPAIR_DESIGN), a pin is over its limit
+# On run W1's repaired database (Full pass 13) setup and hold were met on the
+# extracted wires, so no round would have run, while sign-off counted 525 pins
+# over the slew limit and 27 over the capacitance limit at the slow corner.
+proc needs_round {} {
+  if {[misses_timing]} {
+    return 1
+  }
+  if {$::env(ECO_REPAIR_DESIGN) == 0} {
+    return 0
+  }
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts "eco: $slew pins over the slew limit, $cap over the capacitance limit"
+  return [expr {$slew > 0 || $cap > 0}]
+}
+
 # Repair in rounds
 # The first round repairs on the route stage's wires. A round after it starts
 # from the wires of the round before, extracted again, so that it sees the
@@ -337,8 +355,8 @@ proc misses_timing {} {
 if {$resuming} {
   puts "eco: taken on from $resume_db; the repair rounds ran before it was saved"
   set unwired 0
-} elseif {$::env(GLOBAL_ROUTE_CLOCK_REPAIR) && ![misses_timing]} {
-  puts "eco: the route meets setup and hold on its extracted wires; no repair round"
+} elseif {$::env(GLOBAL_ROUTE_CLOCK_REPAIR) && ![needs_round]} {
+  puts "eco: the route meets setup and hold on its extracted wires, and the limits that the rounds repair; no repair round"
   set unwired 0
 } else {
   set unwired [repair_round $block 1]
@@ -349,7 +367,7 @@ for {set round 2} {!$resuming && $round <= $::env(ECO_ROUNDS) && $unwired > 0} {
   extract_routed $round_db $reports/eco_round_[expr {$round - 1}]
   read_constraints
   report_corner_slack eco "after round [expr {$round - 1}], extracted"
-  if {![misses_timing]} {
+  if {![needs_round]} {
     break
   }
   set unwired [repair_round $block $round]
