@@ -12,9 +12,11 @@ itself is described in *Wompoo-DPD Specification* and its ports and
 registers in *Wompoo-DPD Interface*.
 
 The block is not signed off. The views described here are built from run
-K4's final database, whose whole sign-off run gave SIGNOFF OPEN with setup
-and hold met at every corner and routing, DRC, LVS and antenna misses still
-listed. Each figure below names the run that made it.
+W1S's final database (*Full pass 13*), whose whole sign-off run passed
+routing, DRC, LVS, the clock checks and setup and hold at every corner, and
+left one net over an antenna rule and slew and capacitance misses at 525
+and 27 pins at the slow corner open. Each figure below names the run that
+made it.
 
 
 Outline and notch
@@ -34,18 +36,8 @@ orientation              R0
 
 The notch is outside the block, and you may place the DAC interface block
 there and route over it on any layer. The block places no cell, pin or supply
-strap in it. Note that run K4's layout still has two faults there, which
-``make check-views`` reports:
-
-* One signal wire reaches into the notch. Net ``u_apb/_037_`` runs on met1
-  up to 75 um into it (x = 2,422.5 to 2,587.6 um, y up to 823.0 um), although
-  the database obstructs met1 there. Until a later run removes it, keep your
-  met1 shapes out of that area.
-* Run K4's GDS carries the notch's placement blockage as one rectangle over
-  the whole notch on layer 14/0, which the kit's layer map does not define.
-  It is no mask layer. The stream now leaves placement blockages out, so a
-  GDS streamed again has no such shape; until then, remove it before you
-  merge the layout.
+strap in it. On run W1S's views ``make check-views`` finds no shape of the
+GDS inside the notch and no LEF obstruction reaching into it.
 
 LEF describes an outline other than a rectangle with an OVERLAP layer, but
 the kit's technology LEF defines none. The abstract therefore keeps SIZE at
@@ -93,10 +85,9 @@ Pins of rev B
 Rev B moves ``obs_tdata`` and ``obs_tvalid`` from the north edge to the slot
 on the south edge between the west SRAM column and ``u_sum0``
 (x = 703.1 to 763.1 um), and every other pin stays where rev A has it. The
-table below comes from the first rev B ECO database, made from run K4, which
-is not yet fit for hand-off (see `Rev B`_). If the ECO is run again, the
-observation pins can move within the slot, and ``make doc-pins-revb``
-writes the table again from the new views.
+table below comes from rev B of run W1S (see `Rev B`_). If the ECO is run
+again, the observation pins can move within the slot, and
+``make doc-pins-revb`` writes the table again from the new views.
 
 .. include:: pins_rev_b.inc
 
@@ -118,13 +109,13 @@ block passes a synchronizer. In the ``shift`` mode you drive ``clk`` and
 
 The block's own clock trees are deep, and the port budgets count from the
 mean arrival at the block's registers. ``make check-clock-tree`` measured
-these mean insertion delays on run K4:
+these mean insertion delays on run W1S:
 
 =============  ===========  ===========
 Clock          slow corner  fast corner
 =============  ===========  ===========
-``core_clk``   5.553 ns     2.014 ns
-``apb_clk``    2.368 ns     0.836 ns
+``core_clk``   5.064 ns     1.838 ns
+``apb_clk``    2.437 ns     0.864 ns
 =============  ===========  ===========
 
 Your tree must therefore reach the ``clk`` and ``pclk`` pins earlier than
@@ -193,9 +184,9 @@ the levels, because their drops add. *Wompoo-DPD Specification*, section
 "Power grid", gives the block a share of 3%, measured with its met5 pins held
 at the supply, and leaves the chip's drop up to those pins to the chip's
 remainder. It states no other split, so read literally it leaves the chip
-nothing. What the block measured is far less: sign-off read 0.07% (1.27 mV)
-on run K4, with ideal supplies at the met5 pins and 122.96 mW of power
-(an estimate, of which 56.51 mW is the SRAMs'). The chip's grid can
+nothing. What the block measured is far less: sign-off read 0.0705%
+(1.27 mV, ``VSS``) on run W1S, with ideal supplies at the met5 pins and
+119.11 mW of power (an estimate, of which 56.50 mW is the SRAMs'). The chip's grid can
 therefore have up to 2.93% before the sum reaches 3%, but that split is not
 yet written into the specification.
 
@@ -272,14 +263,16 @@ faster than in the slow one. It times each SDC view on the slow corner's
 SPEF, and it reads the GDS in KLayout and fails on any shape inside the notch
 other than the die's boundary. It was seen to fail on views with one pin taken
 out of the LEF, an obstruction widened into the notch, the north part of the
-met1 obstruction removed, and the slow and fast models swapped. On run K4's
-views it fails on the two faults given under `Outline and notch`_, and
-passes every other item.
+met1 obstruction removed, and the slow and fast models swapped, and
+``make check-views-faults`` shows it failing on an obstruction in the notch,
+observation pins on the wrong edge in the pin order and a wrong observation
+budget in the SDC view (run W1S's views). It passes every item on run
+W1S's views.
 
 Timing figures
 --------------
 
-These are from ``make check-views`` on the views of run K4's final database.
+These are from ``make check-views`` on the views of run W1S's final database.
 Clock-to-output is read at a 20 fF load, and setup and hold are the larger of
 rise and fall.
 
@@ -287,16 +280,16 @@ rise and fall.
 Corner     ``dac_tdata[0]`` clock to   ``tx_tdata[0]`` setup   ``tx_tdata[0]`` hold
            output
 =========  ==========================  ======================  =====================
-slow       6.798 ns                    -3.355 ns               3.633 ns
-typical    3.723 ns                    -1.917 ns               2.026 ns
-fast       2.444 ns                    -1.309 ns               1.346 ns
+slow       6.357 ns                    -2.669 ns               2.879 ns
+typical    3.472 ns                    -1.551 ns               1.627 ns
+fast       2.274 ns                    -1.054 ns               1.103 ns
 =========  ==========================  ======================  =====================
 
 Every one of the 68 outputs with a clock arc is faster in the fast model than
 in the slow one. Timed with the SDC views on the slow corner's SPEF, the
-worst setup slack is +0.134 ns in ``func`` and +6.378 ns in ``shift``, and
-the worst hold slack +0.353 ns in both. Sign-off read +0.123 ns and
-+0.337 ns there on the same database with its own extraction.
+worst setup slack is +0.462 ns in ``func`` and +6.888 ns in ``shift``, and
+the worst hold slack +0.346 ns in both. Sign-off read +0.451 ns and
++0.341 ns there on the same database with its own extraction.
 
 Figures that rest on the SRAM model
 -----------------------------------
@@ -349,11 +342,14 @@ budgets, so for those pins only the SDC changes.
 are ``wompoo_dpd_func_revb.sdc`` and ``wompoo_dpd_shift.sdc``. Its timing
 models are written from ``func_revb``.
 
-``make views-revb`` and ``make check-views-revb`` ran on the first rev B ECO
-database, made from run K4. The check fails there on the same two faults in
-the notch as rev A's, and passes every other item. Its models differ from
-rev A's by at most 0.021 ns in the figures of `Timing figures`_. That
-database is not fit for hand-off yet: timed with its ``func_revb`` SDC view
-on its slow SPEF, setup misses by 8.840 ns at ``obs_tdata[1]``, and five
-observation bits miss in all (-21.42 ns in total). Two repeater stages of
-``obs_tdata[1]`` drive 0.84 and 0.98 pF of routed wire there.
+``make signoff`` runs ``make check-views-revb`` among rev B's own checks.
+On rev B of run W1S it passes every item: the observation pins are on the
+south edge in the pin order and the database alike, nothing of the GDS or
+the LEF lies in the notch, and the ``func_revb`` SDC view times every port
+as the mode's own constraints do. ``make check-views-revb-faults`` shows it
+failing on the same three faults as rev A's check. Its models differ from
+rev A's by at most 0.002 ns in the figures of `Timing figures`_. Rev B's
+sign-off read the observation budget at +0.451 ns at the slow corner (the
+block's worst path, which rev A shares), and its frozen check found the
+clock tree, the placement outside the ECO's list, the other pins, the
+outline and the power grid's met5 and via4 unchanged.

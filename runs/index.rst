@@ -413,3 +413,21 @@ the record says otherwise.
      - 1 router violation after the route stage (run OG4: 572); 107 antenna nets
      - not measured
      - full_pass_12.rst
+   * - full pass 13, W1R
+     - repair stage of run W1 taken on by hand from its save before the last router run (ECO_RESUME)
+     - +0.495 on the stage's extraction
+     - 0
+     - +0.350 (ss), +0.101 (ff)
+     - n/a
+     - 0 router violations after the stage; 1 net over an antenna rule
+     - not measured
+     - full_pass_13.rst
+   * - full pass 13, W1S
+     - sign-off of rev A and rev B on run W1's databases (make signoff with the stages up to the repair stage held as built)
+     - +0.451 (sign-off)
+     - 0
+     - +0.098 (ff, sign-off)
+     - n/a
+     - none (sign-off's routing and DRC); antenna 1 net; slew 525 pins and capacitance 27 at ss; SIGNOFF FAIL (clocks pending row to remove, antenna and electrical open), rev B the same with frozen passed
+     - 668,834 (rev B 672,745)
+     - full_pass_13.rst

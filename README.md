@@ -9,76 +9,34 @@ them into the 96-bit normal-equation sums that firmware solves for new
 coefficients. Control is a 32-bit APB3 port on its own 40 MHz clock. The block
 is one flat sky130hd hard macro with seven 512x32 SRAMs.
 
-![Routed layout of run X2: cells coloured by unit (actuator blue, Gram engine orange, coefficient store green, registers violet, APB slave red, capture teal), SRAMs dark grey, pins blue, wiring density as shading](runs/full_pass_8_x2_final.png)
+![Routed layout of run W1S: cells coloured by unit (actuator blue, Gram engine orange, coefficient store green, registers violet, APB slave red, capture teal), SRAMs dark grey, pins blue, wiring density as shading](runs/full_pass_13_w1s_final.png)
 
 The block is **not signed off**. The routed GDS that the table below
-follows is run X2 ([Full pass 8](runs/full_pass_8.rst), pictured), Full
-pass 8's flow on the fixed RTL, judged by a whole `signoff` run in `func`
-and `shift` at all three corners. Routing, DRC, LVS, the clock checks,
-`rtl`, slack (setup +0.264 ns at the slow corner, hold +0.079 ns at the
-fast one) and every own check pass. Two classes stay open: 35 nets over an
-antenna rule, and slew and capacitance on 396 nets at the slow corner (long
-nets round the SRAMs, and the sum SRAMs' read outputs, whose routes wander
-through the crowded rows above their read faces). Every miss is listed in
-`signoff/pending` with its figure. Run X2 was built in pieces (its route
-on 12 threads, the rest on 8), not in one `make signoff` from a clean
-checkout, and its repair stage still puts clock buffers in after the route.
-
-How it got there: [Full pass 6](runs/full_pass_6.rst) (run K4) met setup
-and hold but failed routing, DRC, LVS and antennas where the APB nets fanned
-out beside u_sum2 and along u_cap_tx0. [Full pass 7](runs/full_pass_7.rst)
-traced the VDD to VSS short and the SRAM-edge wires to cells in the strip
-north of u_cap_tx0 and to a gap in the kit's SRAM abstract (both closed),
-and fixed the Gram engine's term read past its last entry in the RTL.
-[Full pass 8](runs/full_pass_8.rst) found that the APB port buffers had
-been legalized 500 um from their pins into rows that the coefficient store
-already filled; the APB pins now have a pocket of rows at their feet, every
-channel mouth above the south row is screened, and global placement runs
-twice. Global-route overflow fell from 1,846 to 398, and the detailed
-router took 35 minutes on 12 threads where the flow before took 3.5 hours
-to reach 2,288 violations.
-
-[Full pass 9](runs/full_pass_9.rst) moved the clock steps and the slew,
-capacitance, setup and hold repairs from after the route to global route,
-which is now the default. From run X2's tree (run X7) the route stage ended
-at one violation, the repair stage after it added 22 cells where run X2's
-added 244, every own check passed, and sign-off passed 26 checks, DRC,
-LVS, routing, `rtl` and slack among them (setup +0.362 ns, hold +0.086 ns);
-18 nets still break an antenna rule, the slew misses are unchanged (2,184 pins at the slow
-corner), and 7 clock pins miss the 150 ps clock slew at the typical corner,
-since the clock-pin step now works on the global routes' estimates (its
-threshold is lowered, not yet run). Rev B of run X7 passed 27 checks with
-the same three open. The new defaults have not yet run from a clean
-checkout in one `make signoff`. `runs/signoff.csv` holds the figures that
-sign-off recorded for run X7.
-
-[Full pass 10](runs/full_pass_10.rst) traced the slew misses: 1,185 of
-run X7's pins over the limit are antenna diodes, on nets that run up to
-1.1 mm from one driver to one or two gates (input ports to their registers,
-long-wire buffers to SRAM write pins). The slew repair at global route now
-also puts repeaters on nets whose pins lie over 300 um apart and repairs
-the nets near the limit, and SRAM inputs reached from afar get a buffer
-beside them; on the same tree this halved the slew misses after the route
-stage (2,083 to 997 on the extracted wires, run Y1 against run OG3), but
-the detailed routes still break the antenna rule on about 155 nets before
-the repair stage's rounds. Rows under the sum SRAMs' write faces took the
-first global route's overflow from 398 to 162 (run Z1), but cost the
-starting utilization (44.96%) and stay off. The one `make signoff` from a
-clean checkout at commit eedaa63 (run OG3) stopped in the repair stage's
-last router run after 4 hours 17 minutes (DRT-1231, a pin without an
-access point) and gave no sign-off; the repair stage now routes such a net
-afresh, and `make signoff` stops there instead of running the stage again.
-None of this pass's changes has reached sign-off.
+follows is run W1S ([Full pass 13](runs/full_pass_13.rst), pictured),
+judged by a whole `signoff` run in `func` and `shift` at all three corners:
+routing (0 router violations), DRC, LVS, the clock checks, `rtl`, slack
+(setup +0.451 ns at the slow corner, hold +0.098 ns at the fast one) and
+every own check pass. Two classes stay open: one net over an antenna rule,
+and slew at 525 pins and capacitance at 27 at the slow corner, on short
+nets in the band under the notch that global routing sends round `u_sum2`
+(2.5 to 3 mm of wire for pins 250 to 320 um apart) and on the sum SRAMs'
+read outputs. Every miss is listed in `signoff/pending` with its figure.
+Run W1S was not one `make signoff` from a clean checkout: its stages up to
+global route were made on 3 threads, its route and repair stages were run
+by hand on 12, and make built the rest from them (the run record says
+how). `runs/signoff.csv` holds the figures that sign-off recorded for it.
 
 Rev B, the late change that moves the observation bus to the south edge and
 tightens the sample-bus budgets, is a scripted ECO on rev A's routed
-database (`make eco-revb`). On run X2 it changed 157 cells, left the clock
-tree, every other pin and the outline unchanged, and met its observation
-budget (+0.264 ns at the slow corner, the same as rev A's worst path); its
-own checks pass, and it shares rev A's open antenna (37 nets) and slew
-misses ([Full pass 8](runs/full_pass_8.rst)). The hand-off views of both
+database (`make eco-revb`). On run W1S it changed 158 cells, left the
+clock tree, every other pin, the outline and the grid's met5 and via4
+unchanged, and met its observation budget (+0.451 ns at the slow corner);
+its sign-off passes 27 checks, and its own checks pass, the view check on
+rev B's views included. It shares rev A's open antenna net and slew and
+capacitance misses. The hand-off views of both
 revisions build with `make views` and `make views-revb`, and the
-[integration notes](doc/integration.rst) describe them.
+[integration notes](doc/integration.rst) describe them. The story of the
+layouts before run W1S is in the run records ([index](runs/index.rst)).
 
 ## RTL freeze
 
@@ -114,30 +72,30 @@ stood in for it is gone.
 | outline (RTL freeze) | L from a 2:1 rectangle | 2,993.80 x 1,496.90 um, notch 1,197.52 x 748.45 um, L area 3.585 mm2 | floorplan of [Global route 3](runs/global_route_3.rst) |
 | placed setup slack, slow corner, `func` | within about 5% of 13.02 ns (-0.65 ns) | WNS +0.905 ns, TNS 0 (-0.762 ns in Placement 2) | [Placement 3](runs/placement_3.rst) |
 | placed setup slack, slow corner, `shift` | within about 5% of 40 ns | WNS +8.441 ns, TNS 0 | [Placement 3](runs/placement_3.rst) |
-| global route overflow | none before detailed routing | 398 on the fixed RTL with the APB port pocket, the channel-mouth screens and a second global placement (run X2), missed; 1,846 with the flow before (run B); 1,405 with the mouth screens (Full pass 4, P2, which run K4 follows); 1,157 in Full pass 2, 1,178 in Global route 5, 6,727 in Global route 3 with the 0.5 ns slew limit | [Full pass 8](runs/full_pass_8.rst), [Full pass 4](runs/full_pass_4.rst), [Detailed route 2](runs/detailed_route_2.rst) |
-| detailed router violations | none | none by sign-off's routing check on run X2's final database; the router's own count after the repair stage was 75, and 40 after the route stage (35 minutes on 12 threads, all on two nets that cross the notch); 370 in run K4 | [Full pass 8](runs/full_pass_8.rst), [Full pass 6](runs/full_pass_6.rst) |
+| global route overflow | none before detailed routing | 248 in the first global route of run W1 (three rows under each sum SRAM's write face), missed; 398 without them (run X2) | [Full pass 11](runs/full_pass_11.rst), [Full pass 8](runs/full_pass_8.rst) |
+| detailed router violations | none | none by sign-off's routing check on run W1S's final database; the router's own count was 1 after the route stage and 0 after the repair stage | [Full pass 13](runs/full_pass_13.rst), [Full pass 12](runs/full_pass_12.rst) |
 | setup and hold after the clock tree, flow SDC | no violation | setup +0.095 ns (slow), hold +0.050 ns (fast), 770 hold buffers | [Detailed route 2](runs/detailed_route_2.rst) |
-| SRAM clock pins from the mean arrival of their registers | within 0.5 ns | -0.248 to +0.021 ns at the slow corner on run X2's final database, all 10 pins in use pass (with the repair stage's clock buffers, put in after the route); u_sum1 `clk0` +0.587 ns on run K4 | `make check-clock-tree`, [Full pass 8](runs/full_pass_8.rst) |
-| clock-pin slew at the typical corner | at most 150 ps | 138.26 ps, none of 6,554 pins over (run X2) | [Full pass 8](runs/full_pass_8.rst) |
-| port registers from the mean clock arrival | within 0.5 ns (core_clk), 0.75 ns (apb_clk) | core_clk 0.483 ns, apb_clk 0.291 ns at the slow corner, none over (run X2); apb_clk 0.963 ns on run K4 | [Full pass 8](runs/full_pass_8.rst) |
-| scan | eight chains balanced within one flop | 820 to 821 flops, one lockup latch | `make scan-sim` |
+| SRAM clock pins from the mean arrival of their registers | within 0.5 ns | all 10 pins in use pass in both modes at both corners on run W1S's final database | `make check-clock-tree`, [Full pass 13](runs/full_pass_13.rst) |
+| clock-pin slew at the typical corner | at most 150 ps | 121.11 ps, none of 6,554 pins over (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
+| port registers from the mean clock arrival | within 0.5 ns (core_clk), 0.75 ns (apb_clk) | core_clk 0.454 ns, apb_clk 0.414 ns at the slow corner, none over (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
+| scan | eight chains balanced within one flop | 819 to 820 flops, no lockup latch (run W1S) | `make scan-sim` |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the fixed RTL, the same survivors; both change no port (reasons in `signoff/pending`) | `make function` ([Full pass 7](runs/full_pass_7.rst)) |
 | coverage | 90% of lines and branches | 100% of lines (660) and of branches (332) on the fixed RTL | `make function` ([Full pass 7](runs/full_pass_7.rst)) |
-| setup slack, `func` (ss / tt / ff) | not negative | +0.264 / +2.594 / +3.606 ns (run X2); +0.123 at ss on run K4 | [Full pass 8](runs/full_pass_8.rst) |
-| hold slack, `func` (ss / tt / ff) | not negative | +0.392 / +0.154 / +0.079 ns (run X2) | [Full pass 8](runs/full_pass_8.rst) |
-| setup slack, `shift` (ss / tt / ff) | not negative | +6.659 / +9.434 / +10.783 ns (run X2) | [Full pass 8](runs/full_pass_8.rst) |
-| hold slack, `shift` (ss / tt / ff) | not negative | +0.392 / +0.154 / +0.079 ns (run X2) | [Full pass 8](runs/full_pass_8.rst) |
-| antenna | no net over the rule | 35 nets on run X2's final database, missed (153 before the repair stage's antenna round, 144 after the route stage); 33 on run K4 | [Full pass 8](runs/full_pass_8.rst), [Full pass 6](runs/full_pass_6.rst) |
-| slew and capacitance | within the limits at every corner | slew at 2,174 pins and capacitance at 64 at the slow corner (331 and 28 typical, 58 and 23 fast), worst 4.329 ns against 1.0 ns and 224.1 fF against 27.56 fF (run X2), missed | [Full pass 8](runs/full_pass_8.rst) |
-| DRC, kit deck | no marker | none on run X2's final database (density not checked by the command); 87 markers on run K4 | [Full pass 8](runs/full_pass_8.rst), [Full pass 6](runs/full_pass_6.rst) |
-| LVS | clean | clean on run X2's final database, SRAM edges included; 18 shorts and 381 SRAM-edge wires on run K4 | [Full pass 8](runs/full_pass_8.rst), [Full pass 6](runs/full_pass_6.rst) |
-| static IR drop | within 3% per rail | 0.071% (1.28 mV, VSS), with ideal supplies at the met5 pins (run X2) | [Full pass 8](runs/full_pass_8.rst) |
-| power on the workload | figure only | 118.71 mW (estimate, the SRAMs from their typical Liberty; run X2) | [Full pass 8](runs/full_pass_8.rst) |
-| hand-off views | every view matches the database, nothing in the notch | every item passes on run X2's views (`make check-views`); on run K4 the GDS had a met1 wire and a blockage shape in the notch | `make check-views`, [Full pass 8](runs/full_pass_8.rst), [integration notes](doc/integration.rst) |
-| rev B ECO, cells added, resized or moved | at most 1,500 | 157 by sign-off's frozen figures, none outside the ECO's list (run X2); 162 added on run K4 | [Full pass 8](runs/full_pass_8.rst), [Rev B ECO 1](runs/revb_eco_1.rst) |
-| rev B clock tree | unchanged | sign-off's frozen `clock_tree`: 0 changes (run X2) | [Full pass 8](runs/full_pass_8.rst) |
-| rev B setup slack, `func_revb` (ss / tt / ff) | not negative | +0.264 / +2.661 / +3.654 ns (run X2); -3.891 ns at ss on run K4 | [Full pass 8](runs/full_pass_8.rst), [Rev B ECO 1](runs/revb_eco_1.rst) |
-| cells and area after routing | figure only | 78,537 cells by sign-off's count (buffers and ties aside), 657,607 um2 of standard cells (run X2) | [Full pass 8](runs/full_pass_8.rst) |
+| setup slack, `func` (ss / tt / ff) | not negative | +0.451 / +3.368 / +4.012 ns (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
+| hold slack, `func` (ss / tt / ff) | not negative | +0.341 / +0.133 / +0.098 ns (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
+| setup slack, `shift` (ss / tt / ff) | not negative | +6.888 / +9.764 / +10.956 ns (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
+| hold slack, `shift` (ss / tt / ff) | not negative | +0.341 / +0.133 / +0.098 ns (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
+| antenna | no net over the rule | 1 net on run W1S's final database (`u_coef/_0017_`, met3, ratio 671.30 against 400), missed; 18 on run X7 | [Full pass 13](runs/full_pass_13.rst), [Full pass 9](runs/full_pass_9.rst) |
+| slew and capacitance | within the limits at every corner | slew at 525 pins and capacitance at 27 at the slow corner (87 and 17 typical, 32 and 11 fast), worst 3.38 ns against 1.0 ns and 251.2 fF against an SRAM output's 27.56 fF (run W1S), missed | [Full pass 13](runs/full_pass_13.rst) |
+| DRC, kit deck | no marker | none on run W1S's final database (density not checked by the command) | [Full pass 13](runs/full_pass_13.rst) |
+| LVS | clean | clean on run W1S's final database (the SRAMs as black boxes) | [Full pass 13](runs/full_pass_13.rst) |
+| static IR drop | within 3% per rail | 0.0705% (1.27 mV, VSS), with ideal supplies at the met5 pins (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
+| power on the workload | figure only | 119.11 mW (estimate, the SRAMs from their typical Liberty; run W1S) | [Full pass 13](runs/full_pass_13.rst) |
+| hand-off views | every view matches the database, nothing in the notch | every item passes on run W1S's views (`make check-views`) | `make check-views`, [Full pass 13](runs/full_pass_13.rst), [integration notes](doc/integration.rst) |
+| rev B ECO, cells added, resized or moved | at most 1,500 | 158 by sign-off's count (`eco_cells_changed`), and its frozen placement check finds no change outside the ECO's list (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
+| rev B clock tree and power grid | unchanged | sign-off's frozen `clock_tree`, met5 and via4: 0 changes (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
+| rev B setup slack, `func_revb` (ss / tt / ff) | not negative | +0.451 / +3.364 / +4.012 ns (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
+| cells and area after routing | figure only | 78,537 cells by sign-off's count (buffers and ties aside), 668,834 um2 of standard cells, 3.557 m of wire (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
 
 ## Using the repository
 
@@ -184,29 +142,18 @@ Other targets:
 | `make signoff` | rebuilds everything (and stops if the flow stops before the final database), runs `signoff` on rev A's final layout with `--record` (its figures go to `runs/signoff.csv`), then the project's own checks (model, four-state reset check, floorplan check, shift simulation, clock-tree check and view check on the final database), then rev B's ECO, its `signoff` run and its own checks, and fails if any part failed |
 
 No `make signoff` of the current flow has run to its end from a clean
-checkout. The latest, at commit c26f39b on 12 threads with an empty build
-folder (run OG4, [Full pass 11](runs/full_pass_11.rst)), rebuilt the
-earlier databases exactly up to the first global route, and took 3 minutes
-from synthesis to the power grid, 48.5 for placement, 34.5 for the tree and
-45 for global routing with its repair; its route stage took 210.5 minutes
-(572 router violations, 157 nets over an antenna rule), and three minutes
-into the repair stage, 345 minutes into the run, setup repair stopped the
-session with RSZ-2008 on an SRAM output. The repair stage now holds the
-SRAM output nets out of setup repair (commit 442d4cb). Taken on from its
-route with that change (run OG4R, [Full pass 12](runs/full_pass_12.rst)),
-the repair stage's two rounds each left over 3,000 router violations (3,115
-and 3,837), 77% of the last over and inside `u_sum2`, where global routing
-sends nets through the SRAM; the run was stopped in the stage's last router
-run, and no final database came out of it. With rows under the sum SRAMs'
-write faces (`WRITE_FACE_ROWS = 3`, run W1), the route stage took 124.5
-minutes on 12 threads in place of 210.5 and its router ended at one
-violation; three rows are now the default. Run OG3, at
-commit eedaa63, had stopped in the repair stage after 4 hours 17 minutes
-(DRT-1231), and the last run that ended, at commit e8adc27 (Full pass 6),
-took 337 minutes on 11 threads without the repair stage's last router run,
-its antenna round or rev B. The 5 hours asked for are missed. The router's result depends on
-the thread count: on 11 threads it ended at 226 violations where P2's on 8
-had ended at 351.
+checkout, and the 5 hours asked for are missed. By this machine's stage
+times on 12 threads the flow needs about 9 hours: placement 48.5 minutes,
+tree 34.5, global route with its repair 45 (run OG4, [Full pass
+11](runs/full_pass_11.rst)), route stage 124.5 (run W1, [Full pass
+12](runs/full_pass_12.rst)), repair stage about 2 hours 45 minutes, of which
+its last router run after the antenna round took 1 hour 46 minutes (run
+W1R), then about 65 minutes from the final database through rev A's
+sign-off and own checks, and about an hour for rev B (run W1S, [Full pass
+13](runs/full_pass_13.rst)). Run W1S's layout was built in pieces, as its
+record says. A stage stopped in the repair stage's last router run can be
+taken on from the database saved before it (`ECO_RESUME = 1`, by hand; make
+never sets it). The router's result depends on the thread count.
 
 Sign-off itself is the machine's `signoff` command; the project writes no copy
 or wrapper of its checks. The project's own scripts cover only what the
@@ -214,9 +161,9 @@ command does not measure: the shift simulation through every chain
 (`make scan-sim`), the four-state reset check in Icarus (`make xcheck`),
 utilization by the row-area rule with the floorplan targets
 (`make check-floorplan`), the clock-tree check and the view check. Each was
-seen to fail on a bad input, the view check's comparisons of pin places and
-SDC views on faulty copies of views written from run OG4's route-stage
-database (`make check-views-faults`, Full pass 11). The SDCs set no slew limit on clock paths alone, so no clock
+seen to fail on a bad input; the view check on faulty copies of rev A's
+and rev B's views of run W1S (`make check-views-faults`,
+`make check-views-revb-faults`, [Full pass 13](runs/full_pass_13.rst)). The SDCs set no slew limit on clock paths alone, so no clock
 slew script is needed.
 
 A stage is redone only when the content of its inputs changes. `NUM_CORES`
@@ -225,16 +172,11 @@ count.
 
 ## Known weaknesses
 
-* The layout of the current flow (run X2, [Full pass 8](runs/full_pass_8.rst))
-  reads -1.513 ns of setup at the slow corner at global route, on paths
-  from `u_cap_obs0`'s read data (launched on the falling edge) to
-  `u_capture/gram_obs_word`; the repair stage's two rounds after the route
-  bring it to +0.264 ns in sign-off. At global route two nets cross the
-  notch, and the route stage leaves them shorted against its obstructions;
-  the repair stage's reroutes cleared them (sign-off's routing, DRC and view
-  checks pass), but the router still counted 75 violations of its own at
-  the end. Whether the second global placement's gain comes from moving the
-  coefficient store or from placing twice is not known.
+* Run W1S's layout ([Full pass 13](runs/full_pass_13.rst)) reads -0.371 ns
+  of setup at the slow corner at the end of global route and -1.423 ns on
+  the route stage's extracted wires; the repair stage's rounds after the
+  route bring it to +0.451 ns in sign-off. Timing at global route does not
+  yet foretell the routed result.
 * The repair stage after routing leaves slew repair out by default. On the
   whole design it resized 567 cells, moved them up to 121.9 um, and its
   reroute of 2,625 nets ended at 3,501 violations against 768 without it
@@ -287,7 +229,13 @@ count.
   of it at the band's east end and 339 over the notch. A placement screen
   over the band spread the cells into the core and raised the overflow to
   7,023 (run E3), and an inclusive placement region for the store stopped
-  global placement three times (RSZ-2008, GPL-0307) (Full pass 7).
+  global placement three times (RSZ-2008, GPL-0307) (Full pass 7). On run
+  W1S the band's short nets that find no track are sent round u_sum2,
+  through the channels beside it and under it: 57 of the 138 nets over the
+  slew limit on the repair stage's extraction are routed at 3 to 11 times
+  their pins' spread (2.5 to 3 mm of wire for pins 250 to 320 um apart,
+  `scripts/detour_probe.tcl`), and they make most of the slew misses that
+  sign-off counts ([Full pass 13](runs/full_pass_13.rst)).
 * The repair stage's antenna round routes the nets that get diodes among
   the wires that stay. After a reroute of 11 iterations it ended at 2,824
   violations against 768 (Full pass 3, run C); after the last router run,
@@ -345,8 +293,8 @@ count.
   clock buffers at global route (39 at 0.23 ns). Run OG3's extracted route
   then missed hold at the slow corner (-0.325 ns) before the repair stage,
   run OG4's, with the repair at global route that is now the default, did
-  not (+0.358 ns slow, +0.049 ns fast, Full pass 11); the threshold has not
-  yet reached sign-off.
+  not (+0.358 ns slow, +0.049 ns fast, Full pass 11). On run W1S the clock
+  slew at the typical corner passes in sign-off (121.11 ps, Full pass 13).
 * Repair at global route now runs by default (clock steps, slew and
   capacitance on the nets over a limit, setup and hold), with the nets that
   it changes estimated from their placement. On run X2's tree it met setup
@@ -354,8 +302,10 @@ count.
   (Full pass 9, run X7), but the detailed routes of some nets are longer
   than their global routes: extracted after the route, setup read -1.538 ns
   at the slow corner, and the repair stage's first round (22 cells) was
-  still needed. This default has run only from run X2's tree database, not
-  from a clean checkout.
+  still needed. Run W1 placed and built its tree with these defaults (on 3
+  threads), and its extracted route read -1.423 ns of setup before the
+  repair stage (Full pass 12); no run has yet gone from a clean checkout to
+  sign-off with them.
 * Antenna repair at global route inserts 3,973 diodes; with them the router
   carries 1.4 to 7.6 times the violations of a route without them from its
   fifth iteration on, its late iterations take up to 43 minutes each, and it
