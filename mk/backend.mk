@@ -152,6 +152,9 @@ export ECO_ANTENNA_REPAIR ?= 2
 # Router runs of the repair stage that stop on a pin without an access
 # point (DRT-1231) run again with that pin's net unwired, up to this many times.
 export ECO_ACCESS_RETRIES ?= 3
+# Reroutes of the nets that the repair stage's last router run leaves in
+# violation, each with its own router run (flow/scripts/eco_route.tcl).
+export ECO_VIOLATION_REROUTES ?= 2
 # Port registers (of PORT_BALANCE_PORTS) whose clock arrives more than
 # ECO_PORT_CLOCK_TARGET ns ahead of their clock's mean at the slow corner get up
 # to ECO_PORT_CLOCK_STAGES buffers in front of their clock pin
@@ -216,7 +219,7 @@ ROUTE_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
   ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_BUFFER ECO_CLOCK_PIN_DRIVER ECO_CLOCK_PIN_GROUP ECO_CLOCK_PIN_REACH \
   ECO_SRAM_CLOCK_BUFFER ECO_SRAM_CLOCK_TARGET ECO_SRAM_CLOCK_STAGES ECO_PORT_CLOCK_BUFFER ECO_PORT_CLOCK_TARGET ECO_PORT_CLOCK_STAGES PORT_BALANCE_PORTS \
   ANTENNA_DIODE ANTENNA_ROUNDS
-ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS ECO_CLEANUP_ITERATIONS ECO_ROUNDS ECO_ANTENNA_REPAIR ECO_ACCESS_RETRIES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_DESIGN \
+ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS ECO_CLEANUP_ITERATIONS ECO_ROUNDS ECO_ANTENNA_REPAIR ECO_ACCESS_RETRIES ECO_VIOLATION_REROUTES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_DESIGN \
   ECO_SRAM_CLOCK_BUFFER ECO_SRAM_CLOCK_TARGET ECO_SRAM_CLOCK_STAGES ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_BUFFER ECO_CLOCK_PIN_DRIVER ECO_CLOCK_PIN_GROUP ECO_CLOCK_PIN_REACH ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MACRO_HALO ECO_PORT_CLOCK_BUFFER ECO_PORT_CLOCK_TARGET ECO_PORT_CLOCK_STAGES PORT_BALANCE_PORTS ECO_CAPTURE_CLOCK_BUFFER ECO_CAPTURE_CLOCK_LIMIT ECO_CAPTURE_CLOCK_MARGIN ECO_CAPTURE_CLOCK_STAGES
 FINAL_SETTINGS = $(COMMON_SETTINGS) DECAP_CELLS FILL_CELLS
 GDS_SETTINGS = DESIGN_NAME KLAYOUT_VERSION
@@ -258,7 +261,7 @@ $(DESIGN_DIR)/5_2_route.odb: $(KEY_DIR)/5_2_route.key
 # ---------------------------------------------------------------------------
 
 $(KEY_DIR)/5_3_eco.key: $(DESIGN_DIR)/5_2_route.odb FORCE
-	$(call write_key,flow/scripts/eco.tcl flow/scripts/limit_repair.tcl flow/scripts/extract.tcl flow/scripts/sram_clock_delay.tcl flow/scripts/clock_pin_slew.tcl flow/scripts/macro_pull_out.tcl flow/scripts/port_clock_delay.tcl flow/scripts/capture_clock_delay.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $(RCX_RULES) $<,$(ECO_SETTINGS))
+	$(call write_key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/limit_repair.tcl flow/scripts/extract.tcl flow/scripts/sram_clock_delay.tcl flow/scripts/clock_pin_slew.tcl flow/scripts/macro_pull_out.tcl flow/scripts/port_clock_delay.tcl flow/scripts/capture_clock_delay.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $(RCX_RULES) $<,$(ECO_SETTINGS))
 $(DESIGN_DIR)/5_3_eco.odb: $(KEY_DIR)/5_3_eco.key
 	$(call run_stage,flow/scripts/eco.tcl,$(DESIGN_DIR)/5_2_route.odb)
 

@@ -4,6 +4,7 @@ source $::env(PROJECT_DIR)/flow/scripts/common.tcl
 source $::env(PROJECT_DIR)/flow/scripts/macro_pull_out.tcl
 source $::env(PROJECT_DIR)/flow/scripts/capture_clock_delay.tcl
 source $::env(PROJECT_DIR)/flow/scripts/limit_repair.tcl
+source $::env(PROJECT_DIR)/flow/scripts/eco_route.tcl
 read_corner_libraries
 # ECO_RESUME = 1 takes a stopped stage on from the database that it saved
 # before its last router run (5_3_eco_before_cleanup.odb, with the count of
@@ -91,45 +92,6 @@ proc cell_records {block} {
 # repair), repaired setup to +0.103 ns and kept it there through 308 hold buffers.
 proc use_estimated_changes {} {
   est::set_parasitics_src placement
-}
-
-# Route, and route again where the router stops on a pin without an access point
-# On run OG3 (Full pass 10) the last router run stopped in its fourth
-# iteration with DRT-1231 on u_regs/bp_square[59]$_DFFE_PN0P_/RESET_B, on a
-# net that the stage had not touched, and make's later targets ran the stage
-# again into the same stop. The named pin's net loses its wires and the router
-# runs again, up to ECO_ACCESS_RETRIES times.
-proc eco_detailed_route {args} {
-  set block [ord::get_db_block]
-  for {set try 0} {1} {incr try} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![string match *DRT-1231* $message] || $try >= $::env(ECO_ACCESS_RETRIES)} {
-      error $message
-    }
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
-      error "eco: the router stopped with DRT-1231 and named no pin"
-    }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: DRT-1231 names $pin_name, whose instance is not in the database"
-    }
-    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: DRT-1231 names $pin_name, which has no net"
-    }
-    set net [$iterm getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco: the router stopped on $pin_name without an access point; the wires of [$net getName] are taken off and the router runs again"
-  }
 }
 
 # Mark (1) or clear (0) dont_touch on every net that an SRAM output drives
@@ -437,7 +399,8 @@ if {$::env(ECO_CLEANUP_ITERATIONS) > 0} {
     puts $count_file $antenna_round
     close $count_file
   }
-  eco_detailed_route -output_drc $reports/eco_cleanup_drc.rpt \
+  set last_report $reports/eco_cleanup_drc.rpt
+  eco_detailed_route -output_drc $last_report \
     -droute_end_iter $::env(ECO_CLEANUP_ITERATIONS) -verbose 1
 }
 
@@ -449,8 +412,13 @@ while {$antenna_round < $::env(ECO_ANTENNA_REPAIR) && [check_antennas]} {
   incr antenna_round
   puts "eco: antenna round $antenna_round"
   antenna_diodes $block
-  eco_detailed_route -output_drc $reports/eco_route_drc.rpt \
+  set last_report $reports/eco_route_drc.rpt
+  eco_detailed_route -output_drc $last_report \
     -droute_end_iter [expr {max($::env(ECO_ROUTE_ITERATIONS), $::env(ECO_CLEANUP_ITERATIONS))}] -verbose 1
+}
+# Route again the nets of the last router run's remaining violations
+if {[info exists last_report]} {
+  reroute_violations $block $last_report
 }
 check_antennas -report_file $reports/eco_antennas.rpt
 if {![design_is_routed]} {
