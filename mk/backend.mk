@@ -99,13 +99,16 @@ export ECO_ROUTE_ITERATIONS ?= 10
 # A last router run on the whole repaired database. Its count rose to 1,075 in
 # the 18th iteration and fell to 356 by the 21st (Full pass 6, run K3).
 export ECO_CLEANUP_ITERATIONS ?= 20
-# Slew and capacitance repair is left out after routing. It resizes cells and
-# so touches every net on them: on Full pass 2's routed database, 567 resized
-# cells took the reroute to 2,898 nets and it ended its 11 iterations at 3,501
-# violations, where setup and hold repair alone touched 999 nets and ended at
-# 768 (Full pass 3, runs A and B). Set ECO_REPAIR_DESIGN to 1 to include it,
-# or to 2 to repair only the nets over a limit on the extracted parasitics.
-export ECO_REPAIR_DESIGN ?= 0
+# Slew and capacitance repair after routing: 1 repairs every net, 2 only the
+# nets over a limit on the extracted parasitics, 0 none. On the whole design
+# it resized 567 cells and its reroute ended at 3,501 violations against 768
+# (Full pass 3, runs A and B). On the nets over a limit alone, run on the
+# repaired database of run W1 (write-face rows, Full pass 13, run W1L), its
+# two rounds took sign-off's slew misses at the slow corner from 525 pins to
+# 224 and the antenna nets from 1 to 0, with setup at +0.324 ns, where on the
+# crowded layouts before it the reroutes had ended at 1,442 and 4,038
+# violations (Full pass 9, run X5; Full pass 5, run K2).
+export ECO_REPAIR_DESIGN ?= 2
 # Setup and hold margins of the repair stage. With none for setup and 0.05 ns
 # for hold, sign-off read the repaired database at -0.056 ns setup (slow) and
 # -0.006 ns hold at the typical corner, which the stage does not time, where

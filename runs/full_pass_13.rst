@@ -35,13 +35,15 @@ threads (output in run W1R's folder), the stage ended at 17:03:
 Run W1S: sign-off of run W1
 ---------------------------
 
-Run W1S is a clone at commit ``3e98012`` whose build folder holds run W1's
+Run W1S is a clone at commit ``f693ef2``, with ``WRITE_FACE_ROWS=3`` on
+make's command line (the default became 3 only at ``3e98012``), whose build
+folder holds run W1's
 databases: the stages to global route as made on 3 threads (*Full pass
 11*), the route stage and the repair stage as run by hand on 12 threads
 (*Full pass 12* and above). Their stage keys are those of 3 threads, so
 make was told to hold every stage up to the repair stage as built
 (``make -o`` on each stage file, passed to the sub-makes through
-``MAKE``), and ``make signoff NUM_CORES=12`` made the rest: the final
+``MAKE``), and ``make signoff NUM_CORES=12 WRITE_FACE_ROWS=3`` made the rest: the final
 database, the GDS, the views, the sign-off run, the own checks and rev B.
 It started at 17:04.
 
@@ -178,3 +180,105 @@ the observation pins back to the north edge in the faulty pin order::
 
 The frozen check's met5 and via4 items are the command's own, and the
 project does not test them; on rev B of run W1S they ran and passed.
+
+Run W1L: slew and capacitance repair on the repaired database
+-------------------------------------------------------------
+
+Run W1R's repaired database met setup and hold on its extracted wires, so
+the repair stage would have run no round on it, whatever
+``ECO_REPAIR_DESIGN`` said. With commit ``901e642`` a round also runs,
+where ``ECO_REPAIR_DESIGN`` is set, while a pin is over its slew or
+capacitance limit. Run W1L is the repair stage of that commit run by hand
+on run W1R's output (``5_3_eco.odb``) with ``ECO_REPAIR_DESIGN = 2`` (only
+the nets over a limit, every other net dont_touch), on 8 threads beside
+run W1S's sign-off, from 17:29 to 19:32:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - round 1
+     - round 2
+   * - pins over the slew / capacitance limit before the round (the stage's
+       extraction, both corners)
+     - 517 / 27
+     - 288 / 27
+   * - limit repair
+     - 150 nets; 60 cells resized, 18 buffers
+     - 103 nets; 13 cells resized
+   * - setup repair, hold repair
+     - 1 cell resized; no hold miss
+     - 1 pin swap; no hold miss
+   * - nets unwired, router violations after each iteration
+     - 234: 3,833 967 734 228 136 95 72 72 1 1 1
+     - 2: 1,838 444 375 186 99 66 47 46 46 1 1
+   * - extracted after the round, setup / hold (ss) / hold (ff), ns
+     - +0.386 / +0.338 / +0.102
+     - (see the end)
+
+The antenna rounds then put 27 diodes on 19 nets (last router run: 1,901
+632 576 301 178 112 63 40 40, then eleven iterations at 1) and 3 on 3
+(134 26 8, then eleven at 1). The stage ended with no net over an antenna
+rule by its own check and setup +0.368 ns, hold +0.338 / +0.102 ns, but
+its router left one met2 short at (2454.72, 479.84) um, at u_sum2's top
+edge, between ``sum2_p1_rdata[9]`` and
+``u_act/g_gain[1].g_part[0].g_level[1].g_group[2].c[19]``, which the late
+iterations of both router runs did not clear. The worst slew misses are those of the
+detoured nets above (``u_act/wire29824/A`` at 3.30 ns before and after):
+limit repair sizes and buffers a net for its pins' spread, and leaves its
+wire as routed.
+
+Sign-off on run W1L's final database, in part (``signoff run --only
+antenna,electrical,slack,routing``, 12 threads)::
+
+   FAIL  antenna      1 of 2 items passed
+         fail pending/*: nothing fails under the pending row wompoo_dpd:antenna: remove the row
+   OPEN  electrical   7 of 19 items passed
+         fail slew/func/ss_100C_1v60: 224 pins over; worst u_act/wire29824/A 3.388 ns (at most 1)
+         fail capacitance/func/ss_100C_1v60: 23 pins over; worst
+         u_act/g_gain[0].g_part[0].g_level[1].g_group[2].c[18]$_DFF_P_/Q 568.8 fF (at most 341.5),
+         u_sum1/u_macro/dout1[9] 251.1 fF (at most 27.56)
+         (typical: 84 and 16; fast: 37 and 10)
+   PASS  slack        45 of 45 items passed
+   PASS  routing      5 of 5 items passed
+   figures: wire_length_um=3.5623e+06 period_ns=13.02 setup_slack_ns=0.32414 hold_slack_ns=0.094757
+
+Sign-off's routing check passed with the router's short still in the
+database; DRC and LVS were not run in this part.
+
+The repair stage now takes the wires off the nets of its last router run's
+remaining violations and routes them again, up to
+``ECO_VIOLATION_REROUTES`` (2) times (commit ``16120e3``,
+``flow/scripts/eco_route.tcl``), and ``flow/scripts/eco_reroute.tcl`` runs
+the same step as a stage of its own on a routed database. The step reads
+the router's report and fails on a source that it cannot read, on a net
+that the database does not have and on a missing report; each was seen
+once on a hand-made report against run W1L's database::
+
+   FAILED as expected on unread.rpt: eco: cannot read the source 'wire:odd' in /tmp/rrtest/unread.rpt
+   FAILED as expected on missing.rpt: eco: the router's report names no_such_net, which is not a net of the database
+   FAILED as expected on nofile.rpt: eco: no router report /tmp/rrtest/nofile.rpt
+
+``ECO_REPAIR_DESIGN`` is now 2 by default. That default has not yet run as
+one repair stage from a route: run W1L ran it as a second pass.
+
+Run W1LR: the reroute stage on run W1L
+--------------------------------------
+
+``flow/scripts/eco_reroute.tcl`` (commit ``16120e3``), run by hand on run
+W1L's final repair database with its last router report, 8 threads, from
+19:44 to 19:58: the report's one violation named 2 nets, whose wires were
+taken off; incremental global routing and the router (10 iterations at
+most) laid them again: 102 60 34 22 22 0. The stage's antenna check found
+no net over a rule. ``make signoff-run`` (12 threads, stages up to the
+repair stage held as built, as for run W1S, in a clone at ``0023987`` with
+the antenna row taken out of its ``signoff/pending``, since the stage's
+check found no net over a rule) then built the final database, the GDS and
+the views, and ran sign-off:
+
+That sign-off run was still running when this part of the record was
+written (20:10); its result follows below when it has one.
+
+.. figure:: full_pass_13_w1l_final.png
+
+   Run W1LR's final layout, coloured as above.

@@ -177,18 +177,17 @@ count.
   the route stage's extracted wires; the repair stage's rounds after the
   route bring it to +0.451 ns in sign-off. Timing at global route does not
   yet foretell the routed result.
-* The repair stage after routing leaves slew repair out by default. On the
-  whole design it resized 567 cells, moved them up to 121.9 um, and its
-  reroute of 2,625 nets ended at 3,501 violations against 768 without it
-  (Full pass 3, runs A and B). On the nets over a limit alone
-  (`ECO_REPAIR_DESIGN = 2`) it took the misses from 1,842 pins to 801 on
-  the stage's extraction, but setup fell to -3.160 ns after the first round
-  and -1.024 ns after the second, and the reroutes ended at 4,038
-  violations against run K's 1,708 (Full pass 5, run K2). On run X2's route
-  it took the misses from 2,358 pins to 593 and met setup and hold, but the
-  router ended at 1,442 violations against 75 (Full pass 9, run X5). The
-  slew misses, on long nets that input-port and repair buffers drive, stay
-  until repair sees routed lengths before the router.
+* Slew and capacitance repair after routing (`ECO_REPAIR_DESIGN = 2`, the
+  nets over a limit alone) is the default since run W1L
+  ([Full pass 13](runs/full_pass_13.rst)), which ran it as a second pass of
+  the repair stage on run W1S's repaired database: sign-off's slew misses at
+  the slow corner fell from 525 pins to 224 and capacitance from 27 to 23,
+  setup from +0.451 to +0.324 ns. It has not yet run as one stage from a
+  route. On the crowded layouts before the write-face rows it cost too many
+  router violations (1,442 against 75 on run X2's route, Full pass 9, run
+  X5). It sizes and buffers a net for its pins' spread, so the detoured nets
+  keep their misses, and the sum SRAMs' read outputs keep theirs (251 fF
+  against 27.56 fF at `u_sum1/u_macro/dout1[9]`).
 * The repair stage's reroute sends a changed net round crowded rows: after
   run K's first round a net whose driver setup repair had sized up and
   legalization had moved 23 um took 3,450 um of wire where it had taken
