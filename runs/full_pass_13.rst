@@ -276,8 +276,32 @@ the antenna row taken out of its ``signoff/pending``, since the stage's
 check found no net over a rule) then built the final database, the GDS and
 the views, and ran sign-off:
 
-That sign-off run was still running when this part of the record was
-written (20:10); its result follows below when it has one.
+::
+
+   PASS  antenna      1 of 1 items passed
+   OPEN  electrical   7 of 19 items passed
+         fail slew/func/ss_100C_1v60: 224 pins over; worst u_act/wire29824/A 3.388 ns (at most 1)
+         fail capacitance/func/ss_100C_1v60: 23 pins over; worst
+         u_act/g_gain[0].g_part[0].g_level[1].g_group[2].c[18]$_DFF_P_/Q 568.8 fF (at most 341.5),
+         u_sum1/u_macro/dout1[9] 251.1 fF (at most 27.56)
+         (typical: 84 and 16; fast: 37 and 10)
+   PASS  slack        45 of 45 items passed   (func: setup +0.324 / +3.374 / +4.026 ns,
+                                              hold +0.329 / +0.127 / +0.095 ns, ss / tt / ff)
+   PASS  clocks       16 of 16 items passed   (clock slew 130.14 ps at tt; port skew 0.469 ns
+                                              core_clk, 0.491 ns apb_clk at ss)
+   PASS  routing      5 of 5 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   figures: cell_area_um2=669359 wire_length_um=3.5624e+06 power_mw=119.19 ir_drop_pct=0.0705
+   SIGNOFF OPEN wompoo_dpd (not signed off): 28 passed; open: electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+Rev A of run W1LR passes every check but ``electrical``, which stays open
+with its row in ``signoff/pending``; the ``wompoo_dpd:antenna`` row is
+removed. Its own checks and rev B have not run on it (they ran on run W1S,
+above), and its sign-off figures replace run W1S's rev A figures in
+``runs/signoff.csv`` (rev B's stay those of run W1S). The sign-off run took
+about 39 minutes on 12 threads (DRC 2,315 s).
 
 .. figure:: full_pass_13_w1l_final.png
 

@@ -431,3 +431,21 @@ the record says otherwise.
      - none (sign-off's routing and DRC); antenna 1 net; slew 525 pins and capacitance 27 at ss; SIGNOFF FAIL (clocks pending row to remove, antenna and electrical open), rev B the same with frozen passed
      - 668,834 (rev B 672,745)
      - full_pass_13.rst
+   * - full pass 13, W1L
+     - second repair-stage pass on run W1R's output, limit repair on (ECO_REPAIR_DESIGN = 2), by hand on 8 threads
+     - +0.324 (sign-off, in part)
+     - 0
+     - +0.095 (ff, sign-off, in part)
+     - n/a
+     - 1 router short at u_sum2's top edge; antenna 0 nets; slew 224 pins and capacitance 23 at ss (sign-off, in part)
+     - not measured
+     - full_pass_13.rst
+   * - full pass 13, W1LR
+     - reroute stage on run W1L (the nets of the router's last violation), by hand on 8 threads
+     - +0.324 (sign-off)
+     - 0
+     - +0.095 (ff, sign-off)
+     - n/a
+     - 0 router violations after the stage; SIGNOFF OPEN, 28 passed, electrical open (slew 224 pins, capacitance 23 at ss); antenna, routing, DRC and LVS pass
+     - 669,359
+     - full_pass_13.rst

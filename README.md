@@ -9,22 +9,25 @@ them into the 96-bit normal-equation sums that firmware solves for new
 coefficients. Control is a 32-bit APB3 port on its own 40 MHz clock. The block
 is one flat sky130hd hard macro with seven 512x32 SRAMs.
 
-![Routed layout of run W1S: cells coloured by unit (actuator blue, Gram engine orange, coefficient store green, registers violet, APB slave red, capture teal), SRAMs dark grey, pins blue, wiring density as shading](runs/full_pass_13_w1s_final.png)
+![Routed layout of run W1LR: cells coloured by unit (actuator blue, Gram engine orange, coefficient store green, registers violet, APB slave red, capture teal), SRAMs dark grey, pins blue, wiring density as shading](runs/full_pass_13_w1l_final.png)
 
-The block is **not signed off**. The routed GDS that the table below
-follows is run W1S ([Full pass 13](runs/full_pass_13.rst), pictured),
-judged by a whole `signoff` run in `func` and `shift` at all three corners:
-routing (0 router violations), DRC, LVS, the clock checks, `rtl`, slack
-(setup +0.451 ns at the slow corner, hold +0.098 ns at the fast one) and
-every own check pass. Two classes stay open: one net over an antenna rule,
-and slew at 525 pins and capacitance at 27 at the slow corner, on short
-nets in the band under the notch that global routing sends round `u_sum2`
-(2.5 to 3 mm of wire for pins 250 to 320 um apart) and on the sum SRAMs'
-read outputs. Every miss is listed in `signoff/pending` with its figure.
-Run W1S was not one `make signoff` from a clean checkout: its stages up to
-global route were made on 3 threads, its route and repair stages were run
-by hand on 12, and make built the rest from them (the run record says
-how). `runs/signoff.csv` holds the figures that sign-off recorded for it.
+The block is **not signed off**. The routed GDS of rev A that the table
+below follows is run W1LR ([Full pass 13](runs/full_pass_13.rst),
+pictured), judged by a whole `signoff` run in `func` and `shift` at all
+three corners: routing (0 router violations), DRC, LVS, antennas, the clock
+checks, `rtl` and slack (setup +0.324 ns at the slow corner, hold
++0.095 ns at the fast one) pass. One class stays open: slew at 224 pins and
+capacitance at 23 at the slow corner, on short nets in the band under the
+notch that global routing sends round `u_sum2` (2.5 to 3 mm of wire for
+pins 250 to 320 um apart) and on the sum SRAMs' read outputs. Every miss
+is listed in `signoff/pending` with its figure. Run W1LR was not one
+`make signoff` from a clean checkout: its stages up to global route were
+made on 3 threads, its route stage, repair stage (two passes) and reroute
+stage were run by hand, and make built the rest from them (the run record
+says how). Its own checks and rev B have not run on it; they ran on run
+W1S, the same layout before the second repair pass, where all own checks
+passed. `runs/signoff.csv` holds the figures that sign-off recorded for
+run W1LR (rev A) and rev B of run W1S.
 
 Rev B, the late change that moves the observation bus to the south edge and
 tightens the sample-bus budgets, is a scripted ECO on rev A's routed
@@ -73,29 +76,29 @@ stood in for it is gone.
 | placed setup slack, slow corner, `func` | within about 5% of 13.02 ns (-0.65 ns) | WNS +0.905 ns, TNS 0 (-0.762 ns in Placement 2) | [Placement 3](runs/placement_3.rst) |
 | placed setup slack, slow corner, `shift` | within about 5% of 40 ns | WNS +8.441 ns, TNS 0 | [Placement 3](runs/placement_3.rst) |
 | global route overflow | none before detailed routing | 248 in the first global route of run W1 (three rows under each sum SRAM's write face), missed; 398 without them (run X2) | [Full pass 11](runs/full_pass_11.rst), [Full pass 8](runs/full_pass_8.rst) |
-| detailed router violations | none | none by sign-off's routing check on run W1S's final database; the router's own count was 1 after the route stage and 0 after the repair stage | [Full pass 13](runs/full_pass_13.rst), [Full pass 12](runs/full_pass_12.rst) |
+| detailed router violations | none | none by sign-off's routing check on run W1LR's final database; the router's own count was 0 after the reroute stage (one short after run W1L's repair pass) | [Full pass 13](runs/full_pass_13.rst) |
 | setup and hold after the clock tree, flow SDC | no violation | setup +0.095 ns (slow), hold +0.050 ns (fast), 770 hold buffers | [Detailed route 2](runs/detailed_route_2.rst) |
 | SRAM clock pins from the mean arrival of their registers | within 0.5 ns | all 10 pins in use pass in both modes at both corners on run W1S's final database | `make check-clock-tree`, [Full pass 13](runs/full_pass_13.rst) |
-| clock-pin slew at the typical corner | at most 150 ps | 121.11 ps, none of 6,554 pins over (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
-| port registers from the mean clock arrival | within 0.5 ns (core_clk), 0.75 ns (apb_clk) | core_clk 0.454 ns, apb_clk 0.414 ns at the slow corner, none over (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
+| clock-pin slew at the typical corner | at most 150 ps | 130.14 ps, none of 6,554 pins over (run W1LR) | [Full pass 13](runs/full_pass_13.rst) |
+| port registers from the mean clock arrival | within 0.5 ns (core_clk), 0.75 ns (apb_clk) | core_clk 0.469 ns, apb_clk 0.491 ns at the slow corner, none over (run W1LR) | [Full pass 13](runs/full_pass_13.rst) |
 | scan | eight chains balanced within one flop | 819 to 820 flops, no lockup latch (run W1S) | `make scan-sim` |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the fixed RTL, the same survivors; both change no port (reasons in `signoff/pending`) | `make function` ([Full pass 7](runs/full_pass_7.rst)) |
 | coverage | 90% of lines and branches | 100% of lines (660) and of branches (332) on the fixed RTL | `make function` ([Full pass 7](runs/full_pass_7.rst)) |
-| setup slack, `func` (ss / tt / ff) | not negative | +0.451 / +3.368 / +4.012 ns (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
-| hold slack, `func` (ss / tt / ff) | not negative | +0.341 / +0.133 / +0.098 ns (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
-| setup slack, `shift` (ss / tt / ff) | not negative | +6.888 / +9.764 / +10.956 ns (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
-| hold slack, `shift` (ss / tt / ff) | not negative | +0.341 / +0.133 / +0.098 ns (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
-| antenna | no net over the rule | 1 net on run W1S's final database (`u_coef/_0017_`, met3, ratio 671.30 against 400), missed; 18 on run X7 | [Full pass 13](runs/full_pass_13.rst), [Full pass 9](runs/full_pass_9.rst) |
-| slew and capacitance | within the limits at every corner | slew at 525 pins and capacitance at 27 at the slow corner (87 and 17 typical, 32 and 11 fast), worst 3.38 ns against 1.0 ns and 251.2 fF against an SRAM output's 27.56 fF (run W1S), missed | [Full pass 13](runs/full_pass_13.rst) |
-| DRC, kit deck | no marker | none on run W1S's final database (density not checked by the command) | [Full pass 13](runs/full_pass_13.rst) |
-| LVS | clean | clean on run W1S's final database (the SRAMs as black boxes) | [Full pass 13](runs/full_pass_13.rst) |
-| static IR drop | within 3% per rail | 0.0705% (1.27 mV, VSS), with ideal supplies at the met5 pins (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
-| power on the workload | figure only | 119.11 mW (estimate, the SRAMs from their typical Liberty; run W1S) | [Full pass 13](runs/full_pass_13.rst) |
+| setup slack, `func` (ss / tt / ff) | not negative | +0.324 / +3.374 / +4.026 ns (run W1LR) | [Full pass 13](runs/full_pass_13.rst) |
+| hold slack, `func` (ss / tt / ff) | not negative | +0.329 / +0.127 / +0.095 ns (run W1LR) | [Full pass 13](runs/full_pass_13.rst) |
+| setup slack, `shift` (ss / tt / ff) | not negative | +6.884 / +9.762 / +10.955 ns (run W1LR) | [Full pass 13](runs/full_pass_13.rst) |
+| hold slack, `shift` (ss / tt / ff) | not negative | +0.329 / +0.127 / +0.095 ns (run W1LR) | [Full pass 13](runs/full_pass_13.rst) |
+| antenna | no net over the rule | none on run W1LR's final database; 1 on run W1S before the second repair pass, 18 on run X7 | [Full pass 13](runs/full_pass_13.rst), [Full pass 9](runs/full_pass_9.rst) |
+| slew and capacitance | within the limits at every corner | slew at 224 pins and capacitance at 23 at the slow corner (84 and 16 typical, 37 and 10 fast), worst 3.388 ns against 1.0 ns and 251.1 fF against an SRAM output's 27.56 fF (run W1LR), missed; 525 and 27 on run W1S | [Full pass 13](runs/full_pass_13.rst) |
+| DRC, kit deck | no marker | none on run W1LR's and run W1S's final databases (density not checked by the command) | [Full pass 13](runs/full_pass_13.rst) |
+| LVS | clean | clean on run W1LR's and run W1S's final databases (the SRAMs as black boxes) | [Full pass 13](runs/full_pass_13.rst) |
+| static IR drop | within 3% per rail | 0.0705% (1.27 mV, VSS), with ideal supplies at the met5 pins (run W1LR) | [Full pass 13](runs/full_pass_13.rst) |
+| power on the workload | figure only | 119.19 mW (estimate, the SRAMs from their typical Liberty; run W1LR) | [Full pass 13](runs/full_pass_13.rst) |
 | hand-off views | every view matches the database, nothing in the notch | every item passes on run W1S's views (`make check-views`) | `make check-views`, [Full pass 13](runs/full_pass_13.rst), [integration notes](doc/integration.rst) |
 | rev B ECO, cells added, resized or moved | at most 1,500 | 158 by sign-off's count (`eco_cells_changed`), and its frozen placement check finds no change outside the ECO's list (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
 | rev B clock tree and power grid | unchanged | sign-off's frozen `clock_tree`, met5 and via4: 0 changes (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
 | rev B setup slack, `func_revb` (ss / tt / ff) | not negative | +0.451 / +3.364 / +4.012 ns (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
-| cells and area after routing | figure only | 78,537 cells by sign-off's count (buffers and ties aside), 668,834 um2 of standard cells, 3.557 m of wire (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
+| cells and area after routing | figure only | 78,537 cells by sign-off's count (buffers and ties aside), 669,359 um2 of standard cells, 3.562 m of wire (run W1LR) | [Full pass 13](runs/full_pass_13.rst) |
 
 ## Using the repository
 
