@@ -35,8 +35,9 @@ database (`make eco-revb`). On run W1S it changed 158 cells, left the
 clock tree, every other pin, the outline and the grid's met5 and via4
 unchanged, and met its observation budget (+0.451 ns at the slow corner);
 its sign-off passes 27 checks, and its own checks pass, the view check on
-rev B's views included. It shares rev A's open antenna net and slew and
-capacitance misses. The hand-off views of both
+rev B's views included. It shares the open antenna net and the slew and
+capacitance misses of run W1S's rev A (1 net; 525 and 27 pins at the slow
+corner). The hand-off views of both
 revisions build with `make views` and `make views-revb`, and the
 [integration notes](doc/integration.rst) describe them. The story of the
 layouts before run W1S is in the run records ([index](runs/index.rst)).
