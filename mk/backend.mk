@@ -109,6 +109,14 @@ export ECO_CLEANUP_ITERATIONS ?= 20
 # crowded layouts before it the reroutes had ended at 1,442 and 4,038
 # violations (Full pass 9, run X5; Full pass 5, run K2).
 export ECO_REPAIR_DESIGN ?= 2
+# Repeaters along the routed wire of each net over a slew or capacitance
+# limit whose wire is longer than ECO_DETOUR_SEGMENT um, so that no load lies
+# further than that along the wire from its driver, and within ECO_DETOUR_STUB
+# um of an SRAM output over its capacitance limit (flow/scripts/detour_split.tcl),
+# ahead of the limit repair in each round; 0 leaves them out.
+export ECO_DETOUR_SEGMENT ?= 0
+export ECO_DETOUR_STUB ?= 30
+export ECO_DETOUR_BUFFER ?= sky130_fd_sc_hd__buf_8
 # Setup and hold margins of the repair stage. With none for setup and 0.05 ns
 # for hold, sign-off read the repaired database at -0.056 ns setup (slow) and
 # -0.006 ns hold at the typical corner, which the stage does not time, where
@@ -222,7 +230,7 @@ ROUTE_SETTINGS = $(COMMON_SETTINGS) SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
   ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_BUFFER ECO_CLOCK_PIN_DRIVER ECO_CLOCK_PIN_GROUP ECO_CLOCK_PIN_REACH \
   ECO_SRAM_CLOCK_BUFFER ECO_SRAM_CLOCK_TARGET ECO_SRAM_CLOCK_STAGES ECO_PORT_CLOCK_BUFFER ECO_PORT_CLOCK_TARGET ECO_PORT_CLOCK_STAGES PORT_BALANCE_PORTS \
   ANTENNA_DIODE ANTENNA_ROUNDS
-ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS ECO_CLEANUP_ITERATIONS ECO_ROUNDS ECO_ANTENNA_REPAIR ECO_ACCESS_RETRIES ECO_VIOLATION_REROUTES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_DESIGN \
+ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS ECO_CLEANUP_ITERATIONS ECO_ROUNDS ECO_ANTENNA_REPAIR ECO_ACCESS_RETRIES ECO_VIOLATION_REROUTES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_DESIGN ECO_DETOUR_SEGMENT ECO_DETOUR_STUB ECO_DETOUR_BUFFER \
   ECO_SRAM_CLOCK_BUFFER ECO_SRAM_CLOCK_TARGET ECO_SRAM_CLOCK_STAGES ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_BUFFER ECO_CLOCK_PIN_DRIVER ECO_CLOCK_PIN_GROUP ECO_CLOCK_PIN_REACH ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MACRO_HALO ECO_PORT_CLOCK_BUFFER ECO_PORT_CLOCK_TARGET ECO_PORT_CLOCK_STAGES PORT_BALANCE_PORTS ECO_CAPTURE_CLOCK_BUFFER ECO_CAPTURE_CLOCK_LIMIT ECO_CAPTURE_CLOCK_MARGIN ECO_CAPTURE_CLOCK_STAGES
 FINAL_SETTINGS = $(COMMON_SETTINGS) DECAP_CELLS FILL_CELLS
 GDS_SETTINGS = DESIGN_NAME KLAYOUT_VERSION
@@ -264,7 +272,7 @@ $(DESIGN_DIR)/5_2_route.odb: $(KEY_DIR)/5_2_route.key
 # ---------------------------------------------------------------------------
 
 $(KEY_DIR)/5_3_eco.key: $(DESIGN_DIR)/5_2_route.odb FORCE
-	$(call write_key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/limit_repair.tcl flow/scripts/extract.tcl flow/scripts/sram_clock_delay.tcl flow/scripts/clock_pin_slew.tcl flow/scripts/macro_pull_out.tcl flow/scripts/port_clock_delay.tcl flow/scripts/capture_clock_delay.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $(RCX_RULES) $<,$(ECO_SETTINGS))
+	$(call write_key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/limit_repair.tcl flow/scripts/detour_split.tcl flow/scripts/extract.tcl flow/scripts/sram_clock_delay.tcl flow/scripts/clock_pin_slew.tcl flow/scripts/macro_pull_out.tcl flow/scripts/port_clock_delay.tcl flow/scripts/capture_clock_delay.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $(RCX_RULES) $<,$(ECO_SETTINGS))
 $(DESIGN_DIR)/5_3_eco.odb: $(KEY_DIR)/5_3_eco.key
 	$(call run_stage,flow/scripts/eco.tcl,$(DESIGN_DIR)/5_2_route.odb)
 

@@ -4,6 +4,7 @@ source $::env(PROJECT_DIR)/flow/scripts/common.tcl
 source $::env(PROJECT_DIR)/flow/scripts/macro_pull_out.tcl
 source $::env(PROJECT_DIR)/flow/scripts/capture_clock_delay.tcl
 source $::env(PROJECT_DIR)/flow/scripts/limit_repair.tcl
+source $::env(PROJECT_DIR)/flow/scripts/detour_split.tcl
 source $::env(PROJECT_DIR)/flow/scripts/eco_route.tcl
 read_corner_libraries
 # ECO_RESUME = 1 takes a stopped stage on from the database that it saved
@@ -138,6 +139,11 @@ proc repair_round {block round} {
   # Delay the port registers that arrive early against their clock's mean
   if {$round == 1 && $::env(ECO_PORT_CLOCK_STAGES) > 0 && !$::env(GLOBAL_ROUTE_CLOCK_REPAIR)} {
     source $::env(PROJECT_DIR)/flow/scripts/port_clock_delay.tcl
+  }
+  # Repeaters along the routed wire of long nets over a limit, which limit
+  # repair would size for their pins' spread alone
+  if {$::env(ECO_DETOUR_SEGMENT) > 0} {
+    detour_split $block eco_detours_round_$round $::env(ECO_DETOUR_SEGMENT) $::env(ECO_DETOUR_STUB)
   }
   if {$::env(ECO_REPAIR_DESIGN) == 1} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
