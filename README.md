@@ -117,10 +117,14 @@ It runs the reference model's tests, the testbench with its mutants and
 coverage through `signoff`, the four-state reset check, synthesis, the
 floorplan stages and both global placements, the floorplan and scan target
 check, scan stitching with the shift simulation through every chain, and
-`signoff --early` on it. It passed in a fresh clone with an empty HOME in 66
-minutes on 4 threads at commit 0f7b168, beside a 12-thread run (the second
-global placement doubles the placement step); the commits after it change
-only the view check, which CI does not run, and documents.
+`signoff --early` on it. It last passed in a fresh clone with an empty HOME
+in 65 minutes on 3 threads at commit 0023987, with three rows under each sum
+SRAM's write face (`WRITE_FACE_ROWS = 3`), the floorplan that lands; CI's own
+run on the landing at commit 0efbf85 passed in 70 minutes. The commits after
+0023987 change the repair and reroute stages' scripts and settings
+(`flow/scripts/eco.tcl`, `eco_route.tcl`, `eco_reroute.tcl`,
+`detour_split.tcl` and the `ECO_` settings in `mk/backend.mk`), which
+`make ci` does not run, the pending list, the run records and documents.
 Other targets:
 
 | target | what it does |
