@@ -13,8 +13,8 @@
 # runs along a piece of the old way and no longer than that. A net driven by
 # an SRAM output over its capacitance limit gets its first buffer within
 # first_stub um of wire from the pin. The buffers go where the path passes
-# nearest to a row, and the repair round legalizes them with its other new
-# cells and routes the new nets again.
+# nearest to a row and off the SRAMs, and the repair round legalizes them
+# with its other new cells and routes the new nets again.
 #
 # Chosen: every signal net with a pin over its slew or capacitance limit in
 # the round's timing whose routed wire is longer than max_segment, or whose
@@ -223,6 +223,17 @@ proc detour_row_distance {rows x y} {
   return $best
 }
 
+# Whether a point lies on an SRAM
+proc detour_in_macro {macros x y} {
+  foreach box $macros {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The point at wire distance t along a path, with the path's edge (from, to)
 # that holds it
 proc detour_point_at {graph dist path t} {
@@ -245,7 +256,7 @@ proc detour_point_at {graph dist path t} {
 }
 
 # Split one net; returns the number of buffers put on it
-proc detour_split_net {block net graph max_segment first_stub rows label} {
+proc detour_split_net {block net graph max_segment first_stub rows macros label} {
   set dbu [$block getDefUnits]
   set max_dbu [expr {round($max_segment * $dbu)}]
   set driver ""
@@ -308,6 +319,9 @@ proc detour_split_net {block net graph max_segment first_stub rows label} {
       set step [expr {$first > 0 ? round(2 * $dbu) : round(10 * $dbu)}]
       for {set t $target} {$t >= $low} {incr t -$step} {
         set point [detour_point_at $graph $dist $path $t]
+        if {[detour_in_macro $macros [lindex $point 0] [lindex $point 1]]} {
+          continue
+        }
         set row_d [detour_row_distance $rows [lindex $point 0] [lindex $point 1]]
         if {$chosen eq "" || $row_d < $chosen_d} {
           set chosen [list $t {*}$point]
@@ -316,6 +330,9 @@ proc detour_split_net {block net graph max_segment first_stub rows label} {
         if {$row_d <= round(3 * $dbu)} {
           break
         }
+      }
+      if {$chosen eq ""} {
+        set chosen [list $target {*}[detour_point_at $graph $dist $path $target]]
       }
       lassign $chosen t x y from to
       # Loads whose way passes through the chosen edge follow the buffer
@@ -413,6 +430,14 @@ proc detour_split {block label max_segment first_stub} {
     set box [$row getBBox]
     lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+  # SRAMs, which routes on met4 may cross: no buffer goes over one
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set dbu [$block getDefUnits]
   set ::detour_split_count 0
   set added 0
@@ -451,7 +476,7 @@ proc detour_split {block label max_segment first_stub} {
       lappend ys $y
     }
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-    set buffers [detour_split_net $block $net $graph $max_segment $first_stub $rows $label]
+    set buffers [detour_split_net $block $net $graph $max_segment $first_stub $rows $macros $label]
     puts $out [format "%-56s %9.1f %8.1f %7d %7.2f" $name $length $span $buffers [expr {[dict get $graph gap] / double($dbu)}]]
     incr added $buffers
     if {$buffers > 0} {
