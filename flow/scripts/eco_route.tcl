@@ -63,7 +63,10 @@ proc unwire_violation_nets {block report} {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
       continue
     }
-    foreach source $sources {
+    # Split on blanks, not as a Tcl list, which would take the backslashes
+    # out of escaped names (clknet_1_0__leaf_u_coef\/g_shadow\[25\].word_clk
+    # in run D1's last report)
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {[string match net:* $source]} {
         dict set names [string range $source 4 end] 1
       } elseif {![regexp {^(inst|iterm|bterm|obs|blockage|PIN)} $source]} {
