@@ -18,10 +18,13 @@
 #
 # Chosen: every signal net with a pin over its slew or capacitance limit in
 # the round's timing whose routed wire is longer than max_segment, or whose
-# driver is an SRAM output over its capacitance limit. Clock nets are left
-# to the tree's own steps. The step fails on a limit report line that it
-# cannot read, a chosen net without a wire, a load that the wire does not
-# reach, or a buffer that the resizer does not insert.
+# driver is an SRAM output over its capacitance limit. Clock nets (signal
+# type CLOCK, or a net that reaches a clock pin) are left to the tree's own
+# steps. A signal net that repair drives from a clock buffer is not one: run
+# D1's step passed over every net so driven (1,075 signal nets are), and
+# u_act/net25195 kept its 3 mm of wire. The step fails on a limit report
+# line that it cannot read, a chosen net without a wire, a load that the
+# wire does not reach, or a buffer that the resizer does not insert.
 
 # Wire of a net as a graph: nodes are the points of its segments, keyed "x y"
 # in database units, and edges join points that a segment joins (a segment's
@@ -450,7 +453,7 @@ proc detour_split {block label max_segment first_stub} {
     }
     set clocked 0
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match *clkbuf* [[[$iterm getInst] getMaster] getName]]} {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
         set clocked 1
       }
     }
