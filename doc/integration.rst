@@ -12,11 +12,10 @@ itself is described in *Wompoo-DPD Specification* and its ports and
 registers in *Wompoo-DPD Interface*.
 
 The block is not signed off. The views described here are built from run
-W1S's final database (*Full pass 13*), whose whole sign-off run passed
-routing, DRC, LVS, the clock checks and setup and hold at every corner, and
-left one net over an antenna rule and slew and capacitance misses at 525
-and 27 pins at the slow corner open. Each figure below names the run that
-made it.
+W1LR's final database (*Full pass 13*), whose whole sign-off run passed
+routing, DRC, LVS, antennas, the clock checks and setup and hold at every
+corner, and left slew and capacitance misses at 224 and 23 pins at the slow
+corner open. Each figure below names the run that made it.
 
 
 Outline and notch
@@ -36,7 +35,7 @@ orientation              R0
 
 The notch is outside the block, and you may place the DAC interface block
 there and route over it on any layer. The block places no cell, pin or supply
-strap in it. On run W1S's views ``make check-views`` finds no shape of the
+strap in it. On run W1LR's views ``make check-views`` finds no shape of the
 GDS inside the notch and no LEF obstruction reaching into it.
 
 LEF describes an outline other than a rectangle with an OVERLAP layer, but
@@ -85,7 +84,7 @@ Pins of rev B
 Rev B moves ``obs_tdata`` and ``obs_tvalid`` from the north edge to the slot
 on the south edge between the west SRAM column and ``u_sum0``
 (x = 703.1 to 763.1 um), and every other pin stays where rev A has it. The
-table below comes from rev B of run W1S (see `Rev B`_). If the ECO is run
+table below comes from rev B of run W1LR (*Full pass 14*, see `Rev B`_). If the ECO is run
 again, the observation pins can move within the slot, and
 ``make doc-pins-revb`` writes the table again from the new views.
 
@@ -109,13 +108,13 @@ block passes a synchronizer. In the ``shift`` mode you drive ``clk`` and
 
 The block's own clock trees are deep, and the port budgets count from the
 mean arrival at the block's registers. ``make check-clock-tree`` measured
-these mean insertion delays on run W1S:
+these mean insertion delays on run W1LR (*Full pass 14*):
 
 =============  ===========  ===========
 Clock          slow corner  fast corner
 =============  ===========  ===========
-``core_clk``   5.064 ns     1.838 ns
-``apb_clk``    2.437 ns     0.864 ns
+``core_clk``   5.076 ns     1.840 ns
+``apb_clk``    2.485 ns     0.883 ns
 =============  ===========  ===========
 
 Your tree must therefore reach the ``clk`` and ``pclk`` pins earlier than
@@ -185,8 +184,8 @@ the levels, because their drops add. *Wompoo-DPD Specification*, section
 at the supply, and leaves the chip's drop up to those pins to the chip's
 remainder. It states no other split, so read literally it leaves the chip
 nothing. What the block measured is far less: sign-off read 0.0705%
-(1.27 mV, ``VSS``) on run W1S, with ideal supplies at the met5 pins and
-119.11 mW of power (an estimate, of which 56.50 mW is the SRAMs'). The chip's grid can
+(1.27 mV, ``VSS``) on run W1LR, with ideal supplies at the met5 pins and
+119.19 mW of power (an estimate, of which 56.50 mW is the SRAMs'). The chip's grid can
 therefore have up to 2.93% before the sum reaches 3%, but that split is not
 yet written into the specification.
 
@@ -266,13 +265,14 @@ out of the LEF, an obstruction widened into the notch, the north part of the
 met1 obstruction removed, and the slow and fast models swapped, and
 ``make check-views-faults`` shows it failing on an obstruction in the notch,
 observation pins on the wrong edge in the pin order and a wrong observation
-budget in the SDC view (run W1S's views). It passes every item on run
-W1S's views.
+budget in the SDC view (run W1LR's views, *Full pass 14*). It passes every
+item on run W1LR's views.
 
 Timing figures
 --------------
 
-These are from ``make check-views`` on the views of run W1S's final database.
+These are from ``make check-views`` on the views of run W1LR's final database
+(*Full pass 14*).
 Clock-to-output is read at a 20 fF load, and setup and hold are the larger of
 rise and fall.
 
@@ -281,15 +281,15 @@ Corner     ``dac_tdata[0]`` clock to   ``tx_tdata[0]`` setup   ``tx_tdata[0]`` h
            output
 =========  ==========================  ======================  =====================
 slow       6.357 ns                    -2.669 ns               2.879 ns
-typical    3.472 ns                    -1.551 ns               1.627 ns
+typical    3.472 ns                    -1.552 ns               1.628 ns
 fast       2.274 ns                    -1.054 ns               1.103 ns
 =========  ==========================  ======================  =====================
 
 Every one of the 68 outputs with a clock arc is faster in the fast model than
 in the slow one. Timed with the SDC views on the slow corner's SPEF, the
-worst setup slack is +0.462 ns in ``func`` and +6.888 ns in ``shift``, and
-the worst hold slack +0.346 ns in both. Sign-off read +0.451 ns and
-+0.341 ns there on the same database with its own extraction.
+worst setup slack is +0.336 ns in ``func`` and +6.884 ns in ``shift``, and
+the worst hold slack +0.334 ns in both. Sign-off read +0.324 ns and
++0.329 ns there on the same database with its own extraction.
 
 Figures that rest on the SRAM model
 -----------------------------------
@@ -343,13 +343,13 @@ are ``wompoo_dpd_func_revb.sdc`` and ``wompoo_dpd_shift.sdc``. Its timing
 models are written from ``func_revb``.
 
 ``make signoff`` runs ``make check-views-revb`` among rev B's own checks.
-On rev B of run W1S it passes every item: the observation pins are on the
+On rev B of run W1LR (*Full pass 14*) it passes every item: the observation pins are on the
 south edge in the pin order and the database alike, nothing of the GDS or
 the LEF lies in the notch, and the ``func_revb`` SDC view times every port
 as the mode's own constraints do. ``make check-views-revb-faults`` shows it
 failing on the same three faults as rev A's check. Its models differ from
-rev A's by at most 0.002 ns in the figures of `Timing figures`_. Rev B's
-sign-off read the observation budget at +0.451 ns at the slow corner (the
+rev A's by at most 0.005 ns in the figures of `Timing figures`_. Rev B's
+sign-off read the observation budget at +0.324 ns at the slow corner (the
 block's worst path, which rev A shares), and its frozen check found the
 clock tree, the placement outside the ECO's list, the other pins, the
 outline and the power grid's met5 and via4 unchanged.

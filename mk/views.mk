@@ -135,8 +135,8 @@ $(eval $(call view_rules,views-revb,$(REVB_DIR),$(REVB_DIR)/6_final.odb,$(VIEW_S
 
 # Pin tables of the integration notes
 # Each is generated from a revision's pin-order and mode SDC views.
-PIN_TABLE_SOURCE ?= run W1S's final database (Full pass 13)
-PIN_TABLE_SOURCE_REVB ?= rev B of run W1S (Full pass 13)
+PIN_TABLE_SOURCE ?= run W1LR's final database (Full pass 13)
+PIN_TABLE_SOURCE_REVB ?= rev B of run W1LR (Full pass 14)
 
 .PHONY: doc-pins doc-pins-revb
 doc-pins: $(views_DIR)/$(DESIGN_NAME)_pins.csv \
