@@ -449,3 +449,21 @@ the record says otherwise.
      - 0 router violations after the stage; SIGNOFF OPEN, 28 passed, electrical open (slew 224 pins, capacitance 23 at ss); antenna, routing, DRC and LVS pass
      - 669,359
      - full_pass_13.rst
+   * - full pass 14, W1LR
+     - own checks, rev B ECO and rev B sign-off on run W1LR's final database (stages up to the repair stage held as built, 6 threads)
+     - +0.324 (rev B, sign-off)
+     - 0
+     - +0.095 (ff, rev B, sign-off)
+     - n/a
+     - own checks of both revisions and the view checks' faults pass; rev B 28 passed, failed only for the stale antenna pending row (then removed; antenna PASS), electrical open (225 slew, 23 capacitance pins at ss)
+     - 673,271 (rev B)
+     - full_pass_14.rst
+   * - full pass 14, D1R
+     - repair stage with repeaters along the routed wire (ECO_DETOUR_SEGMENT = 600) on run W1LR, then the reroute stage, by hand on 8 and 12 threads
+     - -0.349 (sign-off, in part)
+     - 6 endpoints, -0.672 in all
+     - +0.087 (sign-off, in part)
+     - n/a
+     - 30 router violations after the stage, 3 met1 spacing faults by sign-off's routing check; antenna 0 nets; slew 163 pins and capacitance 14 at ss (11 and 10 typical, 2 and 6 fast)
+     - not measured
+     - full_pass_14.rst

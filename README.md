@@ -24,23 +24,28 @@ is listed in `signoff/pending` with its figure. Run W1LR was not one
 `make signoff` from a clean checkout: its stages up to global route were
 made on 3 threads, its route stage, repair stage (two passes) and reroute
 stage were run by hand, and make built the rest from them (the run record
-says how). Its own checks and rev B have not run on it; they ran on run
-W1S, the same layout before the second repair pass, where all own checks
-passed. `runs/signoff.csv` holds the figures that sign-off recorded for
-run W1LR (rev A) and rev B of run W1S.
+says how). All its own checks pass ([Full pass 14](runs/full_pass_14.rst)).
+`runs/signoff.csv` holds the figures that sign-off recorded for both
+revisions of run W1LR. A fourth attempt on the slew and capacitance misses,
+repeaters along each long net's routed wire in the repair stage (run D1R,
+[Full pass 14](runs/full_pass_14.rst)), took them to 163 and 14 pins at the
+slow corner, but missed setup by 0.349 ns and left 3 spacing faults, so it
+is not the layout that the table follows; its step stays off by default
+(`ECO_DETOUR_SEGMENT = 0`).
 
 Rev B, the late change that moves the observation bus to the south edge and
 tightens the sample-bus budgets, is a scripted ECO on rev A's routed
-database (`make eco-revb`). On run W1S it changed 158 cells, left the
+database (`make eco-revb`). On run W1LR it changed 158 cells, left the
 clock tree, every other pin, the outline and the grid's met5 and via4
-unchanged, and met its observation budget (+0.451 ns at the slow corner);
-its sign-off passes 27 checks, and its own checks pass, the view check on
-rev B's views included. It shares the open antenna net and the slew and
-capacitance misses of run W1S's rev A (1 net; 525 and 27 pins at the slow
-corner). The hand-off views of both
+unchanged, and met its observation budget (+0.324 ns at the slow corner);
+its sign-off passes 28 checks and antennas (with the stale antenna row
+removed, `--only antenna`), and its own checks pass, the view check on
+rev B's views included ([Full pass 14](runs/full_pass_14.rst)). It shares
+the slew and capacitance misses of run W1LR's rev A (225 and 23 pins at the
+slow corner). The hand-off views of both
 revisions build with `make views` and `make views-revb`, and the
 [integration notes](doc/integration.rst) describe them. The story of the
-layouts before run W1S is in the run records ([index](runs/index.rst)).
+layouts before run W1LR is in the run records ([index](runs/index.rst)).
 
 ## RTL freeze
 
@@ -79,10 +84,10 @@ stood in for it is gone.
 | global route overflow | none before detailed routing | 248 in the first global route of run W1 (three rows under each sum SRAM's write face), missed; 398 without them (run X2) | [Full pass 11](runs/full_pass_11.rst), [Full pass 8](runs/full_pass_8.rst) |
 | detailed router violations | none | none by sign-off's routing check on run W1LR's final database; the router's own count was 0 after the reroute stage (one short after run W1L's repair pass) | [Full pass 13](runs/full_pass_13.rst) |
 | setup and hold after the clock tree, flow SDC | no violation | setup +0.095 ns (slow), hold +0.050 ns (fast), 770 hold buffers | [Detailed route 2](runs/detailed_route_2.rst) |
-| SRAM clock pins from the mean arrival of their registers | within 0.5 ns | all 10 pins in use pass in both modes at both corners on run W1S's final database | `make check-clock-tree`, [Full pass 13](runs/full_pass_13.rst) |
+| SRAM clock pins from the mean arrival of their registers | within 0.5 ns | all 10 pins in use pass in both modes at both corners on run W1LR's final database (0.244 to 0.444 ns ahead at the slow corner) | `make check-clock-tree`, [Full pass 14](runs/full_pass_14.rst) |
 | clock-pin slew at the typical corner | at most 150 ps | 130.14 ps, none of 6,554 pins over (run W1LR) | [Full pass 13](runs/full_pass_13.rst) |
 | port registers from the mean clock arrival | within 0.5 ns (core_clk), 0.75 ns (apb_clk) | core_clk 0.469 ns, apb_clk 0.491 ns at the slow corner, none over (run W1LR) | [Full pass 13](runs/full_pass_13.rst) |
-| scan | eight chains balanced within one flop | 819 to 820 flops, no lockup latch (run W1S) | `make scan-sim` |
+| scan | eight chains balanced within one flop | 819 to 820 flops, no lockup latch, all eight flushed (run W1LR) | `make scan-sim`, [Full pass 14](runs/full_pass_14.rst) |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the fixed RTL, the same survivors; both change no port (reasons in `signoff/pending`) | `make function` ([Full pass 7](runs/full_pass_7.rst)) |
 | coverage | 90% of lines and branches | 100% of lines (660) and of branches (332) on the fixed RTL | `make function` ([Full pass 7](runs/full_pass_7.rst)) |
 | setup slack, `func` (ss / tt / ff) | not negative | +0.324 / +3.374 / +4.026 ns (run W1LR) | [Full pass 13](runs/full_pass_13.rst) |
@@ -90,15 +95,15 @@ stood in for it is gone.
 | setup slack, `shift` (ss / tt / ff) | not negative | +6.884 / +9.762 / +10.955 ns (run W1LR) | [Full pass 13](runs/full_pass_13.rst) |
 | hold slack, `shift` (ss / tt / ff) | not negative | +0.329 / +0.127 / +0.095 ns (run W1LR) | [Full pass 13](runs/full_pass_13.rst) |
 | antenna | no net over the rule | none on run W1LR's final database; 1 on run W1S before the second repair pass, 18 on run X7 | [Full pass 13](runs/full_pass_13.rst), [Full pass 9](runs/full_pass_9.rst) |
-| slew and capacitance | within the limits at every corner | slew at 224 pins and capacitance at 23 at the slow corner (84 and 16 typical, 37 and 10 fast), worst 3.388 ns against 1.0 ns and 251.1 fF against an SRAM output's 27.56 fF (run W1LR), missed; 525 and 27 on run W1S | [Full pass 13](runs/full_pass_13.rst) |
+| slew and capacitance | within the limits at every corner | slew at 224 pins and capacitance at 23 at the slow corner (84 and 16 typical, 37 and 10 fast), worst 3.388 ns against 1.0 ns and 251.1 fF against an SRAM output's 27.56 fF (run W1LR), missed; 525 and 27 on run W1S; 163 and 14 (11 and 10 typical, 2 and 6 fast) on run D1R, which misses setup | [Full pass 13](runs/full_pass_13.rst), [Full pass 14](runs/full_pass_14.rst) |
 | DRC, kit deck | no marker | none on run W1LR's and run W1S's final databases (density not checked by the command) | [Full pass 13](runs/full_pass_13.rst) |
 | LVS | clean | clean on run W1LR's and run W1S's final databases (the SRAMs as black boxes) | [Full pass 13](runs/full_pass_13.rst) |
 | static IR drop | within 3% per rail | 0.0705% (1.27 mV, VSS), with ideal supplies at the met5 pins (run W1LR) | [Full pass 13](runs/full_pass_13.rst) |
 | power on the workload | figure only | 119.19 mW (estimate, the SRAMs from their typical Liberty; run W1LR) | [Full pass 13](runs/full_pass_13.rst) |
-| hand-off views | every view matches the database, nothing in the notch | every item passes on run W1S's views (`make check-views`) | `make check-views`, [Full pass 13](runs/full_pass_13.rst), [integration notes](doc/integration.rst) |
-| rev B ECO, cells added, resized or moved | at most 1,500 | 158 by sign-off's count (`eco_cells_changed`), and its frozen placement check finds no change outside the ECO's list (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
-| rev B clock tree and power grid | unchanged | sign-off's frozen `clock_tree`, met5 and via4: 0 changes (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
-| rev B setup slack, `func_revb` (ss / tt / ff) | not negative | +0.451 / +3.364 / +4.012 ns (run W1S) | [Full pass 13](runs/full_pass_13.rst) |
+| hand-off views | every view matches the database, nothing in the notch | every item passes on run W1LR's views of both revisions (`make check-views`, `make check-views-revb`) | [Full pass 14](runs/full_pass_14.rst), [integration notes](doc/integration.rst) |
+| rev B ECO, cells added, resized or moved | at most 1,500 | 158 by sign-off's count (`eco_cells_changed`), and its frozen placement check finds no change outside the ECO's list (run W1LR) | [Full pass 14](runs/full_pass_14.rst) |
+| rev B clock tree and power grid | unchanged | sign-off's frozen `clock_tree`, met5 and via4: 0 changes (run W1LR) | [Full pass 14](runs/full_pass_14.rst) |
+| rev B setup slack, `func_revb` (ss / tt / ff) | not negative | +0.324 / +3.368 / +4.026 ns (run W1LR) | [Full pass 14](runs/full_pass_14.rst) |
 | cells and area after routing | figure only | 78,537 cells by sign-off's count (buffers and ties aside), 669,359 um2 of standard cells, 3.562 m of wire (run W1LR) | [Full pass 13](runs/full_pass_13.rst) |
 
 ## Using the repository
@@ -170,8 +175,8 @@ command does not measure: the shift simulation through every chain
 utilization by the row-area rule with the floorplan targets
 (`make check-floorplan`), the clock-tree check and the view check. Each was
 seen to fail on a bad input; the view check on faulty copies of rev A's
-and rev B's views of run W1S (`make check-views-faults`,
-`make check-views-revb-faults`, [Full pass 13](runs/full_pass_13.rst)). The SDCs set no slew limit on clock paths alone, so no clock
+and rev B's views of run W1LR (`make check-views-faults`,
+`make check-views-revb-faults`, [Full pass 14](runs/full_pass_14.rst)). The SDCs set no slew limit on clock paths alone, so no clock
 slew script is needed.
 
 A stage is redone only when the content of its inputs changes. `NUM_CORES`
@@ -196,6 +201,18 @@ count.
   X5). It sizes and buffers a net for its pins' spread, so the detoured nets
   keep their misses, and the sum SRAMs' read outputs keep theirs (251 fF
   against 27.56 fF at `u_sum1/u_macro/dout1[9]`).
+* Repeaters along the routed wire (`ECO_DETOUR_SEGMENT`,
+  `flow/scripts/detour_split.tcl`, off by default) took the slew and
+  capacitance misses from 224 and 23 pins to 163 and 14 at the slow corner
+  on run D1R, but it put its first buffer 600 um along the wire even after
+  a scan flop, which then drove 173 fF at a 1.34 ns slew, and setup missed
+  by 0.349 ns on the APB read path; its router runs ended at 30
+  violations. Its first run also passed over every net driven by a clock
+  buffer, which commit 1ad9174 corrects; that version (run D2) has not yet
+  been signed off. The sum SRAMs' read outputs keep their misses with a
+  stub buffer 30 um along the wire, since the router again takes the stub
+  the long way out of the crowded read face ([Full pass
+  14](runs/full_pass_14.rst)).
 * The repair stage's reroute sends a changed net round crowded rows: after
   run K's first round a net whose driver setup repair had sized up and
   legalization had moved 23 um took 3,450 um of wire where it had taken
