@@ -13,7 +13,7 @@
 # runs along a piece of the old way and no longer than that. A net driven by
 # an SRAM output over its capacitance limit gets its first buffer within
 # first_stub um of wire from the pin. The buffers go where the path passes
-# nearest to a row and off the SRAMs, and the repair round legalizes them
+# nearest to a row and off the SRAMs and their halo, and the repair round legalizes them
 # with its other new cells and routes the new nets again.
 #
 # Chosen: every signal net with a pin over its slew or capacitance limit in
@@ -334,6 +334,14 @@ proc detour_split_net {block net graph max_segment first_stub rows macros label}
           break
         }
       }
+      # No point of the window lies off the SRAMs: take the first one past it
+      # that does, before the farthest load, or else the window's end
+      for {set t [expr {$target + $step}]} {$chosen eq "" && $t < $far_d} {incr t $step} {
+        set point [detour_point_at $graph $dist $path $t]
+        if {![detour_in_macro $macros [lindex $point 0] [lindex $point 1]]} {
+          set chosen [list $t {*}$point]
+        }
+      }
       if {$chosen eq ""} {
         set chosen [list $target {*}[detour_point_at $graph $dist $path $target]]
       }
@@ -433,12 +441,17 @@ proc detour_split {block label max_segment first_stub} {
     set box [$row getBBox]
     lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  # SRAMs, which routes on met4 may cross: no buffer goes over one
+  # SRAMs, which routes on met4 may cross, widened by the halo in which the
+  # repair round pulls new cells out: no buffer goes there (run D2's first
+  # round put 10 within 2 um of an SRAM's read face, which the round then
+  # moved by 28 um)
   set macros {}
+  set halo [expr {round($::env(ECO_MACRO_HALO) * [$block getDefUnits])}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
   }
   set dbu [$block getDefUnits]
