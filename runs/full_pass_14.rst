@@ -216,3 +216,10 @@ nets) with ``ECO_DETOUR_SEGMENT = 600`` on run W1LR's final repair
 database, 10 threads, started at 02:03 and had not ended when this record
 was written; its databases are in the machine's build cache, and it is
 recorded when it has run.
+
+Its first round put 10 of its 185 buffers within 2 um of an SRAM's read
+face, inside the halo from which the round pulls new cells out (they moved
+by 28 um). Commit ``1e10216`` keeps the step's buffers out of that halo and,
+where the whole window lies there, takes the first point past it; a trial
+on run W1LR's database then put none of 183 buffers within 2 um of an SRAM.
+Run D2 runs the step without it.
