@@ -223,3 +223,9 @@ by 28 um). Commit ``1e10216`` keeps the step's buffers out of that halo and,
 where the whole window lies there, takes the first point past it; a trial
 on run W1LR's database then put none of 183 buffers within 2 um of an SRAM.
 Run D2 runs the step without it.
+
+CI
+--
+
+``.ci/run`` in a fresh clone at ``b589493`` with an empty HOME on 3
+threads, beside runs D1R and D2: rc 0, from 02:17 to 03:25 (68 minutes).

@@ -123,13 +123,11 @@ coverage through `signoff`, the four-state reset check, synthesis, the
 floorplan stages and both global placements, the floorplan and scan target
 check, scan stitching with the shift simulation through every chain, and
 `signoff --early` on it. It last passed in a fresh clone with an empty HOME
-in 65 minutes on 3 threads at commit 0023987, with three rows under each sum
-SRAM's write face (`WRITE_FACE_ROWS = 3`), the floorplan that lands; CI's own
-run on the landing at commit 0efbf85 passed in 70 minutes. The commits after
-0023987 change the repair and reroute stages' scripts and settings
-(`flow/scripts/eco.tcl`, `eco_route.tcl`, `eco_reroute.tcl`,
-`detour_split.tcl` and the `ECO_` settings in `mk/backend.mk`), which
-`make ci` does not run, the pending list, the run records and documents.
+in 68 minutes on 3 threads at commit b589493, with three rows under each sum
+SRAM's write face (`WRITE_FACE_ROWS = 3`), the floorplan that lands. The
+commits after b589493 change the repair stage's detour step
+(`flow/scripts/detour_split.tcl`), which `make ci` does not run, the run
+records, the pending list and documents.
 Other targets:
 
 | target | what it does |
