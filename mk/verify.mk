@@ -9,7 +9,7 @@ TEST ?= workload
 SEED ?= 1
 TOOLS = signoff verilator yosys openroad sta python3 klayout
 
-.PHONY: tools model-test bench function sim ci
+.PHONY: tools model-test bench function sim eco-route-test ci
 
 # Fail at once when a tool is missing
 tools:
@@ -40,6 +40,19 @@ $(SIM_DIR)/Vwompoo_dpd_tb: $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.
 sim: $(SIM_DIR)/Vwompoo_dpd_tb
 	$(SIM_DIR)/Vwompoo_dpd_tb +test=$(TEST) +seed=$(SEED) +period_ns=13.02 | grep -v -e " Reading " -e " Writing "
 
-# Run what CI runs: the model, the bench with its mutants and coverage, and
-# the flow through global placement with its own checks
-ci: tools model-test function xcheck place check-floorplan scan-stitch scan-sim early
+# Test the repair stage's closing steps (report reader, cell moves, closing
+# passes) on a small routed database that tests/eco/routed_design.tcl builds
+# afresh each time; on one thread, so that its router runs repeat exactly
+ECO_TEST_DIR = $(BUILD_DIR)/eco_test
+ECO_TEST_OPENROAD = NUM_CORES=1 ECO_TEST_DIR=$(ECO_TEST_DIR) openroad -exit -no_init -threads 1
+eco-route-test:
+	@rm -rf $(ECO_TEST_DIR) && mkdir -p $(ECO_TEST_DIR)
+	$(ECO_TEST_OPENROAD) -log $(ECO_TEST_DIR)/routed_design.log tests/eco/routed_design.tcl > /dev/null
+	@$(ECO_TEST_OPENROAD) -log $(ECO_TEST_DIR)/close_route_test.log tests/eco/close_route_test.tcl \
+	  > $(ECO_TEST_DIR)/close_route_test.out 2>&1; status=$$?; grep "^eco" $(ECO_TEST_DIR)/close_route_test.out; \
+	  tail -3 $(ECO_TEST_DIR)/close_route_test.out | grep -i error; exit $$status
+
+# Run what CI runs: the model, the bench with its mutants and coverage, the
+# repair stage's closing steps on a small routed database, and the flow
+# through global placement with its own checks
+ci: tools model-test function eco-route-test xcheck place check-floorplan scan-stitch scan-sim early

@@ -63,23 +63,6 @@ if {!$resuming} {
   report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.rpt
 }
 
-# Record each cell's master, place and nets
-# A cell whose record changes has its nets routed again.
-proc cell_records {block} {
-  set records [dict create]
-  foreach inst [$block getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets [$net getName]
-      }
-    }
-    dict set records [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
-  }
-  return $records
-}
-
 # Let the resizer keep the extracted parasitics of the nets that it leaves
 # alone and estimate the ones that it changes from their placement. Without a
 # parasitics source it timed every changed and new net by wire-load models
@@ -341,35 +324,6 @@ for {set round 2} {!$resuming && $round <= $::env(ECO_ROUNDS) && $unwired > 0} {
   set unwired [repair_round $block $round]
 }
 
-# Put antenna diodes on the nets that break a rule
-# Every placed cell is locked, so that legalization can move only the new
-# diodes, and the stage fails if a cell that was there before has moved.
-proc antenna_diodes {block} {
-  set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
-  set before_antennas [cell_records $block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30 {*}$allow
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set moved 0
-  dict for {name record} [cell_records $block] {
-    if {[dict exists $before_antennas $name] && [lrange [dict get $before_antennas $name] 0 2] ne [lrange $record 0 2]} {
-      incr moved
-    }
-  }
-  puts "eco: antenna repair moved $moved cells that were there before it"
-  if {$moved > 0} {
-    error "eco: antenna repair moved $moved locked cells"
-  }
-}
-
 # Repair antennas in rounds, each while nets still break a rule
 # The diodes' nets are routed among wires that stay, so the router needs its
 # later iterations: after 1,060 diodes a reroute of 11 iterations ended at
@@ -422,9 +376,11 @@ while {$antenna_round < $::env(ECO_ANTENNA_REPAIR) && [check_antennas]} {
   eco_detailed_route -output_drc $last_report \
     -droute_end_iter [expr {max($::env(ECO_ROUTE_ITERATIONS), $::env(ECO_CLEANUP_ITERATIONS))}] -verbose 1
 }
-# Route again the nets of the last router run's remaining violations
+# Route again where the last router run left violations, and repair the
+# antennas that remain, in passes (close_route in flow/scripts/eco_route.tcl)
 if {[info exists last_report]} {
-  reroute_violations $block $last_report
+  lassign [close_route $block $last_report] violations antennas
+  puts "eco: the stage ends with $violations router violations and $antennas nets over an antenna rule"
 }
 check_antennas -report_file $reports/eco_antennas.rpt
 if {![design_is_routed]} {

@@ -1,5 +1,5 @@
-# Reroute stage: route again the nets of a routed database's last router
-# violations
+# Reroute stage: route again where a routed database's last router run left
+# violations, and repair the antennas that remain (close_route)
 #
 # Run by hand on a repair stage's output whose last router run left
 # violations (make runs the same step at the end of the repair stage):
@@ -19,8 +19,8 @@ set report $::env(REPORTS_DIR)/[file tail $::env(ECO_REROUTE_REPORT)]
 if {[file normalize $report] ne [file normalize $::env(ECO_REROUTE_REPORT)]} {
   file copy -force $::env(ECO_REROUTE_REPORT) $report
 }
-reroute_violations $block $report
-check_antennas
+lassign [close_route $block $report] violations antennas
+puts "eco: the stage ends with $violations router violations and $antennas nets over an antenna rule"
 if {![design_is_routed]} {
   error "eco: unrouted nets remain"
 }

@@ -39,52 +39,81 @@ proc eco_detailed_route {args} {
   }
 }
 
-# Take the wires off the nets that the router's report names
-# A router run can end with a violation that its later iterations never
-# clear: run W1L's (Full pass 13) ended its last twelve iterations on one
-# met2 short at the top edge of u_sum2, between sum2_p1_rdata[9] and an
-# actuator net. Each "srcs:" line of the report names the nets of one
-# violation; their wires go, so that the next incremental global route and
-# router run lay them afresh. Returns the number of nets taken off, and
-# fails on a source that names no net of the database or a report line
-# that it cannot read.
-proc unwire_violation_nets {block report} {
+# Read a router report
+# Returns a list of violations, each a dict of type, nets (the names of the
+# nets among its sources), insts (its instance sources), layer and box (x0 y0
+# x1 y1 in um). Fails on a missing report, on a line that is not a violation's
+# type, sources or box, on a source of an unknown kind and on a violation
+# without a box.
+proc read_router_report {report} {
   if {![file exists $report]} {
     error "eco: no router report $report"
   }
   set stream [open $report]
-  set names [dict create]
-  set violations 0
+  set violations {}
+  set current {}
+  set number 0
   while {[gets $stream line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-      continue
-    }
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    # Split on blanks, not as a Tcl list, which would take the backslashes
-    # out of escaped names (clknet_1_0__leaf_u_coef\/g_shadow\[25\].word_clk
-    # in run D1's last report)
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if {[string match net:* $source]} {
-        dict set names [string range $source 4 end] 1
-      } elseif {![regexp {^(inst|iterm|bterm|obs|blockage|PIN)} $source]} {
+    incr number
+    if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
+      if {$current ne "" && ![dict exists $current box]} {
         close $stream
-        error "eco: cannot read the source '$source' in $report"
+        error "eco: violation before line $number of $report has no box"
       }
+      if {$current ne ""} {
+        lappend violations $current
+      }
+      set current [dict create type [string trim $type] nets {} insts {}]
+    } elseif {$current ne "" && [regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      # Split on blanks, not as a Tcl list, which would take the backslashes
+      # out of escaped names
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          dict lappend current nets [string range $source 4 end]
+        } elseif {[string match inst:* $source]} {
+          dict lappend current insts [string range $source 5 end]
+        } elseif {![regexp {^(iterm|bterm|obs|blockage|PIN)} $source]} {
+          close $stream
+          error "eco: cannot read the source '$source' on line $number of $report"
+        }
+      }
+    } elseif {$current ne "" && [regexp {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)\s*$} \
+        $line -> x0 y0 x1 y1 layer]} {
+      dict set current box [list $x0 $y0 $x1 $y1]
+      dict set current layer $layer
+    } elseif {[string trim $line] ne ""} {
+      close $stream
+      error "eco: cannot read line $number of $report: $line"
     }
   }
   close $stream
+  if {$current ne ""} {
+    if {![dict exists $current box]} {
+      error "eco: the last violation of $report has no box"
+    }
+    lappend violations $current
+  }
+  return $violations
+}
+
+# Find a net of the database by a name from a router report, whose brackets
+# may or may not be escaped; fails on a name that is no net of the database
+proc find_report_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco: the router's report names $name, which is not a net of the database"
+  }
+  return $net
+}
+
+# Take the wires off the named signal nets; returns how many lost a wire
+proc unwire_nets {block names} {
   set unwired 0
-  foreach name [dict keys $names] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "eco: the router's report names $name, which is not a net of the database"
-    }
+  foreach name [lsort -unique $names] {
+    set net [find_report_net $block $name]
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
@@ -94,24 +123,211 @@ proc unwire_violation_nets {block report} {
       incr unwired
     }
   }
-  puts "eco: $violations router violations in [file tail $report]; the wires of $unwired of their [dict size $names] nets are taken off"
   return $unwired
 }
 
-# Route again the nets of the router's remaining violations
-# Up to ECO_VIOLATION_REROUTES times while the last report still lists a
-# violation; report is the last router run's report, and each reroute writes
-# its own beside it.
-proc reroute_violations {block report} {
-  set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
-  for {set try 1} {$try <= $::env(ECO_VIOLATION_REROUTES)} {incr try} {
-    global_route -start_incremental
-    set unwired [unwire_violation_nets $block $report]
-    global_route -end_incremental {*}$allow
-    if {$unwired == 0} {
-      return
+# Take the wires off the nets that the router's report names
+# A router run can end with a violation that its later iterations never
+# clear: run W1L's (Full pass 13) ended its last twelve iterations on one
+# met2 short at the top edge of u_sum2, between sum2_p1_rdata[9] and an
+# actuator net. Each violation's nets lose their wires, so that the next
+# incremental global route and router run lay them afresh. Returns the
+# number of nets taken off.
+proc unwire_violation_nets {block report} {
+  set violations [read_router_report $report]
+  set names {}
+  foreach violation $violations {
+    lappend names {*}[dict get $violation nets]
+  }
+  set unwired [unwire_nets $block $names]
+  puts "eco: [llength $violations] router violations in [file tail $report]; the wires of $unwired of their [llength [lsort -unique $names]] nets are taken off"
+  return $unwired
+}
+
+# Record each cell's master, place and nets
+# A cell whose record changes has its nets routed again.
+proc cell_records {block} {
+  set records [dict create]
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
     }
-    set report [file rootname $report]_reroute_$try.rpt
+    dict set records [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+  }
+  return $records
+}
+
+# Put antenna diodes on the nets that break a rule
+# Every placed cell is locked, so that legalization can move only the new
+# diodes, and the stage fails if a cell that was there before has moved.
+proc antenna_diodes {block} {
+  set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+  set before_antennas [cell_records $block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30 {*}$allow
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moved 0
+  dict for {name record} [cell_records $block] {
+    if {[dict exists $before_antennas $name] && [lrange [dict get $before_antennas $name] 0 2] ne [lrange $record 0 2]} {
+      incr moved
+    }
+  }
+  puts "eco: antenna repair moved $moved cells that were there before it"
+  if {$moved > 0} {
+    error "eco: antenna repair moved $moved locked cells"
+  }
+}
+
+# Move the cells at the router's violations apart from their neighbours
+# A violation that reroutes of its own nets do not clear lies where pins
+# crowd. Each standard cell whose outline comes within clearance um of a
+# violation's box, other than tie cells, physical cells, clock buffers,
+# clock gates and other drivers of clock nets, gets padding sites on each side and is legalized with every other
+# cell locked, so that it moves to the nearest place with free sites beside
+# it. Returns the names of the cells so chosen, the names of their nets and
+# the moves made; fails if a cell outside them moved.
+proc free_violation_sites {block violations clearance padding} {
+  set margin [to_dbu $block $clearance]
+  set boxes {}
+  foreach violation $violations {
+    lassign [dict get $violation box] x0 y0 x1 y1
+    lappend boxes [list [expr {[to_dbu $block $x0] - $margin}] [expr {[to_dbu $block $y0] - $margin}] \
+      [expr {[to_dbu $block $x1] + $margin}] [expr {[to_dbu $block $y1] + $margin}]]
+  }
+  set chosen {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_TIEHIGH CORE_TIELOW} \
+        || [regexp {__(conb|clkbuf|clkinv|clkdlybuf|dlclkp|sdlclkp)} [$master getName]] \
+        || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set outline [$inst getBBox]
+    set near 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$outline xMin] <= $x1 && [$outline xMax] >= $x0 && [$outline yMin] <= $y1 && [$outline yMax] >= $y0} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    set inst_nets {}
+    set clock_driver 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      lappend inst_nets [$net getName]
+      if {[$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+        set clock_driver 1
+      }
+    }
+    if {!$clock_driver} {
+      lappend chosen $inst
+      lappend nets {*}$inst_nets
+    }
+  }
+  if {[llength $chosen] == 0} {
+    return {{} {} {}}
+  }
+  set before [cell_records $block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $chosen} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set names [lmap inst $chosen {$inst getName}]
+  # set_placement_padding -instances wants the timer's instances
+  foreach inst $chosen {
+    dpl::set_padding_inst $inst $padding $padding
+  }
+  detailed_placement
+  foreach inst $chosen {
+    dpl::set_padding_inst $inst 0 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  set moved {}
+  set strays 0
+  dict for {name record} [cell_records $block] {
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] ne [lrange $record 0 2]} {
+      if {$name in $names} {
+        set dx [to_um $block [expr {[lindex $record 1] - [lindex [dict get $before $name] 1]}]]
+        set dy [to_um $block [expr {[lindex $record 2] - [lindex [dict get $before $name] 2]}]]
+        lappend moved [format "%s (%.2f, %.2f um)" $name $dx $dy]
+      } else {
+        incr strays
+      }
+    }
+  }
+  if {$strays > 0} {
+    error "eco: legalizing the cells at the router's violations moved $strays locked cells"
+  }
+  puts "eco: [llength $chosen] cells within $clearance um of the router's violations, [llength $moved] moved: [join $moved {, }]"
+  return [list $names [lsort -unique $nets] $moved]
+}
+
+# Close the route: route again where the last router run left violations,
+# and put diodes on the nets that still break an antenna rule, until neither
+# is left or ECO_VIOLATION_REROUTES + ECO_VIOLATION_MOVES passes have run
+# Each pass repairs antennas first, on the wires as they are, then takes the
+# wires off the violations' nets and, in the passes after the first
+# ECO_VIOLATION_REROUTES, moves the cells at the violations apart
+# (free_violation_sites) and takes the wires off their nets too, and ends in
+# a router run of its own. Antennas are checked again after every pass,
+# since each reroute lays new wires. report is the last router run's report;
+# each pass writes its own beside it. Returns the router violations and the
+# nets over an antenna rule that are left.
+proc close_route {block report} {
+  set allow [expr {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+  set passes [expr {$::env(ECO_VIOLATION_REROUTES) + $::env(ECO_VIOLATION_MOVES)}]
+  set base [file rootname $report]
+  for {set pass 1} {1} {incr pass} {
+    set violations [read_router_report $report]
+    set antennas [check_antennas]
+    puts "eco: [llength $violations] router violations in [file tail $report], $antennas nets over an antenna rule"
+    if {([llength $violations] == 0 && $antennas == 0) || $pass > $passes} {
+      return [list [llength $violations] $antennas]
+    }
+    if {$antennas > 0} {
+      puts "eco: closing pass $pass: antenna repair"
+      antenna_diodes $block
+    }
+    set names {}
+    foreach violation $violations {
+      lappend names {*}[dict get $violation nets]
+    }
+    global_route -start_incremental
+    if {$pass > $::env(ECO_VIOLATION_REROUTES) && [llength $violations] > 0} {
+      puts "eco: closing pass $pass: the cells at the violations move apart"
+      set freed [free_violation_sites $block $violations $::env(ECO_VIOLATION_CLEARANCE) $::env(ECO_VIOLATION_PADDING)]
+      lappend names {*}[lindex $freed 1]
+    }
+    set unwired [unwire_nets $block $names]
+    puts "eco: closing pass $pass: the wires of $unwired of [llength [lsort -unique $names]] nets are taken off"
+    global_route -end_incremental {*}$allow
+    set report ${base}_close_$pass.rpt
     eco_detailed_route -output_drc $report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
   }
 }
