@@ -1,0 +1,103 @@
+Full pass 15: closing the route after the repair stage (issue 35)
+=================================================================
+
+The machine of *Full pass 14* was replaced: no build folder was left, and
+every database of this pass was built afresh from committed files.
+
+What a clean checkout's sign-off found
+--------------------------------------
+
+Issue 35 reports a ``make signoff`` of commit ``28d185a`` from a clean
+checkout, on two machines outside this one, that failed on items outside
+the pending list (figures as the issue gives them; the thread count was not
+given):
+
+* routing: met2 spacing 3, met1 short 5, met2 short 1 and one more item,
+  all at x 2,509.5 to 2,512.0 um, y 563.4 to 565.3 um, among
+  ``u_act/_34650_``, ``u_coef/_1984_``, ``u_coef/net26789``,
+  ``u_apb/net26960`` and ``u_coef/g_shadow[33].word[6]``;
+* DRC: 2 of m2.2 (min. m2 spacing 0.14 um) at (2509.46, 565.34) and
+  (2511.98, 563.38);
+* LVS: 1 short among ``u_act/_34650_``, ``u_coef/_1984_`` and
+  ``u_coef/net26789``;
+* antenna, in both revisions: ``u_coef/net26884`` on met3 at
+  ``u_coef/g_shadow[22].word[10]$_DFF_PN0_/D``, ratio 1543.89 against at
+  most 400.
+
+The place lies in the band under the notch, among the coefficient store's
+shadow registers. Rev B's list holds the antenna net alone, so rev B's
+router run on rev A's database, which routes the whole database again
+from its wires, left no routing, DRC or LVS fault there.
+
+The change (commit ``fa69c78``)
+-------------------------------
+
+``close_route`` in ``flow/scripts/eco_route.tcl`` now ends the repair stage
+and the reroute stage. While the last router run leaves a violation or a
+net breaks an antenna rule, and for at most ``ECO_VIOLATION_REROUTES`` +
+``ECO_VIOLATION_MOVES`` passes (2 + 2), a pass
+
+1. puts diodes on the nets over an antenna rule (``repair_antennas`` with
+   every placed cell locked, as before),
+2. takes the wires off the nets that the router report names, and, from the
+   third pass on, moves each standard cell whose outline lies within
+   ``ECO_VIOLATION_CLEARANCE`` (1.0 um) of a violation's box to the nearest
+   place with ``ECO_VIOLATION_PADDING`` (2) free sites on each side, every
+   other cell locked (tie cells, physical cells, clock buffers, clock gates
+   and drivers of clock nets stay), and takes the wires off those cells'
+   nets too,
+3. routes the unwired nets globally and runs the router for
+   ``ECO_ROUTE_ITERATIONS`` (10).
+
+The router report is read strictly: each violation must have its type,
+sources of a known kind and a box, and any other line fails the stage.
+The stage prints the router violations and antenna nets that are left; it
+does not stop on them, since sign-off judges them.
+
+The test: ``make eco-route-test``
+---------------------------------
+
+``tests/eco/routed_design.tcl`` builds a small routed database on one
+thread: 240 registers with exclusive-OR feedback from far stages and one
+net from the west end of the core to the east, 482 cells in a core of
+287.04 x 32.64 um at 70% utilization, under the platform's power grid,
+routed on met1 to met3 with one router iteration. It ends with 32 router
+violations and one net over an antenna rule. ``tests/eco/close_route_test.tcl``
+then checks, on one thread:
+
+* the reader takes the 32 violations from the report's 96 lines, and fails
+  on a copy with a box line that it cannot read, on one with a source of an
+  unknown kind, on one whose last violation has no box and on a missing
+  report; ``unwire_nets`` fails on a net that is not in the database;
+* ``free_violation_sites`` on the first ten violations chose 15 cells and
+  moved 11 of them (0.92 to 16.56 um), and no other cell;
+* ``close_route`` with move passes from the first pass
+  (``ECO_VIOLATION_REROUTES = 0``): its first pass put 25 diodes, moved 13
+  of the 26 cells at the violations and unwired 68 nets, and its router run
+  left 0 violations and 0 antenna nets; every net is routed, and no cell
+  but diodes was added.
+
+The test failed, as it must, on two faulty copies of the step: without
+the padding (no cell moved: 2 checks failed) and without the antenna repair
+(one antenna net left and no diode: 2 checks failed). It takes about a
+minute and is part of ``make ci``.
+
+This shows the passes working on a small database. Whether they clear the
+reported place in this design is shown only by a run of the design that
+reaches the end of the repair stage; none has yet (below).
+
+Runs of this pass
+-----------------
+
+Two clones of ``28d185a`` started the flow from an empty build folder at
+02:40, run F10 on 10 threads and run R4 on 4 threads (the Makefile's
+default). The stages up to the placement are the same on both: ``1_synth``,
+``2_6_pdn`` and ``3_place`` are byte for byte equal, and both placements
+ended at 03:30.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of ``fa69c78`` with an empty HOME, on 3
+threads beside runs F10 and R4: rc 0 in 67 minutes (03:04 to 04:12), with
+``make eco-route-test`` giving the figures above.

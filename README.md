@@ -119,15 +119,14 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests, the testbench with its mutants and
-coverage through `signoff`, the four-state reset check, synthesis, the
-floorplan stages and both global placements, the floorplan and scan target
-check, scan stitching with the shift simulation through every chain, and
-`signoff --early` on it. It last passed in a fresh clone with an empty HOME
-in 68 minutes on 3 threads at commit b589493, with three rows under each sum
-SRAM's write face (`WRITE_FACE_ROWS = 3`), the floorplan that lands. The
-commits after b589493 change the repair stage's detour step
-(`flow/scripts/detour_split.tcl`), which `make ci` does not run, the run
-records, the pending list and documents.
+coverage through `signoff`, the test of the repair stage's closing passes
+on a small routed database (`make eco-route-test`), the four-state reset
+check, synthesis, the floorplan stages and both global placements, the
+floorplan and scan target check, scan stitching with the shift simulation
+through every chain, and `signoff --early` on it. It last passed in a fresh clone with an empty HOME
+in 67 minutes on 3 threads at commit fa69c78, with three rows under each
+sum SRAM's write face (`WRITE_FACE_ROWS = 3`), the floorplan that lands.
+The commits after fa69c78 change only run records and documents.
 Other targets:
 
 | target | what it does |
@@ -139,9 +138,10 @@ Other targets:
 | `make synth`, `floorplan`, `place` | the flow stages, each saved as a database under `build/wompoo_dpd/` |
 | `make scan-stitch`, `scan-sim` | scan chains and the shift simulation through every chain |
 | `make report-place` | placed timing in `func` and `shift` |
+| `make eco-route-test` | the repair stage's closing passes (`close_route` in `flow/scripts/eco_route.tcl`) on a small routed database that `tests/eco/routed_design.tcl` builds on one thread: the router report reader on the report and on three faulty copies, the cell moves at the violations, and closing passes that must end with no router violation and no net over an antenna rule |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro slots and orientation, scan flops and layers |
 | `make early` | `signoff --early` on the placed database |
-| `make cts`, `route`, `eco`, `final`, `gds`, `views` | the clock tree, global and detailed routing, the repair stage (extraction at each corner's rules, clock-pin slew buffers, SRAM and port-register clock delay, setup repair with the SRAM output nets held out of it, clock delay for registers that still miss setup, hold repair, new cells moved out of the SRAMs, the touched nets routed again, in up to two rounds, then a last router run on the whole database and an antenna round with diodes; `ECO_REPAIR_DESIGN = 2` adds slew and capacitance repair on the nets over a limit), the final database, the GDS and the hand-off views (GDS, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC of each mode and pin order, in `build/wompoo_dpd/views`) |
+| `make cts`, `route`, `eco`, `final`, `gds`, `views` | the clock tree, global and detailed routing, the repair stage (extraction at each corner's rules, clock-pin slew buffers, SRAM and port-register clock delay, setup repair with the SRAM output nets held out of it, clock delay for registers that still miss setup, hold repair, new cells moved out of the SRAMs, the touched nets routed again, in up to two rounds, then a last router run on the whole database and an antenna round with diodes, then closing passes while the router leaves violations or a net breaks an antenna rule: diodes on those nets, the violations' nets routed again and, in the third and fourth pass, the cells within 1 um of a violation moved to a place with two free sites on each side; `ECO_REPAIR_DESIGN = 2` adds slew and capacitance repair on the nets over a limit), the final database, the GDS and the hand-off views (GDS, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC of each mode and pin order, in `build/wompoo_dpd/views`) |
 | `make views-revb` | the same views of rev B, from the final database, GDS and netlist that `make eco-revb` writes, with `constraints/func_revb.sdc` and `constraints/shift.sdc` |
 | `make check-views`, `check-views-revb` | each view against its database: ports of the LEF, the Liberty at each corner (read in OpenSTA), the netlist, the pin order (each pin's edge, order, layer and place), the L-shaped obstructions, every SPEF read on the database, each SDC view against its mode's own constraints (setup and hold slack at every port within 2 ps at the slow corner), and nothing in the notch of the GDS |
 | `make check-views-faults`, `check-views-revb-faults` | the view check run on a copy of a revision's views with three faults (a LEF shape in the notch, the observation pins on the other edge, 1 ns more on the observation inputs' SDC budget); passes only if each is reported (outside `make signoff`) |
@@ -165,6 +165,17 @@ sign-off and own checks, and about an hour for rev B (run W1S, [Full pass
 record says. A stage stopped in the repair stage's last router run can be
 taken on from the database saved before it (`ECO_RESUME = 1`, by hand; make
 never sets it). The router's result depends on the thread count.
+
+A `make signoff` of commit 28d185a from a clean checkout ran to its end on
+two machines outside this one (issue 35) and failed on items outside the
+pending list: met1 and met2 shorts and spacing faults among four nets at
+(2509.5, 564) um in the band under the notch (the routing check, DRC m2.2
+and one LVS short) and `u_coef/net26884` over the met3 antenna rule (ratio
+1543.89 against 400) in both revisions. The repair stage's closing passes
+(`make eco`, above) repair the antennas after each reroute and move the
+cells at a violation that rerouting does not clear; `make eco-route-test`
+exercises them on a small routed database, but no run of this design has
+gone through them yet ([Full pass 15](runs/full_pass_15.rst)).
 
 Sign-off itself is the machine's `signoff` command; the project writes no copy
 or wrapper of its checks. The project's own scripts cover only what the
