@@ -101,3 +101,44 @@ CI
 ``.ci/run`` in a fresh clone of ``fa69c78`` with an empty HOME, on 3
 threads beside runs F10 and R4: rc 0 in 67 minutes (03:04 to 04:12), with
 ``make eco-route-test`` giving the figures above.
+
+Route stages of runs F10 and R4
+-------------------------------
+
+Both runs went on from the same placement. The tree and global-route
+stages' logs agree line for line but for thread counts and run times (tree
+done at 04:00 and 04:01, global route at 04:32 and 04:47); the two
+``4_cts.odb`` files differ in bytes, so the stages are taken as the same
+layout by their logs only. The route stage then differs with the thread
+count:
+
+* run F10 (10 threads): 2 hours 1 minute (04:32 to 06:33), router ended at
+  0 violations, 108 nets over an antenna rule (``detailed_route_antennas``,
+  which the repair stage repairs);
+* run R4 (4 threads, the default): 3 hours 15 minutes (04:47 to 08:02),
+  router ended at 1 violation (a met1 short between ``u_act/_05273_`` and
+  VSS at (2138.24, 554.64) um), 111 nets over an antenna rule.
+
+Neither run reached the repair stage in this pass. Run R4 is, by the logs,
+the flow of a clean checkout on the default thread count up to the route
+stage; its repair stage on 4 threads with ``28d185a``'s scripts would show
+whether it is the reported layout, and the same stage with ``fa69c78``'s
+whether the closing passes clear it. Both databases stay in this machine's
+build cache.
+
+Probe: the moves at the reported place
+--------------------------------------
+
+``scripts/move_probe.tcl`` (committed; run by hand on 8 threads) read run
+F10's ``5_2_route.odb`` and a report written by hand in the router's form
+with a box of 0.14 x 0.14 um at each of the seven places that issue 35
+gives for the routing faults, and no nets (the reported nets of the repair
+stage do not exist before it). ``free_violation_sites`` chose the four
+cells within 1 um of them: ``u_coef/_3347_``, ``u_coef/_4775_``,
+``u_coef/_4776_`` (the driver of ``u_coef/_1984_``, one of the shorted
+nets) and the register ``u_coef/g_active[2].tap_words[6]``, and moved them
+by (0.92, 0), (2.30, -2.72), (0, -5.44) and (22.54, 10.88) um; no other
+cell moved. The register's move of 25 um is the nearest room with two free
+sites each side in the band; the stage's timing report after the passes
+would show its cost, which this probe does not measure. The wires of 14
+nets were taken off and routed again.

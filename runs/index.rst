@@ -467,3 +467,21 @@ the record says otherwise.
      - 30 router violations after the stage, 3 met1 spacing faults by sign-off's routing check; antenna 0 nets; slew 163 pins and capacitance 14 at ss (11 and 10 typical, 2 and 6 fast)
      - not measured
      - full_pass_14.rst
+   * - full pass 15, F10
+     - route stage from a clean checkout of 28d185a, 10 threads (stages to global route equal to run R4's by their logs)
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 0 router violations after the route stage; 108 nets over an antenna rule before the repair stage
+     - not measured
+     - full_pass_15.rst
+   * - full pass 15, R4
+     - route stage from a clean checkout of 28d185a, 4 threads (the default)
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 1 router violation (met1 short to VSS) after the route stage; 111 nets over an antenna rule before the repair stage
+     - not measured
+     - full_pass_15.rst
