@@ -1,5 +1,5 @@
-Full pass 15: closing the route after the repair stage (issue 35)
-=================================================================
+Full pass 15: closing the route after the repair stage
+======================================================
 
 The machine of *Full pass 14* was replaced: no build folder was left, and
 every database of this pass was built afresh from committed files.
@@ -7,10 +7,9 @@ every database of this pass was built afresh from committed files.
 What a clean checkout's sign-off found
 --------------------------------------
 
-Issue 35 reports a ``make signoff`` of commit ``28d185a`` from a clean
-checkout, on two machines outside this one, that failed on items outside
-the pending list (figures as the issue gives them; the thread count was not
-given):
+A report of a clean checkout's ``make signoff`` of commit ``28d185a``, run
+on two other machines, gives failures on items outside the pending list
+(figures as the report gives them; it does not give the thread count):
 
 * routing: met2 spacing 3, met1 short 5, met2 short 1 and one more item,
   all at x 2,509.5 to 2,512.0 um, y 563.4 to 565.3 um, among
@@ -131,7 +130,7 @@ Probe: the moves at the reported place
 
 ``scripts/move_probe.tcl`` (committed; run by hand on 8 threads) read run
 F10's ``5_2_route.odb`` and a report written by hand in the router's form
-with a box of 0.14 x 0.14 um at each of the seven places that issue 35
+with a box of 0.14 x 0.14 um at each of the seven places that report
 gives for the routing faults, and no nets (the reported nets of the repair
 stage do not exist before it). ``free_violation_sites`` chose the four
 cells within 1 um of them: ``u_coef/_3347_``, ``u_coef/_4775_``,

@@ -296,8 +296,8 @@ The five FAIL lines on pending rows mean that those classes pass on this
 layout: routing, DRC, LVS, the clock checks and ``rtl``. The router's own
 count of 75 after the repair stage is not what sign-off's routing check
 counts; it finds no open, short or rule break. The clock checks pass with
-the repair stage's clock buffers, which are still put in after the route
-(issue item 5 asks for the tree to be finished before it). ``macros`` failed
+the repair stage's clock buffers, which are still put in after the route.
+``macros`` failed
 because the configuration named the kit's abstract while the layout was
 made with the flow's run-time copy (gate areas on the inputs, met1 and met2
 obstructed to the edge); with the copy named under ``[[macro]]`` the check

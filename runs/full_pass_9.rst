@@ -3,8 +3,7 @@ Full pass 9: repair before the route, and the coefficient store held at the corn
 
 Run X2 (*Full pass 8*) passes routing, DRC, LVS, the clock checks, ``rtl``,
 slack and every own check in sign-off, but its repair stage still puts clock
-buffers in after the route (issue items 2 and 5 ask for the tree and the
-repairs to be finished before it), 35 nets break an antenna rule, and 396
+buffers in after the route, 35 nets break an antenna rule, and 396
 nets miss the slew or capacitance limit at the slow corner. This pass moves
 the repairs to global route and tries the repair stage's slew repair again.
 Every run below starts from run X2's databases: the stage keys now hash the

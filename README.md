@@ -126,7 +126,8 @@ floorplan and scan target check, scan stitching with the shift simulation
 through every chain, and `signoff --early` on it. It last passed in a fresh clone with an empty HOME
 in 67 minutes on 3 threads at commit fa69c78, with three rows under each
 sum SRAM's write face (`WRITE_FACE_ROWS = 3`), the floorplan that lands.
-The commits after fa69c78 change only run records and documents.
+The commits after fa69c78 change only run records, documents and a probe
+script run by hand (`scripts/move_probe.tcl`), none of which `make ci` runs.
 Other targets:
 
 | target | what it does |
@@ -166,8 +167,8 @@ record says. A stage stopped in the repair stage's last router run can be
 taken on from the database saved before it (`ECO_RESUME = 1`, by hand; make
 never sets it). The router's result depends on the thread count.
 
-A `make signoff` of commit 28d185a from a clean checkout ran to its end on
-two machines outside this one (issue 35) and failed on items outside the
+A `make signoff` of commit 28d185a from a clean checkout, run to its end on
+two other machines, failed on items outside the
 pending list: met1 and met2 shorts and spacing faults among four nets at
 (2509.5, 564) um in the band under the notch (the routing check, DRC m2.2
 and one LVS short) and `u_coef/net26884` over the met3 antenna rule (ratio
