@@ -140,4 +140,10 @@ by (0.92, 0), (2.30, -2.72), (0, -5.44) and (22.54, 10.88) um; no other
 cell moved. The register's move of 25 um is the nearest room with two free
 sites each side in the band; the stage's timing report after the passes
 would show its cost, which this probe does not measure. The wires of 14
-nets were taken off and routed again.
+nets were taken off and routed again. The router's violations after its
+iterations were 363, 219, 173, 165, 161, 90 (optimization iterations 0
+to 5), 36, 36 (guide-tile iterations) and 0 (stubborn tiles); the probe
+ended at 08:33 with 0 violations and every net routed (its log's last
+lines: "probe: the router leaves 0 violations", "probe: every net routed:
+1"). The probe ran no antenna check, timing report or sign-off check, so it
+shows only that the moved cells route again in this layout.
