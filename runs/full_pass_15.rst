@@ -147,3 +147,42 @@ ended at 08:33 with 0 violations and every net routed (its log's last
 lines: "probe: the router leaves 0 violations", "probe: every net routed:
 1"). The probe ran no antenna check, timing report or sign-off check, so it
 shows only that the moved cells route again in this layout.
+
+Repair stage with the closing passes on runs F10 and R4
+-------------------------------------------------------
+
+Two clones of ``0c9b733`` (the flow scripts of ``fa69c78``) ran ``make
+eco`` on the build folders of runs F10 (10 threads, run F10E) and R4
+(4 threads, run R4E) from 14:21; the stage keys up to the route stage
+were unchanged, so only the repair stage ran. Figures are from the
+stages' logs (``logs/5_3_eco.log``) and router reports.
+
+* Run F10E: after the repair rounds and the antenna rounds the last
+  router run left 86 violations and 3 nets over an antenna rule. Closing
+  pass 1 (antenna repair, the wires of 19 of 21 nets taken off and routed
+  again) left 86 violations and 1 antenna net; pass 2 left 86 and 0
+  (report written 17:55). Of the 86, 57 are on one net, ``u_coef/_0810_``,
+  with ``u_sum2/u_macro`` (31), VDD (13), ``sum2_p1_rdata[5]`` (5) and VSS
+  (4); the rest are met1 and met2 shorts and spacing faults among a few
+  ``u_act`` and ``u_coef`` nets. Pass 3's moves then stopped the stage:
+  the detailed placement of the 20 cells chosen gave a largest
+  displacement of 244.3 um, ``DPL-0011 Padding check failed (1)`` and
+  ``DPL-0033 detailed placement checks failed`` (``eco.tcl`` line 384);
+  make failed and no ``5_3_eco.odb`` was written.
+* Run R4E: the last router run left 33 violations and 4 antenna nets;
+  pass 1 left 53 and 0, pass 2 left 61 and 1 (19:14). Pass 3 moved 10
+  cells (largest move (-17.02, -27.20) um, ``u_act/hold30341``) with no
+  placement failure and took the wires of 39 of 41 nets off; its router
+  was still running when this record was written (19:55).
+
+So on this design the closing passes do not do what the small test
+shows: rerouting the violation nets left the count at 86 on run F10E and
+raised it from 33 to 61 on run R4E, and the move step fails its own
+placement check on run F10E. Neither run has a final database, so no
+sign-off check has run on the current flow, and the reported faults are
+neither shown cleared nor measured again. Causes not yet read: why the
+router puts ``u_coef/_0810_`` into ``u_sum2``'s macro and supply pins
+(pin access at the macro's edge is the first place to look), and which of
+the 20 cells broke the padding and moved 244 um (a cell whose padded
+width has no room within the band, for which the step should fail before
+placement or choose again).

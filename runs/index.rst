@@ -485,3 +485,21 @@ the record says otherwise.
      - 1 router violation (met1 short to VSS) after the route stage; 111 nets over an antenna rule before the repair stage
      - not measured
      - full_pass_15.rst
+   * - full pass 15, F10E
+     - repair stage with the closing passes (0c9b733) on run F10's route database, 10 threads
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 86 router violations after closing passes 1 and 2; pass 3 stopped the stage (DPL-0033, padding check failed, 244.3 um move); no final database
+     - not measured
+     - full_pass_15.rst
+   * - full pass 15, R4E
+     - repair stage with the closing passes (0c9b733) on run R4's route database, 4 threads
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 33, 53 and 61 router violations after the last router run and closing passes 1 and 2; pass 3 still running at the record
+     - not measured
+     - full_pass_15.rst

@@ -175,8 +175,12 @@ and one LVS short) and `u_coef/net26884` over the met3 antenna rule (ratio
 1543.89 against 400) in both revisions. The repair stage's closing passes
 (`make eco`, above) repair the antennas after each reroute and move the
 cells at a violation that rerouting does not clear; `make eco-route-test`
-exercises them on a small routed database, but no run of this design has
-gone through them yet ([Full pass 15](runs/full_pass_15.rst)).
+exercises them on a small routed database. On this design they do not
+yet close the route: in runs F10E and R4E the reroutes left 86 and 61
+router violations, and the moves stopped run F10E's stage with a failed
+placement check (DPL-0033), so no final database of the current flow
+exists and these faults are neither cleared nor measured again ([Full pass
+15](runs/full_pass_15.rst)).
 
 Sign-off itself is the machine's `signoff` command; the project writes no copy
 or wrapper of its checks. The project's own scripts cover only what the
