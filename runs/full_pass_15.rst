@@ -172,16 +172,26 @@ stages' logs (``logs/5_3_eco.log``) and router reports.
 * Run R4E: the last router run left 33 violations and 4 antenna nets;
   pass 1 left 53 and 0, pass 2 left 61 and 1 (19:14). Pass 3 moved 10
   cells (largest move (-17.02, -27.20) um, ``u_act/hold30341``) with no
-  placement failure and took the wires of 39 of 41 nets off; its router
-  was still running when this record was written (19:55).
+  placement failure and took the wires of 39 of 41 nets off: 61 and 0.
+  Pass 4 chose 4 cells and moved none, took 26 of 28 nets' wires off:
+  61 and 0. The stage ended at 20:13 with 61 router violations and no net
+  over an antenna rule (``5_3_eco.odb`` written); setup WNS -2.409 ns (TNS
+  -2.409 ns) at the slow corner and 4.010 ns at the fast, hold WNS 0.341
+  and 0.098 ns, on the stage's extracted wires. Of the 61, 48 are shorts
+  and spacing faults of one net, ``u_coef/net24800``, with
+  ``u_sum2/u_macro`` (22), VSS (8), VDD (8) and ``sum2_p1_rdata[6]`` and
+  ``[4]`` (10); the rest are a few ``u_act`` shorts, among them
+  ``u_act/_05273_`` to VSS, the route stage's one violation.
 
 So on this design the closing passes do not do what the small test
 shows: rerouting the violation nets left the count at 86 on run F10E and
 raised it from 33 to 61 on run R4E, and the move step fails its own
-placement check on run F10E. Neither run has a final database, so no
-sign-off check has run on the current flow, and the reported faults are
+placement check on run F10E. In both runs most of what is left is one
+``u_coef`` net driven through ``u_sum2``'s macro, its supply and its read
+pins, which no reroute or move of nearby cells has changed. No sign-off
+check has run on the current flow, and the reported faults are
 neither shown cleared nor measured again. Causes not yet read: why the
-router puts ``u_coef/_0810_`` into ``u_sum2``'s macro and supply pins
+router puts ``u_coef/_0810_`` and ``u_coef/net24800`` into ``u_sum2``'s macro and supply pins
 (pin access at the macro's edge is the first place to look), and which of
 the 20 cells broke the padding and moved 244 um (a cell whose padded
 width has no room within the band, for which the step should fail before

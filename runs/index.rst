@@ -500,6 +500,6 @@ the record says otherwise.
      - not timed
      - not timed
      - n/a
-     - 33, 53 and 61 router violations after the last router run and closing passes 1 and 2; pass 3 still running at the record
+     - 33 router violations after the last router run, then 53, 61, 61 and 61 after closing passes 1 to 4 (48 on u_coef/net24800 at u_sum2's macro); 0 antenna nets; slow setup WNS -2.409 ns
      - not measured
      - full_pass_15.rst
