@@ -196,3 +196,25 @@ router puts ``u_coef/_0810_`` and ``u_coef/net24800`` into ``u_sum2``'s macro an
 the 20 cells broke the padding and moved 244 um (a cell whose padded
 width has no room within the band, for which the step should fail before
 placement or choose again).
+
+Sign-off checks on run R4E's final layout
+-----------------------------------------
+
+``make final gds`` (4 threads) then wrote run R4E's final database and
+GDS, and ``signoff run signoff/wompoo_dpd.toml`` ran on them in two parts,
+each with its own output folder: ``--only routing,antenna`` (4 threads)
+and ``--only drc,lvs`` (10 threads). Results as ``signoff`` printed them
+(SIGNOFF PARTIAL, not signed off, since every other check was left out):
+
+* antenna: PASS, 1 of 1 items (153 s);
+* routing: PASS, 5 of 5 items (360 s), with the note that the router's
+  checker skips some LEF58_ENCLOSURE rules; wire length 3,563,600 um;
+* LVS: PASS, 10 of 10 items (990 s; the SRAMs are black boxes);
+* DRC: still running when this was written (21:13).
+
+So on this layout sign-off's routing, antenna and LVS checks find none of
+the reported faults, although the router's own report after the repair
+stage lists 61 violations (sign-off's routing check does not count what
+the router's report counts, as in *Full pass 8*). This is one layout at
+4 threads; it does not show that every thread count gives a clean layout,
+and run F10E's stage failed before a final database.
