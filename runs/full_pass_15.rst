@@ -210,9 +210,10 @@ and ``--only drc,lvs`` (10 threads). Results as ``signoff`` printed them
 * routing: PASS, 5 of 5 items (360 s), with the note that the router's
   checker skips some LEF58_ENCLOSURE rules; wire length 3,563,600 um;
 * LVS: PASS, 10 of 10 items (990 s; the SRAMs are black boxes);
-* DRC: still running when this was written (21:13).
+* DRC: PASS, 3 of 3 items (2116 s; SRAMs black boxes; density was not
+  checked).
 
-So on this layout sign-off's routing, antenna and LVS checks find none of
+So on this layout sign-off's routing, antenna, DRC and LVS checks find none of
 the reported faults, although the router's own report after the repair
 stage lists 61 violations (sign-off's routing check does not count what
 the router's report counts, as in *Full pass 8*). This is one layout at

@@ -180,9 +180,9 @@ yet close the route: in runs F10E and R4E the reroutes left 86 and 61
 router violations, and the moves stopped run F10E's stage with a failed
 placement check (DPL-0033); most of what is left in both is one `u_coef`
 net routed through `u_sum2`'s macro and its supply and read pins. On run
-R4E's final layout (4 threads, the default) `signoff`'s routing, antenna
-and LVS checks pass; its DRC and the full `make signoff` of the current
-flow have not run to their end, so the faults are not shown cleared on
+R4E's final layout (4 threads, the default) `signoff`'s routing, antenna,
+DRC and LVS checks pass (SIGNOFF PARTIAL); the full `make signoff` of the
+current flow and rev B have not run on it, so the faults are not shown cleared on
 every thread count ([Full pass
 15](runs/full_pass_15.rst)).
 
